@@ -1,0 +1,169 @@
+==============
+tdmd interface
+==============
+
+This document gives what is seen at the ports and registers of ``tdmd``. The
+function behind them is in *tdmd: TDM demodulator specification*.
+
+Ports
+=====
+
+=============================== === ===== ========= =========================================
+port                            dir width clock     description
+=============================== === ===== ========= =========================================
+``clk_dmd``                     in  1               datapath clock, 8.51 ns
+``rst_dmd_n``                   in  1     async     reset of the ``clk_dmd`` domain, low active
+``pclk``                        in  1               APB clock, 20 ns, asynchronous to clk_dmd
+``presetn``                     in  1     async     reset of the ``pclk`` domain, low active
+``psel``                        in  1     pclk      APB select
+``penable``                     in  1     pclk      APB enable
+``pwrite``                      in  1     pclk      APB write
+``paddr``                       in  12    pclk      APB byte address, bits 1:0 ignored
+``pwdata``                      in  32    pclk      APB write data
+``prdata``                      out 32    pclk      APB read data, 0 outside a read's last cycle
+``pready``                      out 1     pclk      APB ready
+``pslverr``                     out 1     pclk      APB error, with ``pready``
+``symK_valid``                  in  1     clk_dmd   symbol valid, datapath K (0 or 1)
+``symK_ready``                  out 1     clk_dmd   symbol ready, from a register
+``symK_i``                      in  10    clk_dmd   in-phase sample
+``symK_q``                      in  10    clk_dmd   quadrature sample
+``symK_slot``                   in  2     clk_dmd   carrier slot
+``symK_frame``                  in  1     clk_dmd   first symbol of a frame
+``softK_valid``                 out 1     clk_dmd   lane word valid, from a register
+``softK_ready``                 in  1     clk_dmd   FEC decoder ready
+``softK_slot``                  out 2     clk_dmd   carrier slot
+``softK_frame``                 out 1     clk_dmd   first symbol of a frame
+``softK_base0``                 out 5     clk_dmd   LLR of the in-phase base bit
+``softK_base1``                 out 5     clk_dmd   LLR of the quadrature base bit
+``softK_overlay``               out 5     clk_dmd   LLR of the overlay bit
+``softK_overlay_valid``         out 1     clk_dmd   the word carries an overlay LLR
+``softK_combined``              out 1     clk_dmd   the overlay LLR is the sum of both satellites
+``scan_en``                     in  1               scan shift enable
+``scan_mode``                   in  1               test mode
+``scan_in``                     in  8               scan chain inputs
+``scan_out``                    out 8               scan chain outputs
+=============================== === ===== ========= =========================================
+
+Symbol and soft-bit ports follow the valid/ready rule: a transfer happens on a
+rising edge of ``clk_dmd`` where valid and ready are both high. A source holds
+its word and valid until the transfer. Samples and LLRs are two's complement.
+The LLR fields are in the range -15 to +15, and a positive LLR stands for
+bit 0.
+
+A soft-bit word that has ``softK_valid`` high stays until it is taken, except
+that ``rst_dmd_n`` removes it.
+
+Registers
+=========
+
+Every register is 32 bits wide. Unlisted bits read 0 and ignore writes. An
+access to an unlisted address completes with ``pslverr`` high and reads 0, and
+so does a write to a read-only register. W is ``DEROT_WIDTH``.
+
+======= ========= ====== ===================================================
+address name      access description
+======= ========= ====== ===================================================
+0x000   ID        RO     block identity
+0x004   EARLY     RW     early satellite of each ensemble
+0x008   LOOP0     RW     loop gains, datapath 0
+0x00C   LOOP1     RW     loop gains, datapath 1
+0x010   DEMAP     RW     demapper gains
+0x014   OFFSET    RW     overlay offset gain
+0x018   LOCK      RW     lock thresholds
+0x020   STATUS    RO     live status
+0x024   STICKY    RW1C   sticky status
+0x100   CARRIER   RO     loop state of carrier c at 0x100 + 16c, c = 0 to 7
+======= ========= ====== ===================================================
+
+ID (0x000)
+    [31:16] 0x7464, [15:8] 0x01 (revision), [7:0] W.
+
+EARLY (0x004), reset 0
+    [3:0] early_b: bit e is 1 when satellite B of ensemble e is early.
+
+LOOP0 (0x008), LOOP1 (0x00C), reset 0x0000_0C06
+    [4:0] kp_shift, [12:8] ki_shift. A shift of 24 or more turns its term off.
+
+DEMAP (0x010), reset 0x0000_4040
+    [7:0] base_gain, [15:8] overlay_gain (unsigned).
+
+OFFSET (0x014), reset 0x0000_006A
+    [7:0] offset_gain, 256 times the tangent of the overlay offset.
+
+LOCK (0x018), reset 0x0180_0100
+    [15:0] lock_on, [31:16] lock_off (unsigned).
+
+STATUS (0x020), read-only, no reset value of its own
+    =========== ===== =====================================================
+    field       bits  meaning
+    =========== ===== =====================================================
+    dmd_reset   0     the ``clk_dmd`` domain is in reset
+    cfg_busy    1     a configuration transfer is under way
+    lock0       4     overlay lock summary of datapath 0
+    (free)      5     reads 0
+    lock1       6     overlay lock summary of datapath 1
+    (free)      7     reads 0
+    aligned     11:8  ensemble e is aligned
+    =========== ===== =====================================================
+
+STICKY (0x024), reset 0 (in the ``clk_dmd`` domain), write 1 to clear
+    =========== ===== =====================================================
+    field       bits  set when
+    =========== ===== =====================================================
+    align_drop  3:0   ensemble e drops alignment
+    no_record   7:4   a late frame start of ensemble e finds no record
+    slot_error  9:8   datapath k drops a symbol out of rotation
+    =========== ===== =====================================================
+
+CARRIER c (0x100 + 16c), read-only, by snapshot
+    ======== ========================= ======================================
+    offset   content                   notes
+    ======== ========================= ======================================
+    +0x0     [23:0] phase P            unsigned
+    +0x4     [23:0] frequency F        two's complement, bit 23 is the sign
+    +0x8     [W+8:0] amplitude A       8 fraction bits
+    +0xC     [W+5:0] noise N, [31] lock 4 fraction bits
+    ======== ========================= ======================================
+
+    Carrier c is slot c mod 4 of datapath c / 4. The value is the one after
+    the carrier's last symbol that had left L3 when the snapshot was taken.
+
+APB timing
+----------
+
+A read of ID, EARLY, LOOP, DEMAP, OFFSET, LOCK, STATUS or STICKY, and a write
+when no configuration transfer is under way, complete without wait states. A
+write while a transfer is under way waits until it ends. A CARRIER read waits
+for the snapshot, which takes about three ``clk_dmd`` cycles and three ``pclk``
+cycles. ``pready`` is low while ``presetn`` is asserted and in the two
+``pclk`` cycles around its assertion and release that the reset synchronizer
+takes.
+
+Where requests meet
+===================
+
+============================================= ===============================================
+case                                          outcome
+============================================= ===============================================
+SRAM read and write on one SRAM in one cycle  read first, the write waits one cycle and
+                                              updates the read word if the address matches
+partner still in the packing register         taken from the packing register
+partner's word written after it was read      the write updates the word in flight
+configuration write while symbols flow        all copies change in one ``clk_dmd`` cycle;
+                                              a symbol in flight may see old values at one
+                                              stage and new at a later one
+write of EARLY while a late symbol waits      the waiting symbol is processed alone
+APB access while ``presetn`` is asserted      waits, ``pready`` is low
+APB access in the first cycle after           completes normally, on reset values
+``presetn``
+write while ``rst_dmd_n`` is asserted         completes at once, updates the APB register,
+                                              and reaches the datapaths by the reload at the
+                                              end of the reset
+CARRIER read while ``rst_dmd_n`` is asserted  completes at once with 0, STATUS.dmd_reset set
+access in the first cycle after ``rst_dmd_n`` as during the reset until STATUS.dmd_reset
+                                              clears, which takes up to four ``pclk`` cycles
+symbol offered during ``rst_dmd_n`` or before ``symK_ready`` stays low until the configuration
+the reload ends                               reload has ended
+sticky bit set and cleared in one cycle       stays set
+symbol whose slot is out of rotation          accepted, dropped, ``slot_error`` set
+============================================= ===============================================

@@ -1,0 +1,387 @@
+=====================================
+tdmd: TDM demodulator specification
+=====================================
+
+The ``tdmd`` block is the TDM demodulator of a satellite radio receiver. It
+takes symbols for eight carriers from the front end's timing recovery, removes
+the carrier phase with a decision-directed loop, splits each hierarchical
+symbol into two QPSK base bits and one overlay bit, combines the overlay soft
+bits of the two satellites of each ensemble, and hands 5-bit LLRs to the FEC
+decoder. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight
+RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs and is laid out flat as one level named
+``tdmd``.
+
+Ports and registers are specified in the interface document (*tdmd interface*).
+This document gives the function, the arithmetic, the clocking and the floorplan.
+
+Carriers and datapaths
+======================
+
+There are two identical datapaths. Datapath k (``u_datapath0``,
+``u_datapath1``) takes symbols from port ``symK_`` and serves ensembles 2k and
+2k+1, both satellites, so the diversity buffer of an ensemble is local to one
+datapath. The front end sends the four carriers of a datapath in the fixed
+rotation 0, 1, 2, 3 on ``symK_slot``.
+
+==== ========================== ==========================
+slot datapath 0                 datapath 1
+==== ========================== ==========================
+0    ensemble 0, satellite A    ensemble 2, satellite A
+1    ensemble 0, satellite B    ensemble 2, satellite B
+2    ensemble 1, satellite A    ensemble 3, satellite A
+3    ensemble 1, satellite B    ensemble 3, satellite B
+==== ========================== ==========================
+
+Carrier number c = 4k + slot names a carrier across the block. Bit e of the
+EARLY register says which satellite of ensemble e is early (0 for A, 1 for B).
+A datapath accepts at most one symbol a cycle, so the block takes two.
+
+Rotation check
+--------------
+
+The input stage keeps the expected slot, which is 0 after reset and advances
+by one (modulo 4) with every symbol it keeps. A symbol whose slot is not the
+expected one is still accepted at the port, but it is dropped: it changes no
+state, produces no lane word and sets the datapath's ``slot_error`` sticky bit.
+The expected slot does not move, so the datapath resumes at the next symbol
+that carries it. For example the slots 0, 1, 3, 0, 1, 2, 3 keep 0, 1, drop 3,
+0 and 1, and keep 2 and 3. Because a kept symbol of a carrier always follows the
+other three carriers' symbols, the next symbol of a carrier reaches the loop at
+least four cycles after its last one, which the carrier loop relies on.
+
+Units and pipeline
+==================
+
+A datapath never stalls inside. Every stage carries a valid bit, and the state
+of a carrier is written only by a valid symbol of its slot. Flow control is by
+credit: the output FIFO of each datapath is deep enough for every symbol in
+flight, and ``symK_ready`` is a register that falls when the free entries would
+no longer cover the symbols that may still arrive. At the other end
+``softK_ready`` drives the output register's load enable and the FIFO read
+pointer through one mux level, so a lane moves one word in every cycle in which
+the FEC decoder is ready.
+
+=================== ========================================================
+module              job
+=================== ========================================================
+``tdmd_input``      port register, rotation check
+``tdmd_nco``        per-carrier phase and frequency, quarter-wave table
+``tdmd_derotator``  complex multiply of the symbol by the table output
+``tdmd_strip_loop`` base decision, strip, overlay decision, phase error,
+                    PI filter
+``tdmd_estimator``  per-carrier amplitude, overlay offset, noise and lock
+``tdmd_demapper``   scaled and saturated LLRs
+``tdmd_diversity``  packing, SRAM access, alignment, summing
+``tdmd_output``     output FIFO, credit count, output register
+``tdmd_datapath``   one datapath (two instances)
+``tdmd_regs``       APB registers on ``pclk``
+``tdmd_cdc``        configuration and status crossings
+``tdmd``            top: two datapaths, control, eight SRAM wrappers, reset
+                    synchronizers
+=================== ========================================================
+
+Wrappers hold the kit's cells: ``tdmd_sram`` (the SRAM macro with its BIST
+inputs tied off and A_DLY tied to 1), ``tdmd_clock_gate`` (sg13g2_slgcp_1, test
+enable from ``scan_en``), ``tdmd_sync`` (two-flop synchronizer) and
+``tdmd_reset_sync`` (reset synchronizer).
+
+The sizing parameter is ``DEROT_WIDTH`` (written W below), the width of the
+table output and of the derotated sample, accepted from 10 to 14. It moves the
+size of the block and not its throughput.
+
+Arithmetic
+==========
+
+All values are two's complement integers unless called unsigned. ``>>>`` is an
+arithmetic shift right, which rounds towards minus infinity, and ``sat(x, m)``
+clamps x to the range -m to +m. Phase and frequency wrap modulo 2^24.
+
+Quarter-wave table
+------------------
+
+The table holds T(k) for k = 0 to 255, the sine at the middle of each of the 256
+steps of a quarter wave, scaled to 2^(W-1) - 1. It is computed by integer
+arithmetic in 64-bit signed integers, so that the RTL (a constant function) and
+the reference model give the same values. Divisions truncate and all operands
+are non-negative::
+
+    ONE = 2^30
+    x   = (3373259426 * (2k + 1)) >> 10          # pi * 2^30 = 3373259426
+    x2  = (x * x) >> 30
+    t   = ONE
+    for d in 110, 72, 42, 20, 6:
+        t = ONE - ((x2 * t) >> 30) / d
+    s   = (x * t) >> 30
+    T(k) = ((2^(W-1) - 1) * s + 2^29) >> 30
+
+At W = 12, T(0) = 6 and T(255) = 2047. The cosine of step k is T(255 - k).
+
+Stage L0: phase and table
+-------------------------
+
+Each carrier has a 24-bit phase P and a 24-bit frequency F, both 0 after reset.
+L0 reads the carrier's phase and splits it into the quadrant q = P[23:22] and
+the step k = P[21:14]. With sa = T(k) and ca = T(255 - k):
+
+=== ======== ========
+q   cos      sin
+=== ======== ========
+0   ca       sa
+1   -sa      ca
+2   -ca      -sa
+3   sa       -ca
+=== ======== ========
+
+Stage L1: derotation
+--------------------
+
+The input sample x = xI + j xQ (10 bits each) is turned by the conjugate of the
+table phase::
+
+    yI = (xI * cos + xQ * sin + 512) >>> 10
+    yQ = (xQ * cos - xI * sin + 512) >>> 10
+
+Both fit in W bits without saturation, since the magnitude of the sum is at
+most 512 * sqrt(2) * (2^(W-1) - 1). The register that holds yI and yQ is the
+*derotated register*.
+
+Stage L2: decision, strip and error
+-----------------------------------
+
+The base decision is the quadrant of y, and the strip multiplies y by the
+conjugate of that decision, which only needs sign selections. With nI and nQ
+the sign bits of yI and yQ::
+
+    zR = |yI| + |yQ|                                # W+1 bits, unsigned
+    zI = (nI ? -yQ : yQ) - (nQ ? -yI : yI)          # W+1 bits
+    o  = (zI >= 0)                                  # overlay decision
+    e  = o ? zI - S : zI + S                        # W+2 bits
+
+S is the carrier's amplitude-scaled overlay offset, kept by the estimator. The
+register that holds e is the *error register*, the loop's error bus.
+
+Stage L3: PI filter
+-------------------
+
+The error is brought to a fixed 24-bit scale and applied with shift gains from
+the datapath's LOOP register::
+
+    e24   = e << (22 - W)
+    ki    = (ki_shift >= 24) ? 0 : e24 >>> ki_shift
+    kp    = (kp_shift >= 24) ? 0 : e24 >>> kp_shift
+    F'    = F + ki
+    P'    = P + F' + kp
+
+The symbol of carrier c that is in L3 in cycle t writes F' and P' at the edge
+that starts cycle t+1, when the next symbol of c can be in L0. A carrier whose
+phase trails the signal gets a positive e, which advances its phase.
+
+Estimator
+---------
+
+Each carrier has an amplitude A (W+9 bits unsigned, 8 of them fraction), an
+offset S (W+1 bits unsigned), a noise level N (W+6 bits unsigned, 4 of them
+fraction) and a lock bit, all 0 after reset. Every symbol of the carrier
+updates them from its zR and e::
+
+    A'  = A + (((zR << 8) - A) >>> 6)
+    S'  = ((A' >> 8) * offset_gain) >> 8
+    N'  = N + (((|e| << 4) - N) >>> 6)
+    lvl = N' >> 4
+    lock' = (lvl < lock_on) ? 1 : (lvl > lock_off) ? 0 : lock
+
+The next symbol of the carrier uses S' in L2. offset_gain is 256 times the
+tangent of the overlay's phase offset (106 for 22.5 degrees). The overlay lock
+summary of a datapath is the AND of its four carriers' lock bits.
+
+Demapper
+--------
+
+Positive LLRs stand for bit 0::
+
+    base0   = sat((yI * base_gain) >>> (W+1), 15)
+    base1   = sat((yQ * base_gain) >>> (W+1), 15)
+    overlay = sat((zI * overlay_gain) >>> (W+1), 15)
+
+The erasure threshold of the metal-only change
+----------------------------------------------
+
+The A1 change zeroes e on its way into the error register while |yI| or |yQ|
+is below the fixed erasure threshold 2^(W-5) (128 at W = 12). A0 leaves the
+gate out but keeps its place on the D side of the error register and the setup
+slack that it needs (see *Late changes and spares*).
+
+Diversity buffer
+================
+
+The two satellites of an ensemble carry the same overlay bits, one of them
+delayed by up to 8,191 symbols beyond the part of the delay that is removed
+off-chip. We call the lead L the number of symbols by which the early
+satellite is ahead: in a rotation where the early copy carries its symbol m,
+the late copy carries its symbol m - L. L must be 0 to 8,191 and less than one
+frame.
+
+Storage
+-------
+
+Each ensemble has a circular buffer of 8,192 4-bit overlay LLRs in two SRAMs
+(1,024 words of eight LLRs). The early copy's LLR is saturated to 4 bits,
+sat(overlay, 7), and stored at the write index Wr (13 bits, 0 after reset),
+which then advances. Index i lives in bank i[12] at word i[11:3], nibble i[2:0]
+(bits 4n+3 to 4n). LLRs are packed eight to a word in a packing register, which
+writes the SRAM when its eighth nibble arrives and keeps its contents until
+they are overwritten. A late read takes its partner from the packing register
+when the partner's word is the one being packed and its nibble has been
+written, and from the SRAM otherwise. Any SRAM write whose address equals a
+read in flight updates that read's word, and a read and a write that meet on
+one SRAM in one cycle are served read first, with the write waiting a cycle.
+
+Order of processing
+-------------------
+
+The diversity unit processes the symbols of an ensemble in the order in which
+they were accepted, with one exception. When the late satellite has the lower
+slot (the ensemble's EARLY bit is 1), each late symbol waits for the next early
+symbol of its ensemble and is processed just after it. Its lane word keeps its
+place in the output FIFO while it waits, and the lane stops at it until it is
+complete. This holds whatever the gaps in the input stream, so legal stalls
+never change the soft bits. A waiting late symbol is processed alone (see
+below) when the ensemble's EARLY bit changes, and is lost when ``rst_dmd_n``
+is asserted.
+
+Alignment
+---------
+
+Each ensemble keeps a read index Rd (13 bits), a count of stored LLRs not yet
+read Cnt (0 to 8,192), an aligned bit and a frame-start record with a valid
+bit, an index and an age (0 to 8,191). All are 0 after reset.
+
+An early symbol is processed as follows.
+
+1. If aligned and Cnt = 8,192, the write laps the read: alignment drops.
+2. Its LLR is stored at Wr, and Wr advances. If aligned, Cnt increases by one.
+3. If it starts a frame, the record becomes valid with the index of this LLR
+   and age 0. Otherwise a valid record ages by one and is dropped when its age
+   would reach 8,192.
+
+A late symbol is processed as follows.
+
+1. If it starts a frame and the ensemble is not aligned: with a valid record,
+   Rd takes the record's index, Cnt takes the record's age plus one, the
+   ensemble becomes aligned and the record is used up. Without a valid record
+   the ``no_record`` sticky bit is set.
+2. If it starts a frame and the ensemble is aligned: when the record is valid
+   and its index equals Rd, the record is used up and nothing else changes.
+   Otherwise alignment drops and the record is used up.
+3. If the ensemble is aligned and Cnt = 0, the read has overtaken the write:
+   alignment drops.
+4. If the ensemble is still aligned, its partner is the LLR at Rd. The lane
+   word's overlay is sat(partner, 7) + sat(overlay, 7) with ``combined`` set,
+   Rd advances and Cnt decreases by one. Otherwise the overlay is the late
+   symbol's own 5-bit LLR with ``combined`` clear.
+
+A change of an ensemble's EARLY bit drops its alignment and its record, and a
+late symbol that waits under the old roles is processed alone. Every drop of
+alignment sets the ensemble's ``align_drop`` sticky bit. The live aligned bit
+is readable in STATUS.
+
+Examples: at lead 0 with satellite A early, the late symbol of slot 1 finds its
+partner in the packing register, one cycle after the partner arrived. At lead 0
+with satellite B early, the late symbol of slot 0 waits one cycle for slot 1.
+At lead 8,191 the record is 8,191 symbols old when the late frame start uses
+it, and Cnt is then 8,192. At lead 8,192 the record has expired, so the late
+copy stays unaligned, its frame starts set ``no_record``, and its LLRs are sent
+alone. A missed early frame start leaves no record for the next late frame
+start, and a doubled one leaves a record with the wrong index, so both drop
+alignment at the next late frame start. Alignment returns at the frame after.
+
+Output
+======
+
+Each datapath has its own lane, one word per kept symbol, in the order of
+acceptance. A word carries the slot, the frame start, the two base LLRs and the
+overlay. An early symbol's word has overlay 0 with ``overlay_valid`` and
+``combined`` clear. A late symbol's word has ``overlay_valid`` set and the
+overlay of the diversity buffer.
+
+Clocks, resets and modes
+========================
+
+=========== ======== ======================== ==================================
+clock       port     period                   domain
+=========== ======== ======================== ==================================
+``clk_dmd`` clk_dmd  8.51 ns                  datapaths, SRAMs, configuration
+                                              copies
+``pclk``    pclk     20 ns, asynchronous      APB registers
+=========== ======== ======================== ==================================
+
+Resets
+------
+
+Each domain has an active-low reset, ``rst_dmd_n`` for ``clk_dmd`` and
+``presetn`` for ``pclk``. Both assertion and release pass through a three-stage
+reset synchronizer on the domain's clock, so every flip-flop of a domain enters
+and leaves reset on one clock edge, the third after the reset input changes.
+The clock must run while its reset is held. The domain's ports close on
+the second edge, so a port completes its last transfer at least one edge before
+the logic behind it enters reset, and they open only after the logic has left
+it.
+
+While ``rst_dmd_n`` is asserted, both ``symK_ready`` and both ``softK_valid``
+are low and the datapaths lose every symbol in flight. APB keeps working. A
+read of a CARRIER register completes at once with 0, and STATUS.dmd_reset is
+set through a synchronizer. Configuration writes complete at once and update
+the APB registers only. When ``rst_dmd_n`` ends, the ``clk_dmd`` side loads
+every configuration register from the APB registers, and ``symK_ready`` rises
+only after that load.
+
+While ``presetn`` is asserted, ``pready`` is low. The APB registers return to
+their reset values, and the ``clk_dmd`` copies keep what they had until
+firmware writes again, so the datapaths run on undisturbed. A configuration
+transfer under way when ``presetn`` is asserted either completes with the
+written value or does not happen.
+
+Configuration crossing
+----------------------
+
+A write to a configuration register, or a write-one-to-clear of STICKY, loads a
+transfer register on ``pclk`` with the values of all configuration registers,
+a mask of the registers to load and the sticky bits to clear. It then raises a
+request, which the ``clk_dmd`` side synchronizes. On the request's rising edge,
+and only then, the ``clk_dmd`` side copies the masked registers and clears the
+masked sticky bits in one cycle, and raises its acknowledge. The ``pclk`` side
+lowers the request when it sees the acknowledge, and the ``clk_dmd`` side
+lowers the acknowledge when it sees the request low. The transfer register has
+no reset, and ``presetn`` clears only the request, which is never taken as a
+new transfer. The reload after ``rst_dmd_n`` uses the same path with every
+mask bit set. While a transfer is under way, STATUS.cfg_busy is set and a
+further write waits in wait states.
+
+A copy changes for every unit in the same cycle, and a symbol in flight may
+meet old and new values at different stages. Firmware that needs a change to
+apply from a given symbol stops the stream for 32 cycles before the write and
+resumes once STATUS.cfg_busy is clear.
+
+Status crossing
+---------------
+
+Single status bits (lock summaries, aligned bits, sticky bits, the datapath's
+reset state) cross to ``pclk`` through ``tdmd_sync`` and are read as they are.
+A sticky bit lives on ``clk_dmd``, and a set and a clear in one cycle leave it
+set. A CARRIER register is read by a request and acknowledge snapshot: the
+``pclk`` side raises a request with the register's address, the ``clk_dmd``
+side copies the value into a holding register and acknowledges, and the read
+completes with the held value.
+
+Modes, scan and clock gating
+----------------------------
+
+``func`` runs both clocks at speed. ``shift`` runs both at 50 MHz (20 ns) with
+``scan_en`` and ``scan_mode`` high. Every flip-flop is a scan flop, and eight
+chains run from ``scan_in`` to ``scan_out``. No chain mixes ``clk_dmd`` and
+``pclk``, and no chain ends on the first stage of a synchronizer. Clock gates
+are inferred by synthesis for register groups with an enable, and pass the
+clock while ``scan_en`` is high. In ``scan_mode`` the reset synchronizers are
+bypassed, so the reset pins follow the reset ports, and the SRAMs are
+deselected. The scan ports stand in the RTL with ``scan_out`` tied low until
+the chains are stitched after placement.
