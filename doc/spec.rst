@@ -280,8 +280,17 @@ A late symbol is processed as follows.
    Rd advances and Cnt decreases by one. Otherwise the overlay is the late
    symbol's own 5-bit LLR with ``combined`` clear.
 
-A change of an ensemble's EARLY bit drops its alignment and its record, and a
-late symbol that waits under the old roles is processed alone. Every drop of
+Steps 1 and 2 depend on whether the ensemble is aligned when the late symbol
+arrives, so a symbol that drops alignment in step 2 does not align again on the
+same frame start. After a drop, Rd and Cnt keep their values until the next
+alignment, and Wr always advances.
+
+Roles are taken from the EARLY copy when a symbol reaches the diversity unit.
+A change of an ensemble's EARLY bit (a write of a different value) drops its
+alignment and its record. A late symbol that waits under the old roles is then
+completed alone in the same cycle, with its own overlay LLR and no alignment
+step, so its frame start neither aligns nor sets ``no_record``. The reload at
+the end of ``rst_dmd_n`` is not a change. Every drop of
 alignment sets the ensemble's ``align_drop`` sticky bit. The live aligned bit
 is readable in STATUS.
 
@@ -385,3 +394,37 @@ clock while ``scan_en`` is high. In ``scan_mode`` the reset synchronizers are
 bypassed, so the reset pins follow the reset ports, and the SRAMs are
 deselected. The scan ports stand in the RTL with ``scan_out`` tied low until
 the chains are stitched after placement.
+
+Floorplan
+=========
+
+The die is an L: its bounding box with the upper-right quarter removed. The
+notch holds the front end's ADC and decimator. In the block's own database the
+notch carries a placement blockage and routing blockages on every layer. The
+abstract describes the L on the OVERLAP layer and puts no obstruction over the
+notch, so the chip can place the front end there and reach the symbol pins.
+Signals use Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and
+TopMetal2 is left to the chip.
+
+A 512x32 SRAM is 416.64 by 191.34 um, with every signal pin on one long edge in
+Metal2 and its supply pins as Metal4 stripes. It blocks Metal1 to Metal4, and
+Metal5 runs only horizontally over it, so no vertical wire crosses an SRAM. The
+four SRAMs of a datapath stand in two rows that face each other across a
+channel, which holds the diversity logic of those SRAMs. The inner row leaves a
+gap in its middle through which the LLR streams pass. Datapath 0's group lies
+along the top edge of the upper-left quarter, and datapath 1's along the
+notch's lower edge in the lower-right quarter.
+
+Each datapath also takes part of the lower-left quarter beside its band, with
+its loop (L0 to L3) in one piece around the inner corner, fed from its symbol
+pins on the notch's inner vertical edge. Control and both output stages sit in
+the bottom-left corner, beside the APB pins on the left edge and the soft-bit
+pins on the bottom edge.
+
+The symbol bus of datapath 1 turns the inner corner beside the left end of its
+SRAM group, where congestion is expected. The placer's congestion-driven cell
+inflation must see that corner, in the manner of *A New Congestion-Driven
+Placement Algorithm Based on Cell Inflation*, section 2.4 (Cell Inflation),
+and the corner keeps a partial placement blockage that limits the cell density
+there, as the spread factor of *Congestion Mitigation During Placement*,
+section II, limits the circuits mapped to a region.

@@ -1,0 +1,18 @@
+// Behavioural sg13g2_slgcp_1 for local Verilator runs, after the cell's Liberty function
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latch;
+
+  always @(*)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
