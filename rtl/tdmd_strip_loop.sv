@@ -1,0 +1,116 @@
+// Strip loop: stages L2 and L3 of the carrier loop.
+// In L2 we take the base decision from the signs of the derotated sample, strip
+// it by the conjugate of that decision and measure the phase error against the
+// carrier's overlay offset. In L3 the error goes through the shift gains, and
+// the new frequency and phase go back to the NCO, which writes them at the end
+// of the cycle.
+
+module tdmd_strip_loop #(
+    parameter int DEROT_WIDTH = 12
+) (
+    input  logic                          clk,
+    input  logic                          rst_n,
+    input  logic                          derotated_valid,
+    input  logic [1:0]                    derotated_slot,
+    input  logic                          derotated_frame,
+    input  logic signed [DEROT_WIDTH-1:0] derotated_i,
+    input  logic signed [DEROT_WIDTH-1:0] derotated_q,
+    input  logic [DEROT_WIDTH:0]          offset,
+    input  logic [4:0]                    kp_shift,
+    input  logic [4:0]                    ki_shift,
+    output logic                          error_valid,
+    output logic [1:0]                    error_slot,
+    output logic                          error_frame,
+    output logic signed [DEROT_WIDTH+1:0] error,
+    output logic [DEROT_WIDTH:0]          magnitude_sum,
+    output logic signed [DEROT_WIDTH:0]   strip_imag,
+    input  logic [23:0]                   current_phase,
+    input  logic [23:0]                   current_freq,
+    output logic [23:0]                   next_phase,
+    output logic [23:0]                   next_freq
+);
+
+    // Stage L2: decision and strip
+    logic                          sign_i;
+    logic                          sign_q;
+    logic signed [DEROT_WIDTH:0]   wide_i;
+    logic signed [DEROT_WIDTH:0]   wide_q;
+    logic [DEROT_WIDTH-1:0]        magnitude_i;
+    logic [DEROT_WIDTH-1:0]        magnitude_q;
+    logic signed [DEROT_WIDTH:0]   turned_q;
+    logic signed [DEROT_WIDTH:0]   turned_i;
+    logic [DEROT_WIDTH:0]          sum_next;
+    logic signed [DEROT_WIDTH:0]   imag_next;
+
+    assign sign_i = derotated_i[DEROT_WIDTH-1];
+    assign sign_q = derotated_q[DEROT_WIDTH-1];
+    assign wide_i = (DEROT_WIDTH+1)'(derotated_i);
+    assign wide_q = (DEROT_WIDTH+1)'(derotated_q);
+    assign magnitude_i = sign_i ? DEROT_WIDTH'(-derotated_i) : derotated_i;
+    assign magnitude_q = sign_q ? DEROT_WIDTH'(-derotated_q) : derotated_q;
+    assign sum_next = magnitude_i + magnitude_q;
+    assign turned_q = sign_i ? -wide_q : wide_q;
+    assign turned_i = sign_q ? -wide_i : wide_i;
+    assign imag_next = turned_q - turned_i;
+
+    // Stage L2: phase error
+    // We form zI - S and zI + S beside zI and let the overlay decision select,
+    // which keeps L2 short. The error register needs that slack for the erasure
+    // gate of the metal-only change, which goes on error_next as one AND per bit.
+    logic                          overlay_bit;
+    logic signed [DEROT_WIDTH+1:0] offset_wide;
+    logic signed [DEROT_WIDTH+1:0] error_minus;
+    logic signed [DEROT_WIDTH+1:0] error_plus;
+    logic signed [DEROT_WIDTH+1:0] error_next;
+
+    assign overlay_bit = ~imag_next[DEROT_WIDTH];
+    assign offset_wide = $signed({1'b0, offset});
+    assign error_minus = turned_q - turned_i - offset_wide;
+    assign error_plus = turned_q - turned_i + offset_wide;
+    assign error_next = overlay_bit ? error_minus : error_plus;
+
+    // Error register
+    logic                          error_valid_q;
+    logic [1:0]                    error_slot_q;
+    logic                          error_frame_q;
+    logic signed [DEROT_WIDTH+1:0] error_q;
+    logic [DEROT_WIDTH:0]          magnitude_sum_q;
+    logic signed [DEROT_WIDTH:0]   strip_imag_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_valid_q <= 1'b0;
+        end else begin
+            error_valid_q <= derotated_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_slot_q <= derotated_slot;
+        error_frame_q <= derotated_frame;
+        error_q <= error_next;
+        magnitude_sum_q <= sum_next;
+        strip_imag_q <= imag_next;
+    end
+
+    assign error_valid = error_valid_q;
+    assign error_slot = error_slot_q;
+    assign error_frame = error_frame_q;
+    assign error = error_q;
+    assign magnitude_sum = magnitude_sum_q;
+    assign strip_imag = strip_imag_q;
+
+    // Stage L3: PI filter
+    logic signed [23:0] error_scaled;
+    logic signed [23:0] integral_step;
+    logic signed [23:0] proportional_step;
+
+    assign error_scaled = {error_q, {(22 - DEROT_WIDTH){1'b0}}};
+    assign integral_step = (ki_shift >= 5'd24) ? 24'sd0 : error_scaled >>> ki_shift;
+    assign proportional_step = (kp_shift >= 5'd24) ? 24'sd0 : error_scaled >>> kp_shift;
+    assign next_freq = current_freq + integral_step;
+
+    // P + F' + kp, taken as one sum of four
+    assign next_phase = current_phase + current_freq + integral_step + proportional_step;
+
+endmodule
