@@ -1,0 +1,49 @@
+# tdmd placement: global placement, scan stitching, repair and detailed placement
+
+source flow/common.tcl
+load_stage pdn
+set dir [stage_dir place]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Buffers from synthesis were chosen before the cells had places, so repairs rebuild them after placement.
+remove_buffers
+
+# first global placement, for the places of the scan flops
+global_placement -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+
+# port buffers
+# Case analysis holds the test controls, so buffer_ports passes them over and they get theirs here.
+buffer_ports
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+global_connect
+
+# buffer trees for scan_en and the resets, then timing-driven placement from there
+estimate_parasitics -placement
+repair_design -case_ports
+global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement -random_seed $place_seed
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# congestion
+check_routability -report_file $dir/congestion.rpt
+
+estimate_parasitics -placement
+save_stage place
+report_stage place
+
+# static drop at default activity, fed from the TopMetal1 pins
+tee -quiet -file $dir/ir.rpt {analyze_power_grid -net VDD -source_type STRAPS}
+tee -quiet -append -file $dir/ir.rpt {analyze_power_grid -net VSS -source_type STRAPS}

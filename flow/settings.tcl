@@ -1,0 +1,89 @@
+# tdmd flow settings, by stage
+
+# run
+set threads 8
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set top tdmd
+
+# kit
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The flow platform's LEFs are the ones that sign-off reads the layout with.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set func_sdc constraints/tdmd_func.sdc
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_* sg13g2_sdfbbp_* sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# layers: signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, TopMetal2 left to the chip
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set top_signal_layer Metal5
+set grid_layers {Metal5 TopMetal1}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# floorplan: outline
+# The die is an L, its bounding box less the upper-right quarter (the notch). With outline_from_area set,
+# the height follows from the synthesized cell area at the target utilization; the width stays as given.
+set die_width 1760.0
+set die_height 1450.0
+set outline_from_area 0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set target_utilization 53.0
+set growth_after_synthesis 1.18
+set least_band_height 60.0
+
+# floorplan: SRAM groups
+# Two rows per datapath face each other across the channel; ensemble e takes column e, bank b row b.
+set sram_channel 60.0
+set sram_top_gap 30.0
+set sram_inner_gap 30.0
+set sram_halo 5.0
+set sram_pin_halo 10.0
+
+# floorplan: partial blockage where the symbol bus of datapath 1 turns the inner corner
+set corner_blockage_width 120.0
+set corner_blockage_height 280.0
+set corner_blockage_density 50
+
+# floorplan: pins
+set pin_pitch 3.36
+set pin_depth 1.0
+set left_pin_start 40.0
+set bottom_pin_start 60.0
+set notch_pin_start 10.0
+set vertical_edge_pin_layer Metal3
+set horizontal_edge_pin_layer Metal2
+
+# power grid
+set rail_width 0.44
+# TopMetal1 straps every 50.4 um keep the static drop of the rails near 1.3%; at 75.6 um it reached 2.8%.
+set stripe_width 2.2
+set stripe_pitch 50.4
+set stripe_offset 13.6
+set sram_stripe_width 2.0
+set sram_stripe_pitch 20.0
+set sram_stripe_offset 10.0
+
+# scan: every plain flop has a scan twin
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains_dmd 7
+set scan_chains_apb 1
+set scan_strip_height 60.0
+set scan_async_ports {rst_dmd_n presetn}
+
+# placement
+set place_density 0.62
+set place_seed 1
