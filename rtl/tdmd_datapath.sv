@@ -53,6 +53,52 @@ module tdmd_datapath #(
 
     localparam int INDEX_BITS = 4;
 
+    // Configuration stage
+    // The copies in tdmd_cdc sit far from both datapaths, so each datapath
+    // registers them again at its boundary, with the copies' reset values.
+    // Both stages load on the same edge, so every unit of both datapaths sees
+    // a change in the same cycle, one after the copies. The clear pulses take
+    // the same stage and keep their order with the configuration.
+    logic [1:0]  config_early_q;
+    logic [4:0]  config_kp_shift_q;
+    logic [4:0]  config_ki_shift_q;
+    logic [7:0]  config_base_gain_q;
+    logic [7:0]  config_overlay_gain_q;
+    logic [7:0]  config_offset_gain_q;
+    logic [15:0] config_lock_on_q;
+    logic [15:0] config_lock_off_q;
+    logic [1:0]  clear_align_drop_q;
+    logic [1:0]  clear_no_record_q;
+    logic        clear_slot_error_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_early_q        <= 2'b00;
+            config_kp_shift_q     <= 5'd6;
+            config_ki_shift_q     <= 5'd12;
+            config_base_gain_q    <= 8'h40;
+            config_overlay_gain_q <= 8'h40;
+            config_offset_gain_q  <= 8'h6A;
+            config_lock_on_q      <= 16'h0100;
+            config_lock_off_q     <= 16'h0180;
+            clear_align_drop_q    <= 2'b00;
+            clear_no_record_q     <= 2'b00;
+            clear_slot_error_q    <= 1'b0;
+        end else begin
+            config_early_q        <= early_b;
+            config_kp_shift_q     <= kp_shift;
+            config_ki_shift_q     <= ki_shift;
+            config_base_gain_q    <= base_gain;
+            config_overlay_gain_q <= overlay_gain;
+            config_offset_gain_q  <= offset_gain;
+            config_lock_on_q      <= lock_on;
+            config_lock_off_q     <= lock_off;
+            clear_align_drop_q    <= clear_align_drop;
+            clear_no_record_q     <= clear_no_record;
+            clear_slot_error_q    <= clear_slot_error;
+        end
+    end
+
     // Input stage
     logic       symbol_kept;
     logic [1:0] kept_slot;
@@ -70,7 +116,7 @@ module tdmd_datapath #(
         .sym_q            (sym_q),
         .sym_slot         (sym_slot),
         .sym_frame        (sym_frame),
-        .clear_slot_error (clear_slot_error),
+        .clear_slot_error (clear_slot_error_q),
         .symbol_kept      (symbol_kept),
         .kept_slot        (kept_slot),
         .kept_frame       (kept_frame),
@@ -149,8 +195,8 @@ module tdmd_datapath #(
         .derotated_i     (derotated_i),
         .derotated_q     (derotated_q),
         .offset          (offset),
-        .kp_shift        (kp_shift),
-        .ki_shift        (ki_shift),
+        .kp_shift        (config_kp_shift_q),
+        .ki_shift        (config_ki_shift_q),
         .error_valid     (error_valid),
         .error_slot      (error_slot),
         .error_frame     (error_frame),
@@ -176,9 +222,9 @@ module tdmd_datapath #(
         .error_slot        (error_slot),
         .error             (error),
         .magnitude_sum     (magnitude_sum),
-        .offset_gain       (offset_gain),
-        .lock_on           (lock_on),
-        .lock_off          (lock_off),
+        .offset_gain       (config_offset_gain_q),
+        .lock_on           (config_lock_on_q),
+        .lock_off          (config_lock_off_q),
         .lock_summary      (lock_summary),
         .carrier_select    (carrier_select),
         .carrier_amplitude (carrier_amplitude),
@@ -205,8 +251,8 @@ module tdmd_datapath #(
         .error_slot   (error_slot),
         .error_frame  (error_frame),
         .strip_imag   (strip_imag),
-        .base_gain    (base_gain),
-        .overlay_gain (overlay_gain),
+        .base_gain    (config_base_gain_q),
+        .overlay_gain (config_overlay_gain_q),
         .dm_valid     (dm_valid),
         .dm_slot      (dm_slot),
         .dm_frame     (dm_frame),
@@ -232,9 +278,9 @@ module tdmd_datapath #(
         .dm_slot          (dm_slot),
         .dm_frame         (dm_frame),
         .dm_overlay       (dm_overlay),
-        .early_b          (early_b),
-        .clear_align_drop (clear_align_drop),
-        .clear_no_record  (clear_no_record),
+        .early_b          (config_early_q),
+        .clear_align_drop (clear_align_drop_q),
+        .clear_no_record  (clear_no_record_q),
         .aligned          (aligned),
         .align_drop       (align_drop),
         .no_record        (no_record),

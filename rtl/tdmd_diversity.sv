@@ -260,9 +260,14 @@ module tdmd_diversity #(
         assign no_record[e] = no_record_q;
 
         // Packing register
+        // Each nibble has its own decoded enable. Yosys reads a write at a
+        // variable +: index as a shift by a negative amount, and the netlist
+        // it writes for that is simulated wrongly by Verilator.
         always_ff @(posedge clk) begin
-            if (early_go) begin
-                packing_q[4*write_index_q[2:0] +: 4] <= saturate_7(dm_overlay);
+            for (int n = 0; n < 8; n++) begin
+                if (early_go && write_index_q[2:0] == 3'(n)) begin
+                    packing_q[4*n +: 4] <= saturate_7(dm_overlay);
+                end
             end
         end
 
