@@ -1,8 +1,8 @@
 # tdmd synthesis at the slow corner, run as: gatesyn tools/synth.tcl OUT_DIR FILE_LIST [DEROT_WIDTH]
+# Without a width the RTL's default stands.
 
 set out_dir [lindex $argv 0]
 set file_list [lindex $argv 1]
-set derot_width [expr {[llength $argv] > 2 ? [lindex $argv 2] : 12}]
 file mkdir $out_dir
 
 set_thread_count 8
@@ -32,7 +32,9 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
     set line [string trim $line]
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
-read_rtl -top tdmd -parameter DEROT_WIDTH=$derot_width {*}$sources
+set parameters {}
+if {[llength $argv] > 2} { set parameters [list -parameter DEROT_WIDTH=[lindex $argv 2]] }
+read_rtl -top tdmd {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tdmd_func.sdc
 
 # The RTL's own clock gates have a fixed enable in some places; keep them all.
