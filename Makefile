@@ -2,6 +2,11 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
+include model/model.mk
+include tb/bench.mk
+
 BUILD_DIR ?= build
 export BUILD_DIR
 

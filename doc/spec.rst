@@ -87,7 +87,9 @@ enable from ``scan_en``), ``tdmd_sync`` (two-flop synchronizer) and
 
 The sizing parameter is ``DEROT_WIDTH`` (written W below), the width of the
 table output and of the derotated sample, accepted from 10 to 14. It moves the
-size of the block and not its throughput.
+size of the block and not its throughput. The first synthesis counted 20,743
+logic cells at width 10 and 24,697 at width 14 (buffers and ties aside), so
+the block is built at W = 14, the width nearest the plan's 31,000 cells.
 
 Arithmetic
 ==========
@@ -207,7 +209,7 @@ The erasure threshold of the metal-only change
 ----------------------------------------------
 
 The A1 change zeroes e on its way into the error register while |yI| or |yQ|
-is below the fixed erasure threshold 2^(W-5) (128 at W = 12). A0 leaves the
+is below the fixed erasure threshold 2^(W-5) (512 at W = 14). A0 leaves the
 gate out but keeps its place on the D side of the error register and the setup
 slack that it needs (see *Late changes and spares*).
 
@@ -366,8 +368,11 @@ new transfer. The reload after ``rst_dmd_n`` uses the same path with every
 mask bit set. While a transfer is under way, STATUS.cfg_busy is set and a
 further write waits in wait states.
 
-A copy changes for every unit in the same cycle, and a symbol in flight may
-meet old and new values at different stages. Firmware that needs a change to
+Each datapath takes the copies and the sticky clears through a register of
+its own, because the datapaths lie far from control and from each other. A
+copy therefore reaches every unit of both datapaths in the same cycle, one
+cycle after it changes, and a symbol in flight may meet old and new values at
+different stages. Firmware that needs a change to
 apply from a given symbol stops the stream for 32 cycles before the write and
 resumes once STATUS.cfg_busy is clear.
 

@@ -582,7 +582,7 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the tdmd testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("--derot-width", type=int, default=12)
+    parser.add_argument("--derot-width", type=int, default=14)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()

@@ -4,7 +4,7 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_PYTHON ?= python3
 MODEL_JOBS ?= 2
 MODEL_CASES ?= $(abspath $(MODEL_DIR)/../tests/cases)
-DEROT_WIDTH ?= 12
+DEROT_WIDTH ?= 14
 
 .PHONY: model model-test model-check
 

@@ -365,7 +365,7 @@ class Datapath:
 class Tdmd:
     """Both datapaths, the APB register file and the clk_dmd configuration copies."""
 
-    def __init__(self, width=12):
+    def __init__(self, width=14):
         if not 10 <= width <= 14:
             raise ValueError("DEROT_WIDTH must be 10 to 14")
         self.width = width

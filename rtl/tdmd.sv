@@ -1,7 +1,7 @@
 // TDM demodulator: two datapaths, APB control and the eight SRAMs
 
 module tdmd #(
-  parameter int DEROT_WIDTH = 12
+  parameter int DEROT_WIDTH = 14
 ) (
   input  logic        clk_dmd,
   input  logic        rst_dmd_n,

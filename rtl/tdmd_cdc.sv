@@ -6,7 +6,7 @@
 // tdmd_sync.
 
 module tdmd_cdc #(
-  parameter int DEROT_WIDTH = 12
+  parameter int DEROT_WIDTH = 14
 ) (
   // pclk side
   input  logic        pclk,

@@ -1,7 +1,7 @@
 // One datapath: input stage, carrier loop, estimator, demapper, diversity buffer and lane
 
 module tdmd_datapath #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                   clk,
     input  logic                   rst_n,

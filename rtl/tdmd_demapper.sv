@@ -1,7 +1,7 @@
 // Soft demapper: base LLRs from the derotated sample in L2, overlay LLR from zI in L3
 
 module tdmd_demapper #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

@@ -1,7 +1,7 @@
 // Derotator: stage L1 of the carrier loop, the complex multiply by the conjugate table phase
 
 module tdmd_derotator #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

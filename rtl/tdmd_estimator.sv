@@ -5,7 +5,7 @@
 // next symbol can reach L2 and read it.
 
 module tdmd_estimator #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

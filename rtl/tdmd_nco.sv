@@ -5,7 +5,7 @@
 // the end of that cycle, in time for the carrier's next symbol in L0.
 
 module tdmd_nco #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                          clk,
     input  logic                          rst_n,

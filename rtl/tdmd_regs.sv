@@ -4,7 +4,7 @@
 // update the registers here and CARRIER reads return 0 at once.
 
 module tdmd_regs #(
-  parameter int DEROT_WIDTH = 12
+  parameter int DEROT_WIDTH = 14
 ) (
   input  logic        pclk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // of the cycle.
 
 module tdmd_strip_loop #(
-    parameter int DEROT_WIDTH = 12
+    parameter int DEROT_WIDTH = 14
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
