@@ -344,7 +344,8 @@ read of a CARRIER register completes at once with 0, and STATUS.dmd_reset is
 set through a synchronizer. Configuration writes complete at once and update
 the APB registers only. When ``rst_dmd_n`` ends, the ``clk_dmd`` side loads
 every configuration register from the APB registers, and ``symK_ready`` rises
-only after that load.
+only after that load. With ``presetn`` released, the load takes one transfer,
+so ``symK_ready`` rises within 200 ns of the domain leaving reset.
 
 While ``presetn`` is asserted, ``pready`` is low. The APB registers return to
 their reset values, and the ``clk_dmd`` copies keep what they had until
@@ -433,3 +434,69 @@ Placement Algorithm Based on Cell Inflation*, section 2.4 (Cell Inflation),
 and the corner keeps a partial placement blockage that limits the cell density
 there, as the spread factor of *Congestion Mitigation During Placement*,
 section II, limits the circuits mapped to a region.
+
+Outline from the measured area
+------------------------------
+
+The outline follows from the first synthesis at W = 14 (run r01 of
+``runs/``). We count every flip-flop at the size of its scan twin and allow
+18% for the clock trees, timing repair and the 2% of spare cells. At 53%
+utilization the standard-cell rows must then cover 915,300 um2:
+
+===================================== ===============
+item                                  area
+===================================== ===============
+synthesized cells, flops as scan      411,100 um2
+with 18% growth                       485,100 um2
+rows needed at 53%                    915,300 um2
+eight SRAMs with halos (5 um, 10 um   721,300 um2
+on the pin side)
+===================================== ===============
+
+Each quarter must hold two SRAMs side by side with the 30 um gap between
+them, which takes 873 um with the core margins, so the bounding box is
+1,760 um wide. Its height then follows from three quarters of the box
+holding the rows and the SRAMs: (915,300 + 721,300) / (0.75 x 1,760) gives
+1,240 um.
+
+============================= ============================
+outline                       value
+============================= ============================
+bounding box                  1,760 x 1,240 um
+notch (upper-right quarter)   880 x 620 um
+die area (the L)              1,636,800 um2
+SRAM channel, inner-row gap   60 um, 30 um
+============================= ============================
+
+Clock trees
+===========
+
+The ``clk_dmd`` pin sits on the notch's inner vertical edge just above the
+inner corner, where both datapaths' loops meet, so the tree's root is central
+to its heaviest loads. The SRAM clock pins are balanced against the registers
+that take their read data. IHP's Liberty limits every net, clock nets too, to
+a fanout of 8, so the leaf clusters hold at most eight sinks. ``pclk`` comes in
+on the left edge beside the APB pins and clocks only control.
+
+Late changes and spares
+=======================
+
+A0 is the signed-off design and A1 a metal-only respin with two changes. A0
+provides for both.
+
+* The erasure gate of A1 goes on the D side of the error register as one AND
+  per error bit, with the two magnitude compares beside L2, so it needs no
+  flip-flop. A0 keeps 0.6 ns of setup slack at sign-off on paths into the
+  error register and 0.3 ns on paths out of the derotated register, whose
+  outputs the compares will load.
+* Spare cells make up 2% of the standard-cell area, gates and scan flops, on a
+  grid so that every flip-flop has a spare flop within 150 um. Beside each
+  loop's derotated and error registers stand about 80 spare gates, enough for
+  two compares against a constant at W = 14, one AND per error bit and buffers
+  for the erase signal. Beside control stand four ``pclk`` spare flops and
+  about 20 gates for the sticky flags' edge detection, set, write-one-to-clear
+  and read-back. Spare flops sit on the ``clk_dmd`` and ``pclk`` trees and on
+  the scan chains.
+* The overlay lock summary of each datapath is already synchronized into
+  ``pclk`` and readable in STATUS, and the bits beside it are free for the
+  flags.
