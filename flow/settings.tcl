@@ -32,7 +32,7 @@ set track_pitch_y 0.42
 # The die is an L, its bounding box less the upper-right quarter (the notch). With outline_from_area set,
 # the height follows from the synthesized cell area at the target utilization; the width stays as given.
 set die_width 1760.0
-set die_height 1450.0
+set die_height 1240.0
 set outline_from_area 0
 set core_margin_x 4.8
 set core_margin_y 3.78
