@@ -24,12 +24,12 @@ port                            dir width clock     description
 ``pready``                      out 1     pclk      APB ready
 ``pslverr``                     out 1     pclk      APB error, with ``pready``
 ``symK_valid``                  in  1     clk_dmd   symbol valid, datapath K (0 or 1)
-``symK_ready``                  out 1     clk_dmd   symbol ready, from a register
+``symK_ready``                  out 1     clk_dmd   symbol ready, see note
 ``symK_i``                      in  10    clk_dmd   in-phase sample
 ``symK_q``                      in  10    clk_dmd   quadrature sample
 ``symK_slot``                   in  2     clk_dmd   carrier slot
 ``symK_frame``                  in  1     clk_dmd   first symbol of a frame
-``softK_valid``                 out 1     clk_dmd   lane word valid, from a register
+``softK_valid``                 out 1     clk_dmd   lane word valid, see note
 ``softK_ready``                 in  1     clk_dmd   FEC decoder ready
 ``softK_slot``                  out 2     clk_dmd   carrier slot
 ``softK_frame``                 out 1     clk_dmd   first symbol of a frame
@@ -44,7 +44,10 @@ port                            dir width clock     description
 ``scan_out``                    out 8               scan chain outputs
 =============================== === ===== ========= =========================================
 
-Symbol and soft-bit ports follow the valid/ready rule: a transfer happens on a
+``symK_ready`` and ``softK_valid`` each come from a register gated by the
+last stage of the ``clk_dmd`` reset synchronizer, so that they close one edge
+before the domain enters reset. Symbol and soft-bit ports follow the
+valid/ready rule: a transfer happens on a
 rising edge of ``clk_dmd`` where valid and ready are both high. A source holds
 its word and valid until the transfer. Samples and LLRs are two's complement.
 The LLR fields are in the range -15 to +15, and a positive LLR stands for

@@ -65,10 +65,10 @@ module tdmd #(
 
   // Resets
 
-  logic dmd_open_next;
+  logic dmd_port_open;
   logic dmd_open_now;
   logic dmd_reset_n;
-  logic apb_open_next;
+  logic apb_port_open;
   logic apb_open_now;
   logic apb_reset_n;
 
@@ -76,7 +76,7 @@ module tdmd #(
     .clk        (clk_dmd),
     .reset_in_n (rst_dmd_n),
     .scan_mode  (scan_mode),
-    .open_next  (dmd_open_next),
+    .port_open  (dmd_port_open),
     .open_now   (dmd_open_now),
     .reset_n    (dmd_reset_n)
   );
@@ -85,7 +85,7 @@ module tdmd #(
     .clk        (pclk),
     .reset_in_n (presetn),
     .scan_mode  (scan_mode),
-    .open_next  (apb_open_next),
+    .port_open  (apb_port_open),
     .open_now   (apb_open_now),
     .reset_n    (apb_reset_n)
   );
@@ -219,7 +219,7 @@ module tdmd #(
     .carrier_data      (carrier_data),
     .clk_dmd           (clk_dmd),
     .dmd_rst_n         (dmd_reset_n),
-    .dmd_open_next     (dmd_open_next),
+    .dmd_port_open     (dmd_port_open),
     .run               (run),
     .early_b           (early_b),
     .kp_shift0         (kp_shift0),
@@ -247,6 +247,20 @@ module tdmd #(
     .carrier_lock      (carrier_lock)
   );
 
+  // Port gates
+  // The ready and valid registers close one edge before the domain enters
+  // reset because the synchronizer's last stage gates them here; a register
+  // behind it would close them on the reset's own edge.
+  logic datapath0_sym_ready;
+  logic datapath0_soft_valid;
+  logic datapath1_sym_ready;
+  logic datapath1_soft_valid;
+
+  assign sym0_ready = datapath0_sym_ready & dmd_port_open;
+  assign soft0_valid = datapath0_soft_valid & dmd_port_open;
+  assign sym1_ready = datapath1_sym_ready & dmd_port_open;
+  assign soft1_valid = datapath1_soft_valid & dmd_port_open;
+
   // Datapath 0
 
   logic [3:0]   sram_enable0;
@@ -263,12 +277,12 @@ module tdmd #(
     .run                (run),
     .scan_en            (scan_en),
     .sym_valid          (sym0_valid),
-    .sym_ready          (sym0_ready),
+    .sym_ready          (datapath0_sym_ready),
     .sym_i              (sym0_i),
     .sym_q              (sym0_q),
     .sym_slot           (sym0_slot),
     .sym_frame          (sym0_frame),
-    .soft_valid         (soft0_valid),
+    .soft_valid         (datapath0_soft_valid),
     .soft_ready         (soft0_ready),
     .soft_slot          (soft0_slot),
     .soft_frame         (soft0_frame),
@@ -322,12 +336,12 @@ module tdmd #(
     .run                (run),
     .scan_en            (scan_en),
     .sym_valid          (sym1_valid),
-    .sym_ready          (sym1_ready),
+    .sym_ready          (datapath1_sym_ready),
     .sym_i              (sym1_i),
     .sym_q              (sym1_q),
     .sym_slot           (sym1_slot),
     .sym_frame          (sym1_frame),
-    .soft_valid         (soft1_valid),
+    .soft_valid         (datapath1_soft_valid),
     .soft_ready         (soft1_ready),
     .soft_slot          (soft1_slot),
     .soft_frame         (soft1_frame),
@@ -455,6 +469,6 @@ module tdmd #(
 
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, dmd_open_now, apb_open_next};
+  assign unused_inputs = ^{scan_in, dmd_open_now, apb_port_open};
 
 endmodule

@@ -43,7 +43,7 @@ module tdmd_cdc #(
   // clk_dmd side
   input  logic        clk_dmd,
   input  logic        dmd_rst_n,
-  input  logic        dmd_open_next,
+  input  logic        dmd_port_open,
   output logic        run,
 
   output logic [3:0]  early_b,
@@ -94,7 +94,7 @@ module tdmd_cdc #(
     if (!dmd_rst_n) begin
       in_reset <= 1'b1;
     end else begin
-      in_reset <= ~dmd_open_next;
+      in_reset <= ~dmd_port_open;
     end
   end
 
@@ -256,20 +256,20 @@ module tdmd_cdc #(
 
   // reload after reset
   //
-  // A pulse on rst_dmd_n of one cycle lets open_next rise again on the edge
+  // A pulse on rst_dmd_n of one cycle lets port_open rise again on the edge
   // at which the domain enters reset. We set reload_pending as soon as
-  // open_next falls, so run stays low through that edge.
+  // port_open falls, so run stays low through that edge.
   always_ff @(posedge clk_dmd or negedge dmd_rst_n) begin
     if (!dmd_rst_n) begin
       reload_pending <= 1'b1;
-    end else if (!dmd_open_next) begin
+    end else if (!dmd_port_open) begin
       reload_pending <= 1'b1;
     end else if (take && transfer_reload) begin
       reload_pending <= 1'b0;
     end
   end
 
-  assign run = dmd_open_next & ~reload_pending;
+  assign run = dmd_port_open & ~reload_pending;
 
   // Status bits
 

@@ -4,13 +4,15 @@ module tdmd_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic scan_mode,
-  output logic open_next,
+  output logic port_open,
   output logic open_now,
   output logic reset_n
 );
 
   // The raw reset only feeds the D pin of s1, so the domain enters reset on
   // the third edge as well as leaving it there. The clock must run meanwhile.
+  // s1 and s2 form the synchronizer proper. Only s2 fans out, closing the
+  // ports one edge before s3 puts the domain into reset.
   logic s1;
   logic s2;
   logic s3;
@@ -22,7 +24,7 @@ module tdmd_reset_sync (
   end
 
   // scan bypass
-  assign open_next = scan_mode ? reset_in_n : s1;
+  assign port_open = scan_mode ? reset_in_n : s2;
   assign open_now  = scan_mode ? reset_in_n : (s2 & s3);
   assign reset_n   = scan_mode ? reset_in_n : s3;
 
