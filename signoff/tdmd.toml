@@ -3,10 +3,11 @@ include = "signoff/tdmd.limits.toml"
 design = "design.json"
 
 [vars]
+synthesis = "build/synth"
 layout = "build/final"
 
 [files]
-synth = "build/synth/tdmd_synth.v"
+synth = "$synthesis/tdmd_synth.v"
 def = "$layout/tdmd.def"
 gds = "$layout/tdmd.gds"
 
