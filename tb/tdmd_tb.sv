@@ -22,6 +22,7 @@ module tdmd_tb;
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int RELOAD_LIMIT = 200;
+  localparam real RELOAD_BOUND_NS = 200.0;
   localparam int STATUS_POLL_LIMIT = 200;
   localparam int CONFIG_SETTLE = 40;
   localparam int RATE_START = 500;
@@ -301,6 +302,50 @@ module tdmd_tb;
     $fclose(handle);
   endfunction
 
+  // Live writes: the script line of the write and how many port 0 symbols of
+  // the next send go first. A word inside a live write's window may instead
+  // have its form under the roles before the write, keyed by port and word.
+  int live_start [int];
+  logic [19:0] old_word [int];
+  int old_window [int];
+  int window_first [int];
+
+  function automatic int word_key(int port, int index);
+    return (port << 24) | index;
+  endfunction
+
+  function automatic void load_live();
+    int handle;
+    int line_number;
+    string line;
+    string op;
+    int script_line, start, port, index, number, key;
+    int unsigned slot, frame, base0, base1, overlay, overlay_valid, combined;
+    handle = open_case_file("live.txt");
+    line_number = 0;
+    while ($fgets(line, handle) != 0) begin
+      line_number++;
+      if ($sscanf(line, "%s", op) != 1 || op[0] == "#")
+        continue;
+      if (op == "live" && $sscanf(line, "%s %d %d", op, script_line, start) == 3 && start > 0) begin
+        live_start[script_line] = start;
+      end else if (op == "either"
+                   && $sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h", op, port, index, number,
+                              slot, frame, base0, base1, overlay, overlay_valid, combined) == 11
+                   && port >= 0 && port < 2 && index >= 0 && index < expected[port].size() && number >= 0
+                   && slot <= 3 && frame <= 1 && base0 <= 'h1F && base1 <= 'h1F && overlay <= 'h1F
+                   && overlay_valid <= 1 && combined <= 1) begin
+        key = word_key(port, index);
+        old_word[key] = {slot[1:0], frame[0], base0[4:0], base1[4:0], overlay[4:0], overlay_valid[0], combined[0]};
+        old_window[key] = number;
+        if (!window_first.exists(word_key(port, number)))
+          window_first[word_key(port, number)] = index;
+      end else
+        fail($sformatf("live.txt line %0d is not a live write or word: %s", line_number, line));
+    end
+    $fclose(handle);
+  endfunction
+
   function automatic void load_params();
     int handle;
     string line;
@@ -375,11 +420,33 @@ module tdmd_tb;
             soft_overlay_valid[port], soft_combined[port]};
   endfunction
 
+  int window_seen [2] = '{-1, -1};
+  bit window_new [2] = '{1'b0, 1'b0};
+
   function automatic void check_word(int port, logic [19:0] word);
     logic [19:0] wanted;
+    int index;
+    int key;
     if (received[port] >= segment_size(port))
       fail($sformatf("lane %0d gave an extra word in segment %0d after %0d words: %s", port, segment, received[port], word_text(word)));
-    wanted = expected[port][segment_starts[port][segment] + received[port]];
+    index = segment_starts[port][segment] + received[port];
+    wanted = expected[port][index];
+    key = word_key(port, index);
+    if (old_word.exists(key)) begin
+      if (old_window[key] != window_seen[port]) begin
+        window_seen[port] = old_window[key];
+        window_new[port] = 1'b0;
+      end
+      if (word === wanted && !window_new[port]) begin
+        window_new[port] = 1'b1;
+        note($sformatf("lane %0d took live write %0d from word %0d of its window", port, old_window[key],
+                       index - window_first[word_key(port, old_window[key])]));
+      end else if (word === old_word[key] && !window_new[port])
+        wanted = word;
+      else if (word === old_word[key])
+        fail($sformatf("lane %0d word %0d is in its form before live write %0d, after a word in the form after it", port, index,
+                       old_window[key]));
+    end
     if (word !== wanted)
       fail($sformatf("lane %0d segment %0d word %0d mismatch\n  expected %s\n  received %s", port, segment, received[port],
                      word_text(wanted), word_text(word)));
@@ -396,6 +463,13 @@ module tdmd_tb;
   int dmd_after_release = -1;
   bit dmd_trusted = 1'b0;
 
+  // In scan mode the resets bypass their synchronizers, so the ports must be
+  // closed from the second edge after a fall (the value left by the first).
+  bit scan_dmd_reset = 1'b0;
+  int scan_dmd_edges = 0;
+  bit scan_apb_reset = 1'b0;
+  int scan_apb_edges = 0;
+
   bit apb_window = 1'b1;
   int apb_after_fall = 0;
   int apb_after_release = -1;
@@ -408,12 +482,26 @@ module tdmd_tb;
     rst_dmd_n = 1'b0;
   endtask
 
+  // The reload is timed from the edge on which the domain leaves reset, and
+  // only when presetn stays released through it.
+  real dmd_left_time = 0.0;
+  real ready_rise_time [2] = '{0.0, 0.0};
+  bit reload_timed = 1'b0;
+
+  always @(posedge sym_ready[0])
+    ready_rise_time[0] = $realtime;
+
+  always @(posedge sym_ready[1])
+    ready_rise_time[1] = $realtime;
+
   task automatic raise_rst_dmd();
     dmd_after_release = 0;
+    reload_timed = presetn && !apb_window;
     rst_dmd_n = 1'b1;
   endtask
 
   task automatic drop_presetn();
+    reload_timed = 1'b0;
     apb_window = 1'b1;
     apb_after_fall = 0;
     apb_after_release = -1;
@@ -457,11 +545,19 @@ module tdmd_tb;
       dmd_after_fall++;
       if (dmd_after_release >= 0)
         dmd_after_release++;
+      if (dmd_after_release == 3)
+        dmd_left_time = $realtime;
       closed = dmd_after_fall >= 3 && (dmd_after_release < 0 || dmd_after_release <= 4);
       if (dmd_after_fall >= 3)
         dmd_trusted = 1'b1;
       if (dmd_after_release >= 4)
         dmd_window = 1'b0;
+    end
+    if (scan_dmd_reset) begin
+      scan_dmd_edges++;
+      if (scan_dmd_edges >= 2 && (sym_ready != 2'b00 || soft_valid != 2'b00))
+        fail($sformatf("symK_ready is %b and softK_valid %b on the clk_dmd edge %0d after rst_dmd_n fell in scan mode",
+                       sym_ready, soft_valid, scan_dmd_edges));
     end
     if (closed) begin
       if (sym_ready != 2'b00)
@@ -579,6 +675,11 @@ module tdmd_tb;
 
   // APB monitor
   always @(posedge pclk) begin
+    if (scan_apb_reset) begin
+      scan_apb_edges++;
+      if (scan_apb_edges >= 2 && pready)
+        fail($sformatf("pready is high on the pclk edge %0d after presetn fell in scan mode", scan_apb_edges));
+    end
     if (apb_window) begin
       apb_after_fall++;
       if (apb_after_release >= 0)
@@ -847,10 +948,25 @@ module tdmd_tb;
 
   initial forever begin
     @(posedge rst_dmd_n);
+    if (scan_mode)
+      continue;
     after_reset_done = 1'b0;
     check_apb_after_dmd_reset();
     after_reset_done = 1'b1;
   end
+
+  task automatic check_reload_time();
+    real delay [2];
+    for (int port = 0; port < 2; port++) begin
+      delay[port] = ready_rise_time[port] - dmd_left_time;
+      if (delay[port] <= 0.0)
+        fail($sformatf("symK_ready of port %0d rose before the clk_dmd domain left reset", port));
+      else if (delay[port] > RELOAD_BOUND_NS)
+        fail($sformatf("symK_ready of port %0d rose %0.1f ns after the clk_dmd domain left reset, more than %0.0f ns",
+                       port, delay[port], RELOAD_BOUND_NS));
+    end
+    note($sformatf("reload: symK_ready rose %0.1f and %0.1f ns after the clk_dmd domain left reset", delay[0], delay[1]));
+  endtask
 
   task automatic wait_ports_open();
     int cycles;
@@ -861,6 +977,8 @@ module tdmd_tb;
       if (cycles > RELOAD_LIMIT)
         fail($sformatf("symK_ready is %b %0d clk_dmd cycles after rst_dmd_n was released", {ready_seen[1], ready_seen[0]}, RELOAD_LIMIT));
     end
+    if (reload_timed)
+      check_reload_time();
     @(negedge clk_dmd);
     steady = '{1'b0, 1'b0};
     while (!after_reset_done)
@@ -944,6 +1062,30 @@ module tdmd_tb;
     end
   endtask
 
+  // The write starts while the next send runs, so it takes effect at a symbol
+  // that the bench does not choose.
+  task automatic run_live_config(logic [11:0] address, logic [31:0] data, int start, int count0, int count1);
+    logic [31:0] status;
+    int first;
+    int slot;
+    wait_issued();
+    apb_read(ADDR_STATUS, status, 0);
+    if (status[1])
+      fail($sformatf("STATUS.cfg_busy is set before a live write (STATUS %h)", status));
+    first = next_index[0];
+    issue(count0, count1);
+    while (next_index[0] < first + start)
+      @(negedge clk_dmd);
+    apb_write(address, data, 0, 1'b1);
+    wait_issued();
+    wait_config_done();
+    slot = config_slot(address);
+    if (slot >= 0) begin
+      config_shadow[slot] = data & CONFIG_MASK[slot];
+      apb_check(address, config_shadow[slot], 32'hFFFF_FFFF, 0);
+    end
+  endtask
+
   task automatic run_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask);
     wait_issued();
     repeat (CONFIG_SETTLE) @(posedge clk_dmd);
@@ -1004,6 +1146,51 @@ module tdmd_tb;
     quiet_holders--;
   endtask
 
+  // Scan mode with scan_en low, at the end of a run. The specification gives no
+  // reload time in scan mode, so symK_ready is left unchecked after the release.
+  task automatic check_scan_bypass();
+    logic [31:0] status;
+    current_command = "scan mode";
+    quiet_holders++;
+    @(negedge clk_dmd);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // presetn, with an ID read in the first pclk cycle after the release
+    random_phase(PCLK_PERIOD_NS);
+    scan_apb_edges = 0;
+    scan_apb_reset = 1'b1;
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    random_phase(PCLK_PERIOD_NS);
+    scan_apb_reset = 1'b0;
+    presetn = 1'b1;
+    shadow_reset();
+    apb_check(ADDR_ID, id_value(), 32'hFFFF_FFFF, 0, 1'b1);
+    check_config_values();
+
+    // rst_dmd_n
+    @(posedge clk_dmd);
+    random_phase(period_ns);
+    scan_dmd_edges = 0;
+    scan_dmd_reset = 1'b1;
+    rst_dmd_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_read(ADDR_STATUS, status, 0);
+    if (!status[0])
+      fail($sformatf("STATUS.dmd_reset reads 0 during rst_dmd_n in scan mode (STATUS %h)", status));
+    @(posedge clk_dmd);
+    random_phase(period_ns);
+    scan_dmd_reset = 1'b0;
+    rst_dmd_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_read(ADDR_STATUS, status, 0);
+    if (status[0])
+      fail($sformatf("STATUS.dmd_reset still set six pclk cycles after rst_dmd_n rose in scan mode (STATUS %h)", status));
+    run_idle(RELOAD_LIMIT);
+    quiet_holders--;
+  endtask
+
   task automatic run_script();
     for (int index = 0; index < command_op.size(); index++) begin
       logic [31:0] args [4];
@@ -1016,7 +1203,15 @@ module tdmd_tb;
         end
         "reset_dmd": run_reset_dmd(args[0], args[1], args[2], args[3], index + 1);
         "reset_apb": run_reset_apb(args[0], args[1], args[2], args[3]);
-        "config": run_config(args[0][11:0], args[1]);
+        "config": begin
+          if (live_start.exists(command_line[index])) begin
+            if (index + 1 >= command_op.size() || command_op[index + 1] != "send")
+              fail("a live write is not followed by a send");
+            run_live_config(args[0][11:0], args[1], live_start[command_line[index]], command_arg[index + 1][0], command_arg[index + 1][1]);
+            index++;
+          end else
+            run_config(args[0][11:0], args[1]);
+        end
         "read": run_read(args[0][11:0], args[1], args[2]);
         "idle": run_idle(args[0]);
         "drain": run_drain();
@@ -1076,11 +1271,14 @@ module tdmd_tb;
     load_expected(0);
     load_expected(1);
     load_script();
+    load_live();
     check_case();
 
     initial_reset();
     run_script();
     finish_run();
+    if (test_name == "reset_apb")
+      check_scan_bypass();
     if (!failed)
       $display("BENCH PASS");
     $finish;
