@@ -7,8 +7,15 @@ THREADS := 8
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
-# floorplan, power grid and placement
+# floorplan, power grid, placement, clock trees and routing
 PNR := laypnr -exit
+
+# The router's own commands and options, which the flow's scripts call through hooks
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # equivalence of a flow netlist with the RTL
 EQUIV := tools/equiv.sh
+
+# four-state simulation of a file list, for the scan shift and unknown-value checks
+SIM := tools/sim.sh
