@@ -1,4 +1,4 @@
-# tdmd build: synthesis through placement, pictures and the placed-design checks
+# tdmd build: synthesis to GDS, pictures, the placed-design checks and sign-off
 
 include tools/tools.mk
 
@@ -12,18 +12,21 @@ export BUILD_DIR
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/tdmd_synth.v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/tdmd.odb
 PDN_DB := $(BUILD_DIR)/pdn/tdmd.odb
 PLACE_DB := $(BUILD_DIR)/place/tdmd.odb
+CTS_DB := $(BUILD_DIR)/cts/tdmd.odb
+ROUTE_DB := $(BUILD_DIR)/route/tdmd.odb
+FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place picture check-placed check-placed-bad early equiv
+.PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-signoff
 
 all: place picture check-placed
 
@@ -31,6 +34,9 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+gds: $(FINAL_GDS)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json
 	mkdir -p $(BUILD_DIR)/synth
@@ -43,11 +49,22 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_replace.tcl $(FLO
 $(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON)
 	$(call run,$(PNR) flow/pdn.tcl,$(BUILD_DIR)/pdn/pdn.log)
 
-$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
 	$(call run,$(PNR) flow/place.tcl,$(BUILD_DIR)/place/place.log)
 
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run,$(PNR) flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run,$(PNR) flow/route.tcl,$(BUILD_DIR)/route/route.log)
+
+$(FINAL_GDS): $(ROUTE_DB) flow/gds.py
+	mkdir -p $(BUILD_DIR)/final
+	cp $(BUILD_DIR)/route/tdmd.def $(BUILD_DIR)/route/tdmd.v $(BUILD_DIR)/route/tdmd.spef $(BUILD_DIR)/final/
+	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final/tdmd.def $@,$(BUILD_DIR)/final/gds.log)
+
 # pictures
-picture: $(BUILD_DIR)/floorplan/tdmd.png $(BUILD_DIR)/pdn/tdmd.png $(BUILD_DIR)/place/tdmd.png
+picture: $(foreach stage,floorplan pdn place cts route,$(BUILD_DIR)/$(stage)/tdmd.png)
 
 $(BUILD_DIR)/%/tdmd.png: $(BUILD_DIR)/%/tdmd.odb flow/picture.tcl
 	$(call run,STAGE=$* $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/$*/picture.log)
@@ -63,6 +80,16 @@ check-placed-bad: $(PLACE_DB) scripts/check_placed.tcl
 	! PLACED_DEF=$(BUILD_DIR)/place/tdmd_flipped.def $(VIEWER) scripts/check_placed.tcl > $(BUILD_DIR)/place/check_placed_flipped.log 2>&1
 	grep -E '^FAIL +u_sram0' $(BUILD_DIR)/place/check_placed_flipped.log
 
+# spares on the routed design: reach of the flops, ties and dont_touch of the gates
+check-spares: $(ROUTE_DB) flow/check_spares.tcl
+	$(call run,STAGE=route $(PNR) flow/check_spares.tcl,$(BUILD_DIR)/route/check_spares.log)
+	cat $(BUILD_DIR)/route/spare_reach.rpt
+
+# The check must fail when the reach is cut to 20 um.
+check-spares-bad: $(ROUTE_DB) flow/check_spares.tcl
+	! STAGE=route SPARE_REACH=20 $(PNR) flow/check_spares.tcl > $(BUILD_DIR)/route/check_spares_20um.log 2>&1
+	grep '^FAIL' $(BUILD_DIR)/route/spare_reach_20um.rpt
+
 # equivalence of the stitched placed netlist with the RTL
 equiv: $(PLACE_DB)
 	$(call run,$(EQUIV) $(BUILD_DIR)/place/tdmd.v $(BUILD_DIR)/synth/stages,$(BUILD_DIR)/place/equiv.log)
@@ -71,3 +98,90 @@ equiv: $(PLACE_DB)
 # constraints of every mode on the placed design, before routing
 early: $(PLACE_DB)
 	signoff run signoff/tdmd.toml --early $(BUILD_DIR)/place/tdmd.def
+
+# ---------------------------------------------------------------------------
+# Own sign-off checks: scan shift, unknown values after reset, layout targets
+# ---------------------------------------------------------------------------
+
+FINAL_DEF ?= $(BUILD_DIR)/final/tdmd.def
+FINAL_NETLIST ?= $(BUILD_DIR)/final/tdmd.v
+FINAL_SPEF ?=
+SCAN_CHAINS ?= $(BUILD_DIR)/place/scan_chains.txt
+SPARE_MAP ?= $(BUILD_DIR)/place/spare_map.tsv
+XCHECK_DESIGN ?=
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+.PHONY: own-checks scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad check-targets check-targets-bad
+
+own-checks: scan-sim xcheck-sim check-targets
+
+scan-sim:
+	scripts/scan_shift_sim.py --simulator $(SIM) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_sim $(FINAL_NETLIST)
+
+# The simulation must fail when the report gives chain 2 one flop more than it has, and when scan_out[3] is inverted.
+scan-sim-bad:
+	rm -rf $(CHECKS_DIR)/scan_sim_bad
+	mkdir -p $(CHECKS_DIR)/scan_sim_bad
+	awk '$$1 == 2 { $$3 += 1 } 1' $(SCAN_CHAINS) > $(CHECKS_DIR)/scan_sim_bad/scan_chains.txt
+	! scripts/scan_shift_sim.py --simulator $(SIM) --chains $(CHECKS_DIR)/scan_sim_bad/scan_chains.txt \
+	    --work $(CHECKS_DIR)/scan_sim_bad/long $(FINAL_NETLIST) > $(CHECKS_DIR)/scan_sim_bad/long.log
+	grep -E '^FAIL +chain 2 .*follows length' $(CHECKS_DIR)/scan_sim_bad/long.log
+	perl -0pe 's/sg13g2_buf_(\d+)(\s[^;]*?)\.X\(scan_out\[3\]\)/sg13g2_inv_$$1$$2.Y(scan_out[3])/' $(FINAL_NETLIST) \
+	    > $(CHECKS_DIR)/scan_sim_bad/inverted.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/scan_sim_bad/inverted.v
+	! scripts/scan_shift_sim.py --simulator $(SIM) --chains $(SCAN_CHAINS) \
+	    --work $(CHECKS_DIR)/scan_sim_bad/inverted $(CHECKS_DIR)/scan_sim_bad/inverted.v > $(CHECKS_DIR)/scan_sim_bad/inverted.log
+	grep -E '^FAIL +chain 3 .*other polarity' $(CHECKS_DIR)/scan_sim_bad/inverted.log
+
+# on the RTL, or on a netlist given as XCHECK_DESIGN
+xcheck-sim:
+	scripts/xcheck_sim.py --simulator $(SIM) --work $(CHECKS_DIR)/xcheck_sim $(XCHECK_DESIGN)
+
+# The check must fail on a copy of the RTL whose LOCK register has lost the reset of its lock_on field.
+xcheck-sim-bad:
+	rm -rf $(CHECKS_DIR)/xcheck_bad
+	mkdir -p $(CHECKS_DIR)/xcheck_bad
+	cp -r rtl $(CHECKS_DIR)/xcheck_bad/rtl
+	sed -i "/^ *lock_on *<= 16'h0100;/d" $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_regs.sv
+	! cmp -s rtl/tdmd_regs.sv $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_regs.sv
+	! scripts/xcheck_sim.py --simulator $(SIM) --work $(CHECKS_DIR)/xcheck_bad/sim \
+	    $(addprefix $(CHECKS_DIR)/xcheck_bad/,$(RTL_FILES)) > $(CHECKS_DIR)/xcheck_bad/result.log
+	grep -E '^FAIL +prdata' $(CHECKS_DIR)/xcheck_bad/result.log
+
+check-targets:
+	$(call run,FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_targets.log
+
+# The check must fail on a layout whose spare flops lost their names.
+check-targets-bad:
+	mkdir -p $(CHECKS_DIR)/check_targets_bad
+	sed -e 's/spare_flop_/extra_flop_/g' $(FINAL_DEF) > $(CHECKS_DIR)/check_targets_bad/tdmd.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/check_targets_bad/tdmd.def
+	! FINAL_DEF=$(CHECKS_DIR)/check_targets_bad/tdmd.def SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl \
+	    > $(CHECKS_DIR)/check_targets_bad/check_targets.log 2>&1
+	grep -E '^FAIL +spare flop within 150 um' $(CHECKS_DIR)/check_targets_bad/check_targets.log
+
+# sign-off
+# A whole run takes tens of minutes and most of the machine, so runs queue on a lock, one at a time. The quick
+# run judges slack and electrical limits alone, in a few minutes, between layouts.
+# The project's own checks run first; sign-off runs whatever they give, and either failing fails the target.
+# No recipe line that runs sign-off may call make, because make -n runs such lines.
+SIGNOFF_LOCK := $(BUILD_DIR)/signoff/.lock
+
+signoff: $(FINAL_GDS)
+	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
+	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
+	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --out $(BUILD_DIR)/signoff/tdmd > $(BUILD_DIR)/signoff/tdmd.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD_DIR)/signoff/tdmd.log; exit $$status
+	$(MAKE) a1-signoff
+	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
+
+# A1 reserves on the extraction of the last whole sign-off run
+a1-signoff:
+	$(call run,$(PNR) flow/a1_signoff.tcl,$(BUILD_DIR)/final/a1_signoff.log)
+	cat $(BUILD_DIR)/final/a1_reserve_signoff.rpt
+
+signoff-quick: $(FINAL_GDS)
+	mkdir -p $(BUILD_DIR)/signoff
+	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --only slack,electrical --out $(BUILD_DIR)/signoff/quick > $(BUILD_DIR)/signoff/quick.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD_DIR)/signoff/quick.log; exit $$status

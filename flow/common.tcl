@@ -2,11 +2,65 @@
 
 source flow/settings.tcl
 
+# Commands and options of a particular tool come from the hook file that tools/ names; without one, none run.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+
+proc hook {name args} {
+    if {[info commands ::hook_$name] eq ""} { return {} }
+    ::hook_$name {*}$args
+}
+
 proc read_libraries {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Stages after placement time every mode at both corners, each pair as a scene.
+proc load_stage_scenes {stage {tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    foreach lib [concat $::slow_libs $::fast_libs] { read_liberty $lib }
+    read_db $::build_dir/$stage/$::top.odb
+    foreach {mode sdc} $::mode_sdcs {
+        read_sdc -mode $mode $sdc
+        if {$tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    foreach mode [dict keys $::mode_sdcs] {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    source $::platform_dir/setRC.tcl
+    set_thread_count $::threads
+    hook after_load
+}
+
+# Once the tree stands, port budgets count from its mean arrival, so every mode's constraints are read again.
+proc reread_constraints {} {
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::mode_sdcs {
+        set_mode $mode
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::mode_sdcs 0]
+}
+
+# Sign-off judges slew and load on nets that case analysis holds constant too, such as the inverted scan_mode
+# that reaches every SRAM, so electrical repair runs with the test controls free.
+proc repair_design_all_nets {} {
+    foreach mode [dict keys $::mode_sdcs] {
+        set_mode $mode
+        unset_case_analysis [get_ports $::test_control_ports]
+    }
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin {*}[hook repair_design_options]
+    reread_constraints
 }
 
 proc stage_dir {stage} {
@@ -40,7 +94,7 @@ proc report_stage {stage} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isCore]} { set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}] }
+        if {[$master isCore] && [$master getType] ne "CORE_SPACER"} { set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}] }
     }
     set rows_area 0.0
     foreach row [$block getRows] {

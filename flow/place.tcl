@@ -1,6 +1,7 @@
-# tdmd placement: global placement, scan stitching, repair and detailed placement
+# tdmd placement: global placement, spares, scan stitching, repair and detailed placement
 
 source flow/common.tcl
+source flow/reports.tcl
 load_stage pdn
 set dir [stage_dir place]
 
@@ -13,6 +14,8 @@ remove_buffers
 # first global placement, for the places of the scan flops
 global_placement -density $place_density -random_seed $place_seed
 
+# spares join the chains, so they come first
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # port buffers
@@ -25,11 +28,11 @@ global_connect
 
 # buffer trees for scan_en and the resets, then timing-driven placement from there
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook repair_design_options]
 global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[hook repair_design_options]
 detailed_placement
 improve_placement -random_seed $place_seed
 check_placement -verbose
@@ -38,11 +41,12 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # congestion
-check_routability -report_file $dir/congestion.rpt
+hook congestion $dir/congestion.rpt
 
 estimate_parasitics -placement
 save_stage place
 report_stage place
+write_spare_map $dir/spare_map.tsv $dir/spare_reach.rpt
 
 # static drop at default activity, fed from the TopMetal1 pins
 tee -quiet -file $dir/ir.rpt {analyze_power_grid -net VDD -source_type STRAPS}

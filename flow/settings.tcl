@@ -16,7 +16,11 @@ set sram_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list \
     $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $pdk_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set func_sdc constraints/tdmd_func.sdc
+set mode_sdcs [list func $func_sdc shift constraints/tdmd_shift.sdc]
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_* sg13g2_sdfbbp_* sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
@@ -83,7 +87,62 @@ set scan_chains_dmd 7
 set scan_chains_apb 1
 set scan_strip_height 60.0
 set scan_async_ports {rst_dmd_n presetn}
+set test_control_ports {scan_en scan_mode}
 
 # placement
 set place_density 0.62
 set place_seed 1
+
+# placement: spares
+# Gates and flops take 2% of the routed cell area. The tree, repairs and hold buffers add about 13% to the
+# cells after the first placement, so the share is taken of that area grown by 16%. The grid pitch keeps each
+# register within 127 um of a spare flop and leaves 23 um for the cells to move in later placement.
+set spare_area_share 0.02
+set spare_area_growth 1.16
+set spare_flop_cell sg13g2_sdfrbpq_1
+set spare_flop_reach 150.0
+set spare_reach_margin 20.0
+set spare_grid_pitch 180.0
+set spare_grid_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2}
+set spare_derotated_gates [concat \
+    [lrepeat 8 sg13g2_xor2_1] [lrepeat 6 sg13g2_nor2_1] [lrepeat 6 sg13g2_nand2_1] [lrepeat 4 sg13g2_inv_1] \
+    [lrepeat 4 sg13g2_and2_1] [lrepeat 4 sg13g2_or2_1] [lrepeat 4 sg13g2_a21oi_1] [lrepeat 2 sg13g2_mux2_1] [lrepeat 2 sg13g2_buf_2]]
+set spare_error_gates [concat \
+    [lrepeat 16 sg13g2_and2_1] [lrepeat 4 sg13g2_nand2_1] [lrepeat 4 sg13g2_nor2_1] [lrepeat 4 sg13g2_inv_1] \
+    [lrepeat 4 sg13g2_buf_2] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_or2_1] [lrepeat 2 sg13g2_xor2_1] [lrepeat 2 sg13g2_mux2_1]]
+set spare_control_gates [concat \
+    [lrepeat 3 sg13g2_nand2_1] [lrepeat 3 sg13g2_nor2_1] [lrepeat 3 sg13g2_inv_1] [lrepeat 3 sg13g2_and2_1] \
+    [lrepeat 2 sg13g2_or2_1] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_mux2_1] sg13g2_xor2_1 sg13g2_buf_2]
+set spare_control_flops 4
+
+# A1 reserves: setup slack at the slow corner into the error registers and out of the derotated ones
+set a1_error_reserve 0.6
+set a1_derotated_reserve 0.3
+
+# clock trees
+# IHP's Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster drives eight sinks at most.
+# Root buffers stand at most 300 um apart. At 160 um clk_dmd took 957 buffers in 19 levels and 2.0 ns of
+# latency, at 300 um 569 buffers and 1.4 ns. The skew bound keeps the routed tree within the 0.2 ns that the
+# layout targets allow; at 0.25 it came out at 0.21 ns.
+set cts_cluster_size 8
+set cts_buffer_distance 300.0
+set cts_max_skew 0.15
+set cts_tiny_buffer sg13g2_buf_4
+
+# repair after the tree
+# Hold into the SRAMs needed 0.1 ns of margin at the fast corner, and the same margin serves the registers.
+# Sign-off extracts the slow corner at its largest RC, which read a die-wide enable net 9% over its slew
+# limit where the flow's extraction had it within, so slew and load keep 20% in hand.
+set setup_margin 0.0
+set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
+
+# routing
+# Less capacity on the lower layers keeps detailed routing out of crowded Metal2 and Metal3; a flat 0.2
+# took twice as long on IHP blocks of this size.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_seed 0

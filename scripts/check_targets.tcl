@@ -1,0 +1,222 @@
+# Holds the final tdmd layout to the targets that sign-off does not measure; exits 1 on any miss.
+# Run as: openroad -exit scripts/check_targets.tcl with FINAL_DEF set (SPARE_MAP and FINAL_SPEF optional)
+
+source flow/settings.tcl
+
+set failures 0
+proc result {ok item figure} {
+    global failures
+    puts [format "%-5s %-36s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
+    if {!$ok} { incr failures }
+}
+proc finish {} {
+    global failures
+    puts "check_targets: $failures failed"
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# inputs
+set def_file [expr {[info exists ::env(FINAL_DEF)] ? $::env(FINAL_DEF) : "$build_dir/final/tdmd.def"}]
+set spare_map [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : "$build_dir/place/spare_map.tsv"}]
+set spef_file [expr {[info exists ::env(FINAL_SPEF)] ? $::env(FINAL_SPEF) : ""}]
+foreach path [list $def_file $spare_map $spef_file] {
+    if {$path ne "" && ![file isfile $path]} { result 0 "input $path" "missing" }
+}
+if {![file isfile $def_file]} { finish }
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {$value / double($::dbu)} }
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# utilization
+# Rows are cut around the SRAMs and their halos and stop at the notch, so they are the standard-cell area.
+set cell_area 0.0
+set spare_area 0.0
+set spares {}
+set spare_flops {}
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    set is_flop [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"}]
+    # Tie cells that hold spare inputs are no spares themselves.
+    if {[regexp {(^|[./])spare} [$inst getName]] && ![string match sg13g2_tie* [$master getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares [$inst getName]
+        if {$is_flop} { lappend spare_flops [center $inst] }
+    } elseif {$is_flop} {
+        lappend flops $inst
+    }
+}
+set rows_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_area [expr {$rows_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set utilization [expr {100.0 * $cell_area / $rows_area}]
+result [expr {$utilization <= $target_utilization}] "utilization" \
+    [format "%.1f%% (%.0f of %.0f um2 of rows, target %.1f%%)" $utilization $cell_area $rows_area $target_utilization]
+
+# spare cells
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+result [expr {$spare_share >= 2.0}] "spare area" \
+    [format "%.2f%% of the standard-cell area (%d cells, %.0f um2), at least 2%%" $spare_share [llength $spares] $spare_area]
+
+set reach_limit 150.0
+set farthest 0.0
+set farthest_flop ""
+set out_of_reach 0
+foreach inst $flops {
+    lassign [center $inst] x y
+    set nearest 1e30
+    foreach spare $spare_flops {
+        lassign $spare spare_x spare_y
+        set nearest [expr {min($nearest, hypot($x - $spare_x, $y - $spare_y))}]
+    }
+    set nearest [um $nearest]
+    if {$nearest > $reach_limit} { incr out_of_reach }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_flop [$inst getName]
+    }
+}
+if {[llength $spare_flops]} {
+    result [expr {$out_of_reach == 0}] "spare flop within 150 um" \
+        [format "%d spare flops, farthest %.1f um from %s, %d flops beyond" [llength $spare_flops] $farthest $farthest_flop $out_of_reach]
+} else {
+    result 0 "spare flop within 150 um" "no spare flops among [llength $flops] flops"
+}
+
+if {[file isfile $spare_map]} {
+    set listed {}
+    set map [open $spare_map]
+    foreach line [split [read $map] "\n"] {
+        set name [lindex [split $line "\t"] 0]
+        if {$name ne "" && $name ne "instance"} { lappend listed $name }
+    }
+    close $map
+    set unlisted [lmap name $spares { if {$name ni $listed} { set name } else continue }]
+    set absent [lmap name $listed { if {$name ni $spares} { set name } else continue }]
+    result [expr {[llength $listed] && ![llength $unlisted] && ![llength $absent]}] "spare map matches the layout" \
+        "[llength $listed] listed, not listed: [lrange $unlisted 0 3], not in the layout: [lrange $absent 0 3]"
+}
+
+# pin sides
+set die [$block getDieArea]
+set width [$die dx]
+set height [$die dy]
+proc side {bterm} {
+    global width height
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] <= 0} { return left }
+    if {[$box yMin] <= 0} { return bottom }
+    if {[$box xMax] == $width / 2 && [$box yMin] >= $height / 2} { return notch }
+    return other
+}
+set pin_rules {
+    sym0_* notch  sym1_* notch  clk_dmd notch
+    soft0_* bottom  soft1_* bottom
+    psel left  penable left  pwrite left  paddr* left  pwdata* left  prdata* left  pready left  pslverr left
+    pclk left  presetn left  rst_dmd_n left  scan_en left  scan_mode left  scan_in* left  scan_out* left
+}
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set wanted ""
+    foreach {pattern edge} $pin_rules { if {[string match $pattern [$bterm getName]]} { set wanted $edge; break } }
+    incr pins
+    if {$wanted eq "" || [side $bterm] ne $wanted} { lappend misplaced "[$bterm getName]:[side $bterm]" }
+}
+result [expr {![llength $misplaced]}] "pin sides" "$pins pins, misplaced: [lrange $misplaced 0 5]"
+set clock_box [lindex [[lindex [[$block findBTerm clk_dmd] getBPins] 0] getBoxes] 0]
+set corner_distance [expr {[um [$clock_box yMin]] - [um $height] / 2}]
+result [expr {[side [$block findBTerm clk_dmd]] eq "notch" && $corner_distance < 50}] "clk_dmd at the inner corner" \
+    [format "%.1f um above it, at most 50" $corner_distance]
+
+# grid layers
+# Signal layers are left to sign-off, which holds every signal and clock net to Metal5.
+set supply_layers {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} { dict set supply_layers [[$shape getTechLayer] getName] 1 }
+        }
+    }
+}
+set supply_layers [dict keys $supply_layers]
+set stray [lmap layer $supply_layers { if {$layer ni [concat Metal1 $grid_layers]} { set layer } else continue }]
+result [expr {[llength $supply_layers] && ![llength $stray]}] "grid on Metal5 and TopMetal1" "rails and straps on $supply_layers"
+
+# clock trees
+# The timing plan leaves about 0.2 ns of the 8.51 ns stage for clock variation, after uncertainty, setup,
+# clock-to-output and derating at the slow corner, and pclk is held to the same figure.
+set skew_limit 0.2
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$spef_file ne "" && [file isfile $spef_file]} {
+    read_spef $spef_file
+    set parasitics "from [file tail $spef_file]"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# Arrivals are taken without derating, and the SRAM clock pins stay out of the skew because the tree
+# balances them by their own insertion delay.
+unset_timing_derate
+foreach clock {clk_dmd pclk} {
+    set port_net [[[$block findBTerm $clock] getNet] getName]
+    set on_port 0
+    set arrivals {}
+    set sram_arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+            lappend sram_arrivals $arrival
+        } else {
+            lappend arrivals $arrival
+        }
+        if {[get_full_name [get_nets -of_objects $pin]] eq $port_net} { incr on_port }
+    }
+    if {![llength $arrivals]} {
+        result 0 "clock tree $clock" "no registers"
+        continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sram_text ""
+    if {[llength $sram_arrivals]} {
+        set sram_text [format ", %d SRAMs %.3f to %.3f" [llength $sram_arrivals] [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+    }
+    result [expr {$on_port == 0}] "clock tree $clock" \
+        [format "insertion %.3f to %.3f ns (mean %.3f) at %d registers%s, %d on the port's net, slow corner, %s" \
+            $earliest $latest $mean [llength $arrivals] $sram_text $on_port $parasitics]
+    set skew [expr {$latest - $earliest}]
+    result [expr {$skew <= $skew_limit}] "clock skew $clock" [format "%.3f ns, at most %.2f" $skew $skew_limit]
+}
+
+finish
