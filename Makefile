@@ -171,7 +171,7 @@ SIGNOFF_LOCK := $(BUILD_DIR)/signoff/.lock
 signoff: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
-	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --out $(BUILD_DIR)/signoff/tdmd > $(BUILD_DIR)/signoff/tdmd.log 2>&1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tdmd > $(BUILD_DIR)/signoff/tdmd.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD_DIR)/signoff/tdmd.log; exit $$status
 	$(MAKE) a1-signoff
 	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }

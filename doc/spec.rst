@@ -478,6 +478,13 @@ that take their read data. IHP's Liberty limits every net, clock nets too, to
 a fanout of 8, so the leaf clusters hold at most eight sinks. ``pclk`` comes in
 on the left edge beside the APB pins and clocks only control.
 
+The skew of each tree is held to 0.20 ns at the slow corner. That figure is
+what the stage budget leaves for clock variation: of the 8.51 ns period,
+0.26 ns of uncertainty, about 0.42 ns of clock to output, 0.37 ns of
+scan-flop setup and 0.37 ns of derating leave 7.1 ns, of which the logic of a
+stage takes 6.9 ns. Insertion delay has no bound of its own and is reported
+with the skew for each clock and corner.
+
 Late changes and spares
 =======================
 
@@ -500,3 +507,13 @@ provides for both.
 * The overlay lock summary of each datapath is already synchronized into
   ``pclk`` and readable in STATUS, and the bits beside it are free for the
   flags.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 951a388, with ``DEROT_WIDTH`` 14 and the
+outline above (bounding box 1,760 x 1,240 um, notch 880 x 620 um, die area
+1,636,800 um2 as the L; the sign-off command reports the bounding box,
+2,181,700 um2, as ``die_area_um2``). The first whole sign-off of the routed
+layout asked for no RTL change. A later RTL change needs a reason from a
+report, a review or a failing test.
