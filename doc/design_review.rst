@@ -60,7 +60,8 @@ Findings
      - serious
      - Each datapath also takes part of the lower-left quarter beside its
        band, with its loop in one piece around the inner corner.
-     - first placement: utilization and congestion maps (runs/)
+     - placements r02a and r02b, routed r03b: no overflow, 51.1% of the
+       rows
    * - R5
      - The A1 erasure compares need the derotated sample, one stage before the
        error register, and gating after the register adds 0.53 to 0.68 ns to
@@ -70,8 +71,8 @@ Findings
        beside L2. A0 keeps 0.6 ns of setup slack into the error register and
        0.3 ns out of the derotated register, and places spare gates beside
        both.
-     - placed timing report of both path groups (runs/); A1 trial on the A0
-       database, not run yet
+     - both path groups at every stage, +1.060 ns and +1.060 ns at
+       sign-off (r03b); the A1 trial on the A0 database has not run yet
    * - R6
      - ``presetn`` alone made the ``clk_dmd`` side reload APB reset values
        into the running datapaths, and a status read during ``rst_dmd_n``
@@ -95,28 +96,31 @@ Findings
      - serious
      - The abstract gives the L on the OVERLAP layer with no obstruction over
        the notch. The notch blockages stay in the block's own database.
-     - hand-off LEF read back and checked for the notch, not built yet
+     - hand-off LEF read back and checked for the notch; the LEF is not
+       built yet, so this finding is still open
    * - R9
      - The SRAM's clock to output (6.45 ns slow) leaves about 1.1 ns to the
        first register, and its input hold of about 0.9 ns needs hold buffers.
      - minor
      - Each macro output goes straight into a register with at most a 2:1
        select. The channels leave room for hold buffers.
-     - placed and routed timing (runs/)
+     - routed sign-off r03b: +0.769 ns setup, +0.028 ns hold into the SRAM
+       address pins at the fast corner
    * - R10
      - The sticky-flag change needs a second ``pclk`` flop per datapath for
        edge detection and a write decode of an address that A0 reads only.
      - minor
      - Four ``pclk`` spare flops and about 20 gates beside control. STATUS
        bits 5 and 7 are left free beside the lock summaries.
-     - A1 trial, not run yet
+     - four pclk spare flops and 24 gates placed by control (r03b); the A1
+       trial has not run yet
    * - R11
      - The stage budget was taken as 7.2 ns and the area sized on 30,700
        cells against a unit table of 32,600.
      - minor
      - The budget is 6.9 ns after scan-flop setup and clock variation, and the
        outline is derived from the measured synthesis area.
-     - first synthesis and placement (runs/)
+     - r01 and r02b: the outline comes from the measured area
    * - D1
      - A early in slot 0, B late in slot 1, lead N-1 for frames of N: a fixed
        one-rotation delay of the late copy lets A's next frame start replace
