@@ -59,17 +59,17 @@ set_max_delay 20.0 -from [get_ports scan_in*]
 set_max_delay 20.0 -to [get_ports scan_out*]
 
 # resets
-# rst_dmd_n is asynchronous and reaches only the first two flops of its reset synchronizer in func.
+# rst_dmd_n is asynchronous and reaches only the first flop of its reset synchronizer, and the scan bypass, in func.
 # One clk_dmd period bounds the wire, and hold is meaningless for an input that has no clock.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_dmd_n]
 set_false_path -hold -from [get_ports rst_dmd_n]
-# presetn is asynchronous and reaches only the first two flops of its reset synchronizer in func.
+# presetn is asynchronous and reaches only the first flop of its reset synchronizer, and the scan bypass, in func.
 # One pclk period bounds the wire, and hold is meaningless for an input that has no clock.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clock crossings
-# Configuration crosses by a toggle handshake, so the copies load a value that has been stable for several pclk cycles.
+# Configuration crosses by a four-phase handshake, so the copies load a value that has been stable for several pclk cycles.
 # One clk_dmd period bounds the skew between the bits of a word, and hold is not a concern between unrelated clocks.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_dmd]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_dmd]
