@@ -185,3 +185,57 @@ signoff-quick: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff
 	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --only slack,electrical --out $(BUILD_DIR)/signoff/quick > $(BUILD_DIR)/signoff/quick.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD_DIR)/signoff/quick.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off views for the chip: abstract, timing views, netlist, parasitics and constraints
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(corner).lib)
+HANDOFF_COPIES := $(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The views follow the final files but never start the layout flow, which `make gds` runs on its own.
+HANDOFF_INPUTS := $(addprefix $(BUILD_DIR)/final/tdmd.,def v spef)
+CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(BUILD_DIR)/final/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+
+$(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef: $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_LEF): $(HANDOFF_INPUTS) flow/handoff_abstract.tcl flow/handoff_lef.py
+	$(call run,ABSTRACT_LEF=$(HANDOFF_DIR)/abstract/tdmd_raw.lef $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract/abstract.log)
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_DIR)/abstract/tdmd_raw.lef $(BUILD_DIR)/final/tdmd.def $(TECH_LEF) $@
+
+# The views are timed without the drivers that the common constraints name, since those come from the slow
+# library and would add their delay to every arc at every corner.
+$(HANDOFF_VIEW_SDC): $(SDC_FILES)
+	mkdir -p $(dir $@)
+	sed -e '/set_driving_cell/d' constraints/tdmd_common.sdc > $(dir $@)tdmd_common.sdc
+	sed -e 's|constraints/tdmd_common.sdc|$(dir $@)tdmd_common.sdc|' constraints/tdmd_func.sdc > $@
+
+# one session for each corner
+$(HANDOFF_DIR)/tdmd_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_VIEW_SDC) flow/handoff_timing.tcl $(FLOW_COMMON)
+	$(call run,VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIB=$@ VIEW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl,$(HANDOFF_DIR)/views/timing_$*.log)
+
+handoff-check: handoff scripts/check_handoff
+	$(CHECK_HANDOFF) --lef $(HANDOFF_LEF) $(HANDOFF_LIBS)
+
+# The check must fail on a copy of the abstract with a Metal3 obstruction over the notch.
+handoff-check-bad: handoff scripts/check_handoff
+	mkdir -p $(HANDOFF_DIR)/bad
+	awk '/^  OBS/ { print; print "    LAYER Metal3 ;"; print "      RECT 900 700 1000 800 ;"; next } 1' $(HANDOFF_LEF) > $(HANDOFF_DIR)/bad/tdmd.lef
+	! cmp -s $(HANDOFF_LEF) $(HANDOFF_DIR)/bad/tdmd.lef
+	! $(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/bad/tdmd.lef $(HANDOFF_LIBS) > $(HANDOFF_DIR)/bad/check.log
+	grep -E '^FAIL +obstruction over the notch' $(HANDOFF_DIR)/bad/check.log

@@ -96,8 +96,9 @@ Findings
      - serious
      - The abstract gives the L on the OVERLAP layer with no obstruction over
        the notch. The notch blockages stay in the block's own database.
-     - hand-off LEF read back and checked for the notch; the LEF is not
-       built yet, so this finding is still open
+     - ``make handoff-check``: the hand-off LEF read back, OVERLAP gives the
+       L, no obstruction reaches into the notch, the 50 symbol pins lie on
+       its inner edge (passes on r03b)
    * - R9
      - The SRAM's clock to output (6.45 ns slow) leaves about 1.1 ns to the
        first register, and its input hold of about 0.9 ns needs hold buffers.
