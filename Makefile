@@ -28,7 +28,9 @@ run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; 
 
 .PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-signoff
 
-all: place picture check-placed
+# The hand-off views read the final files, so they are made once the GDS stage has ended.
+all: place check-placed gds picture
+	$(MAKE) handoff
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
