@@ -540,9 +540,18 @@ def run_leads_short(width):
     final_reads(case)
     case.config(ADDR_STICKY, 0x3FF)
 
-    # The first three parts take 2,100 rotations, so every ensemble realigns
-    # here with a write index above 2,048 and its read index has bit 11 set.
-    case.comment("lead 0 with satellite B early, pauses just after slot 0, realigned past index 2048")
+    case.comment("leads 9 15 16 with satellite A early, lead 7 with satellite B early")
+    standard_roles(case, (9, 15, 16, 7), 0x8, (4, 2, 5, 3))
+    case.config(ADDR_EARLY, 0x8)
+    case.send(2800)
+    case.drain()
+    final_reads(case)
+    case.config(ADDR_STICKY, 0x3FF)
+
+    # The first four parts take 2,800 rotations, so every ensemble realigns
+    # here with a write index between 2,048 and 4,095 and its read index has
+    # bit 11 set.
+    case.comment("leads 0 8 0 1 with satellite B early, pauses just after slot 0, realigned past index 2048")
     standard_roles(case, (0, 8, 0, 1), 0xF, (5, 3, 7, 2))
     case.config(ADDR_EARLY, 0xF)
     for _ in range(10):
