@@ -12,6 +12,7 @@ r02a  placement    +0.737    0        -        none      -          23,425 407,9
 r02b  placement    +0.800    0        -        none      -          25,592 432,300 cells  derived outline, r02_placement
 r03a  sign-off     +0.845    0        +0.059   none      0          -      462,240 cells  spares short, r03_first_signoff
 r03b  sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  29 checks pass, r03_first_signoff
+r04   sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  SIGNOFF PASS, r04_release_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
