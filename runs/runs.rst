@@ -13,6 +13,7 @@ r02b  placement    +0.800    0        -        none      -          25,592 432,3
 r03a  sign-off     +0.845    0        +0.059   none      0          -      462,240 cells  spares short, r03_first_signoff
 r03b  sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  29 checks pass, r03_first_signoff
 r04   sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  SIGNOFF PASS, r04_release_signoff
+r05b  route        +0.720    0        +0.057   none      0          -      459,232 cells  1,217 um outline, skew over, r05_outline_trial
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
