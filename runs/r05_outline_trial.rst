@@ -23,9 +23,8 @@ clock skew clk_dmd, own check (ns) 0.183      -          0.216, 0.236
 
 At 1,217 um the rows reach 52.9% with timing met and routing clean, but the
 ``clk_dmd`` skew rises past the 0.20 ns that the stage budget leaves, and a
-tighter bound on the tree builder made it worse, not better: the extra
-length of the denser trunk goes to the hold buffers placed after the tree,
-which the builder's bound does not see. The signed-off outline therefore
-stays at 1,760 x 1,240 um, 2% under the utilization target. Moving to the
-tighter outline needs the tree balanced again after hold repair, which was
-not tried.
+tighter bound on the tree builder made it worse, not better. The cause was
+not traced. The builder's bound acts before timing repair and routing, while
+the own check measures the routed, extracted tree, so the tree may need
+balancing again after repair. The signed-off outline therefore stays at
+1,760 x 1,240 um, 2% under the utilization target.
