@@ -209,7 +209,9 @@ The erasure threshold of the metal-only change
 ----------------------------------------------
 
 The A1 change zeroes e on its way into the error register while |yI| or |yQ|
-is below the fixed erasure threshold 2^(W-5) (512 at W = 14). A0 leaves the
+is below the fixed erasure threshold 2^(W-5) (512 at W = 14). The noise
+estimate reads e from the error register too, so an erased symbol also
+counts as zero error there. A0 leaves the
 gate out but keeps its place on the D side of the error register and the setup
 slack that it needs (see *Late changes and spares*).
 
