@@ -109,6 +109,12 @@ STATUS (0x020), read-only, no reset value of its own
     aligned     11:8  ensemble e is aligned
     =========== ===== =====================================================
 
+    In A1, bits 5 and 7 are the lock-loss flags ``lost0`` and ``lost1``
+    (reset 0 by ``presetn``), and STATUS can be written: a 1 in bit 5 or 7
+    clears that flag, the other bits are ignored, and the write completes
+    without ``pslverr``. A flag is set in the ``pclk`` cycle after the lock
+    summary that STATUS shows falls from 1 to 0.
+
 STICKY (0x024), reset 0 (in the ``clk_dmd`` domain), write 1 to clear
     =========== ===== =====================================================
     field       bits  set when
@@ -168,5 +174,7 @@ access in the first cycle after ``rst_dmd_n`` as during the reset until STATUS.d
 symbol offered during ``rst_dmd_n`` or before ``symK_ready`` stays low until the configuration
 the reload ends                               reload has ended
 sticky bit set and cleared in one cycle       stays set
+A1 lock-loss flag set and cleared in one      stays set
+cycle
 symbol whose slot is out of rotation          accepted, dropped, ``slot_error`` set
 ============================================= ===============================================

@@ -510,6 +510,38 @@ provides for both.
   ``pclk`` and readable in STATUS, and the bits beside it are free for the
   flags.
 
+The respin A1
+=============
+
+A1 is A0 with two changes, made in metal from the spares that A0 places. Every
+other behaviour of A0 holds in A1.
+
+Erasure
+-------
+
+In L2 a symbol is erased when |yI| < 512 or |yQ| < 512, where |y| is the
+magnitude of the 14-bit two's complement value (|-8192| is 8,192, so that
+value is never erased). An erased symbol loads 0 into the error register, so
+the PI filter takes no step from it and the noise estimate counts it as zero
+error. Its valid bit, slot and frame start pass as in A0, and the demapper,
+the amplitude estimate and the diversity buffer see the symbol unchanged.
+
+Lock-loss flags
+---------------
+
+STATUS bit 5 (``lost0``) and bit 7 (``lost1``) are sticky flags on ``pclk``.
+The flag of datapath k is set in the ``pclk`` cycle after STATUS.lock_k is
+seen to fall from 1 to 0, and stays set until firmware writes STATUS with a 1
+in that bit. A write to STATUS completes without ``pslverr`` in A1, and its
+other bits are ignored. A set and a clear in one cycle leave the flag set.
+``presetn`` clears both flags. A reset of ``clk_dmd`` alone clears the lock
+summaries, so it sets the flag of each datapath that was locked.
+
+Each flag needs two spare ``pclk`` flops, one holding the last lock summary
+for the edge and one holding the flag, and the gates for the STATUS decode,
+the write strobe, the clear and the read-back come from the spares beside
+control.
+
 RTL freeze
 ==========
 
