@@ -175,8 +175,12 @@ if {$spef_file ne "" && [file isfile $spef_file]} {
     read_spef $spef_file
     set parasitics "from [file tail $spef_file]"
 } elseif {$routed} {
+    # Timing keeps no wires until the extraction is read back from its SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set extracted [file join [file dirname $def_file] check_targets.spef]
+    write_spef $extracted
+    read_spef $extracted
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
