@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # outline from the synthesized area
-# Flops count at the size of their scan twins. Clock tree, repairs and spares add about 18% to that, and the
+# Flops count at the size of their scan twins. Clock tree, repairs and spares add about 12% to that, and the
 # result must fill the rows left by the notch, the SRAMs and their halos at the target utilization.
 set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]

@@ -11,12 +11,8 @@ set_dont_use $dont_use_cells
 # Buffers from synthesis were chosen before the cells had places, so repairs rebuild them after placement.
 remove_buffers
 
-# first global placement, for the places of the scan flops
+# first global placement
 global_placement -density $place_density -random_seed $place_seed
-
-# spares join the chains, so they come first
-source flow/spares.tcl
-source flow/scan_stitch.tcl
 
 # port buffers
 # Case analysis holds the test controls, so buffer_ports passes them over and they get theirs here.
@@ -26,11 +22,17 @@ foreach port {scan_en scan_mode} {
 }
 global_connect
 
-# buffer trees for scan_en and the resets, then timing-driven placement from there
+# buffer trees for the resets, then timing-driven placement from there
 estimate_parasitics -placement
 repair_design {*}[hook repair_design_options]
 global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Spares go beside the registers where timing-driven placement has put them, since the A1 gates must sit close
+# to the error and derotated registers. They join the chains, so the chains are stitched after them.
+source flow/spares.tcl
+source flow/scan_stitch.tcl
+
+# buffer tree for scan_en, then legal places
 estimate_parasitics -placement
 repair_design {*}[hook repair_design_options]
 detailed_placement

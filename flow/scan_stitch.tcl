@@ -1,4 +1,4 @@
-# Stitch the scan flops into chains by location, after a first global placement.
+# Stitch the scan flops into chains by location, after global placement.
 # Chains never mix clocks, and none ends on the first stage of a synchronizer.
 
 set block [ord::get_db_block]
@@ -7,6 +7,16 @@ proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name" }
     return [$bterm getNet]
+}
+
+# An input port's net as the logic sees it, behind its port buffer where it has one.
+proc logic_net {name} {
+    set net [port_net $name]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
 }
 
 proc net_driver {net} {
@@ -62,7 +72,7 @@ proc fan_in_sources {net} {
 }
 
 # flops by clock
-set scan_en_net [port_net scan_en]
+set scan_en_net [logic_net scan_en]
 set flops {}
 foreach inst [$block getInsts] {
     set scan_pin [$inst findITerm SCE]
@@ -147,7 +157,7 @@ puts $report "chain clock length first last"
 set index 0
 foreach entry $chains {
     lassign $entry clock chain
-    set previous [port_net "scan_in\[$index\]"]
+    set previous [logic_net "scan_in\[$index\]"]
     foreach inst $chain {
         [$inst findITerm SCE] connect $scan_en_net
         [$inst findITerm SCD] connect $previous

@@ -35,13 +35,15 @@ set track_pitch_y 0.42
 # floorplan: outline
 # The die is an L, its bounding box less the upper-right quarter (the notch). With outline_from_area set,
 # the height follows from the synthesized cell area at the target utilization; the width stays as given.
+# The first outline allowed 18% of growth after synthesis and was 1,240 um high. The routed layout grew by 12%,
+# and 1,217 um puts its rows at 53% once the core margins and the rows cut at the halos are counted.
 set die_width 1760.0
-set die_height 1240.0
+set die_height 1217.0
 set outline_from_area 0
 set core_margin_x 4.8
 set core_margin_y 3.78
 set target_utilization 53.0
-set growth_after_synthesis 1.18
+set growth_after_synthesis 1.12
 set least_band_height 60.0
 
 # floorplan: SRAM groups
@@ -105,14 +107,14 @@ set spare_reach_margin 20.0
 set spare_grid_pitch 180.0
 set spare_grid_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_2}
 set spare_derotated_gates [concat \
-    [lrepeat 8 sg13g2_xor2_1] [lrepeat 6 sg13g2_nor2_1] [lrepeat 6 sg13g2_nand2_1] [lrepeat 4 sg13g2_inv_1] \
-    [lrepeat 4 sg13g2_and2_1] [lrepeat 4 sg13g2_or2_1] [lrepeat 4 sg13g2_a21oi_1] [lrepeat 2 sg13g2_mux2_1] [lrepeat 2 sg13g2_buf_2]]
+    [lrepeat 16 sg13g2_nor2_1] [lrepeat 12 sg13g2_nand2_1] [lrepeat 8 sg13g2_xor2_1] [lrepeat 6 sg13g2_or2_1] \
+    [lrepeat 4 sg13g2_and2_1] [lrepeat 4 sg13g2_a21oi_1] [lrepeat 4 sg13g2_inv_1] [lrepeat 2 sg13g2_mux2_1] [lrepeat 2 sg13g2_buf_2]]
 set spare_error_gates [concat \
-    [lrepeat 16 sg13g2_and2_1] [lrepeat 4 sg13g2_nand2_1] [lrepeat 4 sg13g2_nor2_1] [lrepeat 4 sg13g2_inv_1] \
-    [lrepeat 4 sg13g2_buf_2] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_or2_1] [lrepeat 2 sg13g2_xor2_1] [lrepeat 2 sg13g2_mux2_1]]
+    [lrepeat 20 sg13g2_and2_1] [lrepeat 4 sg13g2_buf_2] [lrepeat 4 sg13g2_inv_1] [lrepeat 2 sg13g2_nand2_1] \
+    [lrepeat 2 sg13g2_nor2_1] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_or2_1] [lrepeat 2 sg13g2_mux2_1]]
 set spare_control_gates [concat \
-    [lrepeat 3 sg13g2_nand2_1] [lrepeat 3 sg13g2_nor2_1] [lrepeat 3 sg13g2_inv_1] [lrepeat 3 sg13g2_and2_1] \
-    [lrepeat 2 sg13g2_or2_1] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_mux2_1] sg13g2_xor2_1 sg13g2_buf_2]
+    [lrepeat 16 sg13g2_and2_1] [lrepeat 6 sg13g2_nor2_1] [lrepeat 6 sg13g2_inv_1] [lrepeat 4 sg13g2_nand2_1] \
+    [lrepeat 4 sg13g2_or2_1] [lrepeat 2 sg13g2_a21oi_1] [lrepeat 2 sg13g2_mux2_1] sg13g2_xor2_1 sg13g2_buf_2]
 set spare_control_flops 4
 
 # A1 reserves: setup slack at the slow corner into the error registers and out of the derotated ones
