@@ -26,7 +26,7 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-signoff
+.PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
 # The hand-off views read the final files, so they are made once the GDS stage has ended.
 all: place check-placed gds picture
@@ -175,11 +175,13 @@ signoff: $(FINAL_GDS)
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
 	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tdmd > $(BUILD_DIR)/signoff/tdmd.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD_DIR)/signoff/tdmd.log; exit $$status
-	$(MAKE) a1-signoff
+	$(MAKE) a1-reserve
 	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
+	$(MAKE) a1-own-checks
+	$(MAKE) a1-signoff
 
 # A1 reserves on the extraction of the last whole sign-off run
-a1-signoff:
+a1-reserve:
 	$(call run,$(PNR) flow/a1_signoff.tcl,$(BUILD_DIR)/final/a1_signoff.log)
 	cat $(BUILD_DIR)/final/a1_reserve_signoff.rpt
 
@@ -187,6 +189,81 @@ signoff-quick: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff
 	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --only slack,electrical --out $(BUILD_DIR)/signoff/quick > $(BUILD_DIR)/signoff/quick.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD_DIR)/signoff/quick.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# A1: the metal-only respin, an ECO on A0's routed database
+# ---------------------------------------------------------------------------
+# The frozen tree stays as it is. A1's RTL, model and bench changes are patches that apply to a copy of the
+# tree in build/a1/src, and A1's synthesis, layout and sign-off take their sources from that copy.
+A1_DIR := $(BUILD_DIR)/a1
+A1_SRC := $(A1_DIR)/src
+A1_PATCHES := eco/a1/rtl.patch eco/a1/model.patch eco/a1/bench.patch
+A1_PATCHED := $(A1_SRC)/.patched
+A1_SYNTH := $(A1_DIR)/synth/tdmd_synth.v
+A1_DB := $(A1_DIR)/tdmd.odb
+A1_GDS := $(A1_DIR)/final/tdmd.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-xor a1-xor-bad a1-own-checks a1-signoff
+
+a1: $(A1_GDS)
+a1-src: $(A1_PATCHED)
+
+$(A1_PATCHED): $(A1_PATCHES) eco/a1/signoff.csv $(RTL_FILES) design.json $(wildcard model/*.py tb/*.sv signoff/*.toml)
+	rm -rf $(A1_SRC)
+	mkdir -p $(A1_SRC)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(A1_SRC)
+	cd $(A1_SRC) && for patch in $(A1_PATCHES); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp eco/a1/signoff.csv $(A1_SRC)/runs/signoff.csv
+	$(MAKE) -C $(A1_SRC) model
+	touch $@
+
+$(A1_SYNTH): $(A1_PATCHED)
+	$(MAKE) -C $(A1_SRC) BUILD_DIR=$(CURDIR)/$(A1_DIR) synth
+
+$(A1_DB): $(ROUTE_DB) flow/eco_a1.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run,$(PNR) flow/eco_a1.tcl,$(A1_DIR)/eco.log)
+	cat $(A1_DIR)/route_summary.rpt $(A1_DIR)/slack.rpt
+
+$(A1_GDS): $(A1_DB) flow/gds.py
+	mkdir -p $(A1_DIR)/final
+	cp $(A1_DIR)/tdmd.def $(A1_DIR)/tdmd.v $(A1_DIR)/tdmd.spef $(A1_DIR)/final/
+	$(call run,$(PYTHON_EXE) flow/gds.py $(A1_DIR)/final/tdmd.def $@,$(A1_DIR)/final/gds.log)
+
+# A1's netlist against A1's RTL, and against A0's RTL, which it must not match
+a1-equiv: $(A1_DB) $(A1_PATCHED)
+	cd $(A1_SRC) && BUILD_DIR=$(CURDIR)/$(A1_DIR) $(EQUIV) $(CURDIR)/$(A1_DIR)/tdmd.v $(CURDIR)/$(BUILD_DIR)/synth/stages \
+	    > $(CURDIR)/$(A1_DIR)/equiv.log 2>&1 || { tail -5 $(CURDIR)/$(A1_DIR)/equiv.log; exit 1; }
+	tail -1 $(A1_DIR)/equiv.log
+
+a1-equiv-bad: $(A1_DB)
+	! BUILD_DIR=$(A1_DIR)/equiv_a0 $(EQUIV) $(A1_DIR)/tdmd.v $(BUILD_DIR)/synth/stages > $(A1_DIR)/equiv_a0.log 2>&1
+	grep -E 'NOT-EQUIVALENT' $(A1_DIR)/equiv_a0.log
+
+# Every layer below Metal1 must match A0's.
+a1-xor: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
+	$(PYTHON_EXE) scripts/xor_base_layers.py $(FINAL_GDS) $(A1_GDS) $(LAYER_MAP) $(LAYER_PROPERTIES) $(A1_DIR)/xor.rpt > $(A1_DIR)/xor.log 2>&1 \
+	    || { tail -5 $(A1_DIR)/xor.log; exit 1; }
+	tail -1 $(A1_DIR)/xor.rpt
+
+# The XOR must fail on a copy of A1 with one spare NAND moved by a site.
+a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
+	mkdir -p $(A1_DIR)/xor_bad
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    inst = next(i for i in layout.top_cell().each_inst() if i.cell.name == 'sg13g2_nand2_1'); \
+	    inst.transform(db.Trans(480, 0)); layout.write(sys.argv[2])" $(A1_GDS) $(A1_DIR)/xor_bad/tdmd.gds
+	! $(PYTHON_EXE) scripts/xor_base_layers.py $(FINAL_GDS) $(A1_DIR)/xor_bad/tdmd.gds $(LAYER_MAP) $(LAYER_PROPERTIES) \
+	    $(A1_DIR)/xor_bad/xor.rpt > $(A1_DIR)/xor_bad/xor.log 2>&1
+	grep -E '^FAIL +Activ.drawing +1/0 ' $(A1_DIR)/xor_bad/xor.rpt
+
+a1-own-checks: a1-xor
+	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
+
+a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
+	mkdir -p $(BUILD_DIR)/signoff
+	cd $(A1_SRC) && flock $(CURDIR)/$(SIGNOFF_LOCK) signoff run signoff/tdmd_a1.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1 \
+	    > $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log 2>&1; status=$$?; tail -3 $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off views for the chip: abstract, timing views, netlist, parasitics and constraints
