@@ -112,7 +112,8 @@ STATUS (0x020), read-only, no reset value of its own
     In A1, bits 5 and 7 are the lock-loss flags ``lost0`` and ``lost1``
     (reset 0 by ``presetn``), and STATUS can be written: a 1 in bit 5 or 7
     clears that flag, the other bits are ignored, and the write completes
-    without ``pslverr``. A flag is set in the ``pclk`` cycle after the lock
+    at once without ``pslverr``, also while a configuration transfer is
+    under way. A flag is set in the ``pclk`` cycle after the lock
     summary that STATUS shows falls from 1 to 0.
 
 STICKY (0x024), reset 0 (in the ``clk_dmd`` domain), write 1 to clear

@@ -441,34 +441,43 @@ Outline from the measured area
 ------------------------------
 
 The outline follows from the first synthesis at W = 14 (run r01 of
-``runs/``). We count every flip-flop at the size of its scan twin and allow
-18% for the clock trees, timing repair and the 2% of spare cells. At 53%
-utilization the standard-cell rows must then cover 915,300 um2:
+``runs/``), which gives 411,100 um2 of cells with every flip-flop counted at
+the size of its scan twin. Each quarter must hold two SRAMs side by side with
+the 30 um gap between them, which takes 873 um with the core margins, so the
+bounding box is 1,760 um wide. Its height follows from three quarters of the
+box holding the rows and the SRAMs at 53% utilization of the rows:
 
-===================================== ===============
-item                                  area
-===================================== ===============
-synthesized cells, flops as scan      411,100 um2
-with 18% growth                       485,100 um2
-rows needed at 53%                    915,300 um2
-eight SRAMs with halos (5 um, 10 um   721,300 um2
+===================================== =============== ===============
+item                                  first outline   final outline
+===================================== =============== ===============
+growth after synthesis (trees,        18% (planned)   12% (measured)
+repair, spares)
+cells after growth                    485,100 um2     460,400 um2
+rows needed at 53%                    915,300 um2     868,700 um2
+eight SRAMs with halos (5 um, 10 um   721,300 um2     721,300 um2
 on the pin side)
-===================================== ===============
+height, (rows + SRAMs) / (0.75 x      1,240 um        1,205 um
+1,760 um)
+===================================== =============== ===============
 
-Each quarter must hold two SRAMs side by side with the 30 um gap between
-them, which takes 873 um with the core margins, so the bounding box is
-1,760 um wide. Its height then follows from three quarters of the box
-holding the rows and the SRAMs: (915,300 + 721,300) / (0.75 x 1,760) gives
-1,240 um.
+The first outline was 1,240 um high. Its routed layout grew by 12% and used
+only 51.1% of the rows (run r04), so the outline was made as high as the
+measured growth asks. The rule above leaves out the core margins and the
+rows lost at the SRAM halos, and at 1,202 um the rows ended at 54.3%
+(run r05), so the final height is 1,217 um, where the routed rows are at
+53.0% (runs r06 and r07).
 
 ============================= ============================
 outline                       value
 ============================= ============================
-bounding box                  1,760 x 1,240 um
-notch (upper-right quarter)   880 x 620 um
-die area (the L)              1,636,800 um2
+bounding box                  1,760 x 1,217 um
+notch (upper-right quarter)   880 x 608.6 um
+die area (the L)              1,606,400 um2
 SRAM channel, inner-row gap   60 um, 30 um
 ============================= ============================
+
+As built on the site and row grid, the box is 1,759.68 x 1,217.16 um and the
+notch 879.84 x 608.58 um.
 
 Clock trees
 ===========
@@ -500,12 +509,16 @@ provides for both.
   outputs the compares will load.
 * Spare cells make up 2% of the standard-cell area, gates and scan flops, on a
   grid so that every flip-flop has a spare flop within 150 um. Beside each
-  loop's derotated and error registers stand about 80 spare gates, enough for
-  two compares against a constant at W = 14, one AND per error bit and buffers
-  for the erase signal. Beside control stand four ``pclk`` spare flops and
-  about 20 gates for the sticky flags' edge detection, set, write-one-to-clear
-  and read-back. Spare flops sit on the ``clk_dmd`` and ``pclk`` trees and on
-  the scan chains.
+  loop stand 58 spare gates by the derotated registers (16 NOR2, 12 NAND2,
+  8 XOR2, 6 OR2 and a few of each other kind) and 38 by the error registers
+  (20 AND2 among them), enough for the two compares of the erasure, one AND
+  per error bit and the drivers of the erase signal. Beside control stand four
+  ``pclk`` spare flops and 42 gates (16 AND2) for the STATUS decode, the
+  flags' edge detection, set, write-one-to-clear and read-back. The groups
+  are placed after timing-driven placement, beside the registers that they
+  serve, and the spare flops sit on the ``clk_dmd`` and ``pclk`` trees and on
+  the scan chains. The mix comes from a trial of A1 on the A0 layout (run
+  r06), which found the first, smaller groups short of NOR2 and AND2.
 * The overlay lock summary of each datapath is already synchronized into
   ``pclk`` and readable in STATUS, and the bits beside it are free for the
   flags.
@@ -532,8 +545,8 @@ Lock-loss flags
 STATUS bit 5 (``lost0``) and bit 7 (``lost1``) are sticky flags on ``pclk``.
 The flag of datapath k is set in the ``pclk`` cycle after STATUS.lock_k is
 seen to fall from 1 to 0, and stays set until firmware writes STATUS with a 1
-in that bit. A write to STATUS completes without ``pslverr`` in A1, and its
-other bits are ignored. A set and a clear in one cycle leave the flag set.
+in that bit. A write to STATUS completes at once and without ``pslverr`` in
+A1, and its other bits are ignored. A set and a clear in one cycle leave the flag set.
 ``presetn`` clears both flags. A reset of ``clk_dmd`` alone clears the lock
 summaries, so it sets the flag of each datapath that was locked.
 
@@ -545,9 +558,12 @@ control.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 951a388, with ``DEROT_WIDTH`` 14 and the
-outline above (bounding box 1,760 x 1,240 um, notch 880 x 620 um, die area
-1,636,800 um2 as the L; the sign-off command reports the bounding box,
-2,181,700 um2, as ``die_area_um2``). The first whole sign-off of the routed
-layout asked for no RTL change. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen as of commit 951a388, with ``DEROT_WIDTH`` 14. The first
+whole sign-off of the routed layout asked for no RTL change. The outline
+declared at the freeze (1,760 x 1,240 um) was then tightened to the one
+above, without any change to the RTL, once the routed area was known: the
+bounding box is 1,760 x 1,217 um, the notch 880 x 608.6 um and the die area
+1,606,400 um2 as the L. The sign-off command reports the bounding box,
+2,141,800 um2, as ``die_area_um2``. A later RTL change needs a reason from a
+report, a review or a failing test, and A1's changes stand as patches beside
+the frozen RTL.
