@@ -194,7 +194,8 @@ signoff-quick: $(FINAL_GDS)
 # A1: the metal-only respin, an ECO on A0's routed database
 # ---------------------------------------------------------------------------
 # The frozen tree stays as it is. A1's RTL, model and bench changes are patches that apply to a copy of the
-# tree in build/a1/src, and A1's synthesis, layout and sign-off take their sources from that copy.
+# tree in build/a1/src, and A1's synthesis, layout and sign-off take their sources from that copy. A1's own
+# record of sign-off figures replaces A0's there.
 A1_DIR := $(BUILD_DIR)/a1
 A1_SRC := $(A1_DIR)/src
 A1_PATCHES := eco/a1/rtl.patch eco/a1/model.patch eco/a1/bench.patch
@@ -210,12 +211,12 @@ LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED)
 
-$(A1_PATCHED): $(A1_PATCHES) eco/a1/signoff.csv $(RTL_FILES) design.json $(wildcard model/*.py tb/*.sv signoff/*.toml)
+$(A1_PATCHED): $(A1_PATCHES) $(wildcard eco/a1/signoff.csv) $(RTL_FILES) design.json $(wildcard model/*.py tb/*.sv signoff/*.toml)
 	rm -rf $(A1_SRC)
 	mkdir -p $(A1_SRC)
 	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(A1_SRC)
 	cd $(A1_SRC) && for patch in $(A1_PATCHES); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cp eco/a1/signoff.csv $(A1_SRC)/runs/signoff.csv
+	if [ -f eco/a1/signoff.csv ]; then cp eco/a1/signoff.csv $(A1_SRC)/runs/signoff.csv; fi
 	$(MAKE) -C $(A1_SRC) model
 	touch $@
 

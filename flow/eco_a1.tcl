@@ -113,7 +113,29 @@ set free_flops [lmap inst [$block getInsts] {
     if {[string match spare_flop_* [$inst getName]]} { set inst } else continue
 }]
 
-proc flop {anchor function data reset} {
+# The APB registers' reset comes down a buffer tree whose leaves already drive up to eight pins, the fanout
+# limit, so each flag flop takes the nearest leaf that still has room.
+proc reset_net {inst} {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 1e9
+    foreach name [dict keys $::registers] {
+        if {![string match u_regs.* $name]} continue
+        set net [[[register $name] findITerm RESET_B] getNet]
+        set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$loads >= 8} continue
+        lassign [centre [register $name]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf of the APB reset tree has room for [$inst getName]" }
+    return $best
+}
+
+proc flop {anchor function data} {
     lassign $anchor x y
     set clock_net [[$::block findBTerm pclk] getNet]
     set best ""
@@ -130,7 +152,7 @@ proc flop {anchor function data reset} {
     if {$best eq ""} { error "no free pclk spare flop left for $function" }
     set ::free_flops [lsearch -all -inline -not -exact $::free_flops $best]
     reconnect [$best findITerm D] $data
-    reconnect [$best findITerm RESET_B] $reset
+    reconnect [$best findITerm RESET_B] [reset_net $best]
     lappend ::used [list [$best getName] [[$best getMaster] getName] $function {*}[centre $best] $best_distance]
     [$best findITerm Q] getNet
 }
@@ -215,17 +237,15 @@ set read [gate sg13g2_inv_1 $control_anchor read [list A [port_net pwrite]]]
 set read_done [gate sg13g2_and2_1 $control_anchor read_done [list A $done B $read]]
 set status_read [gate sg13g2_and2_1 $control_anchor status_read [list A $read_done B $status_hit]]
 
-# The flag flops take the reset of the APB registers.
-set apb_reset [[[register u_regs.early\[0\]] findITerm RESET_B] getNet]
 foreach datapath {0 1} bit {5 7} {
     set lock [q_net u_cdc.u_status_sync.stage2\[$datapath\]]
     set clear [gate sg13g2_and2_1 $control_anchor lost${datapath}_clear [list A $status_write B [port_net pwdata\[$bit\]]]]
-    set last [flop $control_anchor lock${datapath}_last $lock $apb_reset]
+    set last [flop $control_anchor lock${datapath}_last $lock]
     set falling_lock [gate sg13g2_inv_1 $control_anchor lock${datapath}_low [list A $lock]]
     set fall [gate sg13g2_and2_1 $control_anchor lock${datapath}_fall [list A $last B $falling_lock]]
     set kept [gate sg13g2_inv_1 $control_anchor lost${datapath}_no_clear [list A $clear]]
     set next_net [odb::dbNet_create $block a1_[incr net_count]_lost${datapath}_next]
-    set lost [flop $control_anchor lost$datapath $next_net $apb_reset]
+    set lost [flop $control_anchor lost$datapath $next_net]
     set hold [gate sg13g2_and2_1 $control_anchor lost${datapath}_hold [list A $lost B $kept]]
     gate sg13g2_or2_1 $control_anchor lost${datapath}_next [list A $fall B $hold] $next_net
 

@@ -19,6 +19,22 @@ proc logic_net {name} {
     return $net
 }
 
+# A port buffer for a scan port that has none, placed by the port for legalization to settle.
+proc port_buffer {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set label [string map {\[ _ \] {}} $name]_port
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $label]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $label]
+    return [list $buffer $net]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -158,13 +174,19 @@ set index 0
 foreach entry $chains {
     lassign $entry clock chain
     set previous [logic_net "scan_in\[$index\]"]
+    if {$previous eq [port_net "scan_in\[$index\]"]} {
+        lassign [port_buffer "scan_in\[$index\]"] buffer net
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $net
+        set previous $net
+    }
     foreach inst $chain {
         [$inst findITerm SCE] connect $scan_en_net
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
     }
 
-    # The scan output port is driven by a tie through a port buffer until now.
+    # The scan output port is driven by a tie, through a port buffer or straight, until now.
     set out_net [port_net "scan_out\[$index\]"]
     set driver [net_driver $out_net]
     if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -174,7 +196,10 @@ foreach entry $chains {
     } else {
         set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
         $bterm disconnect
-        $bterm connect $previous
+        lassign [port_buffer "scan_out\[$index\]"] buffer net
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $net
+        $bterm connect $net
         # After remove_buffers the port's net can be the constant net of other pins; it then gets a name of its own.
         if {[llength [$out_net getITerms]] + [llength [$out_net getBTerms]] <= 1} {
             if {$driver ne "NULL"} { odb::dbInst_destroy [$driver getInst] }

@@ -134,11 +134,12 @@ set cts_tiny_buffer sg13g2_buf_4
 # repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, and the same margin serves the registers.
 # Sign-off extracts the slow corner at its largest RC, which read a die-wide enable net 9% over its slew
-# limit where the flow's extraction had it within, so slew and load keep 20% in hand.
+# limit where the flow's extraction had it within. With 20% in hand, a slew buffer on the 1,217 um outline
+# still drove 310 fF against 300 at sign-off, so slew and load keep 30%.
 set setup_margin 0.0
 set hold_margin 0.1
-set slew_margin 20
-set cap_margin 20
+set slew_margin 30
+set cap_margin 30
 
 # routing
 # Less capacity on the lower layers keeps detailed routing out of crowded Metal2 and Metal3; a flat 0.2

@@ -28,3 +28,9 @@ not traced. The builder's bound acts before timing repair and routing, while
 the own check measures the routed, extracted tree, so the tree may need
 balancing again after repair. The signed-off outline therefore stays at
 1,760 x 1,240 um, 2% under the utilization target.
+
+Correction (run r06): the own check's skew figures above were taken without
+wire delay, because the check extracted the layout but did not read the
+extraction back. With the wires the skew is about 0.13 ns at either height,
+so the reason given here for keeping 1,240 um does not hold. The outline was
+made 1,217 um high in run r07.
