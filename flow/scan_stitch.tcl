@@ -23,15 +23,15 @@ proc logic_net {name} {
 proc port_buffer {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
-    set label [string map {\[ _ \] {}} $name]_port
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $label]
+    set label [string map {\[ _ \] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${label}_buffer]
     set pin [$bterm getBBox]
     set core [$block getCoreArea]
     set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $label]
+    set net [odb::dbNet_create $block ${label}_port]
     return [list $buffer $net]
 }
 
