@@ -28,9 +28,10 @@ run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; 
 
 .PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
-# The hand-off views read the final files, so they are made once the GDS stage has ended.
+# The hand-off views read the final files, so they are made once the GDS stages of A0 and A1 have ended.
 all: place check-placed gds picture
 	$(MAKE) handoff
+	$(MAKE) a1 a1-handoff
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -206,7 +207,7 @@ A1_GDS := $(A1_DIR)/final/tdmd.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-xor a1-xor-bad a1-own-checks a1-signoff
+.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-xor a1-xor-bad a1-own-checks a1-signoff a1-handoff
 
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED)
@@ -258,6 +259,9 @@ a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 	    $(A1_DIR)/xor_bad/xor.rpt > $(A1_DIR)/xor_bad/xor.log 2>&1
 	grep -E '^FAIL +Activ.drawing +1/0 ' $(A1_DIR)/xor_bad/xor.rpt
 
+a1-handoff: $(A1_GDS)
+	$(MAKE) handoff handoff-check HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
+
 a1-own-checks: a1-xor
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
@@ -270,7 +274,10 @@ a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 # Hand-off views for the chip: abstract, timing views, netlist, parasitics and constraints
 # ---------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# A1's views come from the same rules, with its own final files and database (make a1-handoff).
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_FINAL ?= $(BUILD_DIR)/final
+HANDOFF_DB ?= $(ROUTE_DB)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
@@ -279,14 +286,14 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef $(addprefix $(H
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # The views follow the final files but never start the layout flow, which `make gds` runs on its own.
-HANDOFF_INPUTS := $(addprefix $(BUILD_DIR)/final/tdmd.,def v spef)
-CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(BUILD_DIR)/final/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_FINAL)/tdmd.,def v spef)
+CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(HANDOFF_FINAL)/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v
 
 .PHONY: handoff handoff-check handoff-check-bad
 
 handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
 
-$(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef: $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
+$(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef: $(HANDOFF_DIR)/%: $(HANDOFF_FINAL)/%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -295,8 +302,8 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 $(HANDOFF_LEF): $(HANDOFF_INPUTS) flow/handoff_abstract.tcl flow/handoff_lef.py
-	$(call run,ABSTRACT_LEF=$(HANDOFF_DIR)/abstract/tdmd_raw.lef $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract/abstract.log)
-	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_DIR)/abstract/tdmd_raw.lef $(BUILD_DIR)/final/tdmd.def $(TECH_LEF) $@
+	$(call run,VIEW_DB=$(HANDOFF_DB) ABSTRACT_LEF=$(HANDOFF_DIR)/abstract/tdmd_raw.lef $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract/abstract.log)
+	$(PYTHON_EXE) flow/handoff_lef.py $(HANDOFF_DIR)/abstract/tdmd_raw.lef $(HANDOFF_FINAL)/tdmd.def $(TECH_LEF) $@
 
 # The views are timed without the drivers that the common constraints name, since those come from the slow
 # library and would add their delay to every arc at every corner.
@@ -307,7 +314,7 @@ $(HANDOFF_VIEW_SDC): $(SDC_FILES)
 
 # one session for each corner
 $(HANDOFF_DIR)/tdmd_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_VIEW_SDC) flow/handoff_timing.tcl $(FLOW_COMMON)
-	$(call run,VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIB=$@ VIEW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl,$(HANDOFF_DIR)/views/timing_$*.log)
+	$(call run,VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF_FINAL)/tdmd.spef VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIB=$@ VIEW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl,$(HANDOFF_DIR)/views/timing_$*.log)
 
 handoff-check: handoff scripts/check_handoff
 	$(CHECK_HANDOFF) --lef $(HANDOFF_LEF) $(HANDOFF_LIBS)

@@ -3,10 +3,11 @@ tdmd hand-off views
 ====================
 
 ``tdmd`` goes to the chip as a hardened block: an L-shaped die of 1,759.68 by
-1,239.84 um (bounding box) with the upper-right quarter, the notch, left to the
+1,217.16 um (bounding box) with the upper-right quarter, the notch, left to the
 chip's front end. ``make handoff`` writes the views below into
 ``build/handoff/`` from the routed database and the final files, and
-``make handoff-check`` reads them back.
+``make handoff-check`` reads them back. ``make a1-handoff`` writes and checks
+the same views of the respin A1 in ``build/a1/handoff/``.
 
 Integration
 ===========
@@ -45,7 +46,7 @@ this SPEF was extracted once, at one RC corner, and serves all three views.
 The notch
 ---------
 
-The notch (879.84 by 619.92 um) is free on every layer in the abstract, so the
+The notch (879.84 by 608.58 um) is free on every layer in the abstract, so the
 chip can place the front end there and route in it. The 50 symbol pins
 (``sym0_*`` and ``sym1_*``) and ``clk_dmd`` sit on Metal3 on the notch's inner
 vertical edge at x = 879.84 um, each 1 um deep, and are reached from the
@@ -99,6 +100,16 @@ VDD and VSS are pins on TopMetal1 straps, which the chip joins from TopMetal2.
 The block's static IR drop (0.05% in the sign-off run) is measured with the
 supply fed at its own TopMetal1 pins, so it is only the block's share. The
 chip's grid down to those pins must stay within what is left of the 3% limit.
+
+The respin A1
+-------------
+
+A1 changes metal only. Its abstract is the same file as A0's, byte for byte,
+so the chip's floorplan and routing to the block stay as they are. Its
+netlist, SPEF and timing views differ: STATUS takes writes (a write of 1 to
+bit 5 or 7 clears a lock-loss flag, with no ``pslverr``), and the ``prdata``
+bits 5 and 7 and ``pslverr`` come through one more gate. The views carry the
+new arcs, and A1 meets every budget above.
 
 Checks
 ------

@@ -550,10 +550,30 @@ A1, and its other bits are ignored. A set and a clear in one cycle leave the fla
 ``presetn`` clears both flags. A reset of ``clk_dmd`` alone clears the lock
 summaries, so it sets the flag of each datapath that was locked.
 
-Each flag needs two spare ``pclk`` flops, one holding the last lock summary
-for the edge and one holding the flag, and the gates for the STATUS decode,
-the write strobe, the clear and the read-back come from the spares beside
-control.
+Making A1
+---------
+
+A1 is an ECO on A0's routed database. Every gate of the change takes the
+nearest unused spare of its kind, its inputs come off the spare ties, and
+only the nets whose pins changed are routed again. No cell is added, moved or
+resized, so every layer below Metal1 stays as in A0.
+
+* Each compare finds |y| < 512 from the top five bits of the derotated
+  register (all 0, or all 1 with any lower bit set) in 17 gates, one A21OI
+  of them giving "large". Two AND2 combine the two components into the keep
+  signal, each for eight error bits, and one AND2 per error bit sits on the D
+  side of its error register, nearest to it.
+* The STATUS decode takes 10 gates on ``paddr[11:2]``, and the strobes of a
+  completed write and read 7 more. Each flag uses two spare ``pclk`` flops,
+  one holding the last lock summary for the edge and one holding the flag,
+  on the nearest leaf of the APB reset tree that has room. Its read-back is
+  ORed into ``prdata``, and an AND2 in front of the ``pslverr`` port buffer
+  removes the error of a STATUS write.
+
+The change takes 138 spare gates and 4 spare flops. Its RTL, model and
+testbench changes stand as patches beside the frozen files, and make applies
+them to a copy of the tree, from which A1 is synthesized, simulated and
+signed off.
 
 RTL freeze
 ==========

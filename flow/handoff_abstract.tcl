@@ -4,5 +4,5 @@ source flow/common.tcl
 
 set output $::env(ABSTRACT_LEF)
 
-read_db $build_dir/route/$top.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/route/$top.odb"}]
 write_abstract_lef $output

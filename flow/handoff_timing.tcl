@@ -21,14 +21,14 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-read_db $build_dir/route/$top.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/route/$top.odb"}]
 set_thread_count $threads
 
 # The port budgets count from the built tree.
 set clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final/$top.spef
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build_dir/final/$top.spef"}]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
