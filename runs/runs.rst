@@ -13,10 +13,15 @@ r02b  placement    +0.800    0        -        none      -          25,592 432,3
 r03a  sign-off     +0.845    0        +0.059   none      0          -      462,240 cells  spares short, r03_first_signoff
 r03b  sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  29 checks pass, r03_first_signoff
 r04   sign-off     +0.769    0        +0.028   none      0          30,399 458,695 cells  SIGNOFF PASS, r04_release_signoff
-r05b  route        +0.720    0        +0.057   none      0          -      459,232 cells  1,217 um outline, skew over, r05_outline_trial
+r05b  route        +0.720    0        +0.057   none      0          -      459,232 cells  1,217 um outline, r05_outline_trial
+r06a  A1 route     -0.423    -0.851   +0.033   none      0          -      458,695 cells  A1 on the r04 layout, r06_a1_trial
+r06b  A1 route     +0.532    0        +0.072   none      0          -      460,072 cells  A1 on resized spares, r06_a1_trial
+r07   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A0 SIGNOFF PASS, r07_a0_signoff
+r08   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A1 SIGNOFF PASS, r08_a1_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
-and repair. Sign-off rows take the command's own figures, at the slow corner
+and repair. A1 rows are the respin's routed ECO on A0's layout, with the
+flow's own timing for r06. Sign-off rows take the command's own figures, at the slow corner
 for setup and the fast corner for hold, with cells counted as placed (fill
 aside).
