@@ -437,6 +437,14 @@ and the corner keeps a partial placement blockage that limits the cell density
 there, as the spread factor of *Congestion Mitigation During Placement*,
 section II, limits the circuits mapped to a region.
 
+.. image:: images/tdmd_placed_r07.png
+   :width: 560
+   :alt: placed tdmd (run r07)
+
+The picture shows the placement of run r07: datapath 0's SRAM group along the
+top of the upper-left quarter, datapath 1's under the notch, the loops and
+control in the lower-left quarter, and the APB and scan pins on the left edge.
+
 Outline from the measured area
 ------------------------------
 
