@@ -262,7 +262,7 @@ a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 a1-handoff: $(A1_GDS)
 	$(MAKE) handoff handoff-check HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
 
-a1-own-checks: a1-xor
+a1-own-checks: a1-xor a1-equiv
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
