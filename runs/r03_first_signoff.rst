@@ -69,6 +69,9 @@ and of the own checks::
     PASS  spare flop within 150 um   48 spare flops, farthest 131.1 um
     PASS  clock skew clk_dmd 0.183 ns, at most 0.20
 
+The own check's skew figures here were taken without wire delay; run r06
+found and fixed that.
+
 What these runs leave out or estimate: the static IR drop (0.05%) is fed
 over all 38 TopMetal1 pin shapes of each rail, so it is the block's own
 share only and the chip's grid adds its own. DRC does not look inside the
