@@ -51,5 +51,10 @@ clk_dmd skew, own check (ns)        0.183 [*]_    0.114
 
 .. [*] without wire delay (see run r06)
 
+A second clean clone, of commit d750ee8, ran ``make signoff`` without
+``--record``. It rebuilt the same layout (the same slack, area, wire length
+and power to the last digit), and the record check compared its figures
+with ``runs/signoff.csv``: ``SIGNOFF PASS tdmd: 30 passed``.
+
 Not judged by this run: the inside of the SRAM macros in DRC and LVS, metal
 density, and the chip's share of the IR drop.

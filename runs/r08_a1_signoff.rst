@@ -51,6 +51,10 @@ leaves it alone. The APB output path into ``pslverr`` now passes the new AND,
 and keeps 0.893 ns at the slow corner. The flow's own timing of A1 put the
 worst clk_dmd path at +0.768 ns, an error register behind its erasure AND.
 
+The second clean clone of run r07 (commit d750ee8) repeated A1 without
+``--record``, and the record check compared its figures with
+``eco/a1/signoff.csv``: ``SIGNOFF PASS tdmd_a1: 30 passed``.
+
 Not judged by this run: the inside of the SRAM macros in DRC and LVS, metal
 density, the chip's share of the IR drop, and a set and a clear of a
 lock-loss flag in the same ``pclk`` cycle, which the bench cannot time from
