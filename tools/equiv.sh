@@ -43,5 +43,13 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
 
+# The checker exits 0 on a proof and 1 on a difference; anything else is no answer.
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+    0) echo "EQUIVALENCE PASS" ;;
+    1) echo "EQUIVALENCE FAIL: the netlist differs from the RTL" ;;
+    *) echo "EQUIVALENCE ERROR: no answer (exit $status)" ;;
+esac
+exit $status
