@@ -241,7 +241,7 @@ a1-equiv: $(A1_DB) $(A1_PATCHED)
 
 a1-equiv-bad: $(A1_DB)
 	! BUILD_DIR=$(A1_DIR)/equiv_a0 $(EQUIV) $(A1_DIR)/tdmd.v $(BUILD_DIR)/synth/stages > $(A1_DIR)/equiv_a0.log 2>&1
-	grep -E 'NOT-EQUIVALENT' $(A1_DIR)/equiv_a0.log
+	grep -E '^EQUIVALENCE FAIL' $(A1_DIR)/equiv_a0.log
 
 # Every layer below Metal1 must match A0's.
 a1-xor: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
