@@ -212,7 +212,8 @@ LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED)
 
-$(A1_PATCHED): $(A1_PATCHES) $(wildcard eco/a1/signoff.csv) $(RTL_FILES) design.json $(wildcard model/*.py tb/*.sv signoff/*.toml)
+$(A1_PATCHED): $(A1_PATCHES) $(wildcard eco/a1/signoff.csv) $(RTL_FILES) design.json Makefile \
+    $(wildcard model/*.py model/*.mk tb/* signoff/*.toml constraints/*.sdc tools/*)
 	rm -rf $(A1_SRC)
 	mkdir -p $(A1_SRC)
 	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(A1_SRC)
@@ -235,7 +236,7 @@ $(A1_GDS): $(A1_DB) flow/gds.py
 
 # A1's netlist against A1's RTL, and against A0's RTL, which it must not match
 a1-equiv: $(A1_DB) $(A1_PATCHED)
-	cd $(A1_SRC) && BUILD_DIR=$(CURDIR)/$(A1_DIR) $(EQUIV) $(CURDIR)/$(A1_DIR)/tdmd.v $(CURDIR)/$(BUILD_DIR)/synth/stages \
+	cd $(A1_SRC) && BUILD_DIR=$(CURDIR)/$(A1_DIR) $(CURDIR)/$(EQUIV) $(CURDIR)/$(A1_DIR)/tdmd.v $(CURDIR)/$(BUILD_DIR)/synth/stages \
 	    > $(CURDIR)/$(A1_DIR)/equiv.log 2>&1 || { tail -5 $(CURDIR)/$(A1_DIR)/equiv.log; exit 1; }
 	tail -1 $(A1_DIR)/equiv.log
 
