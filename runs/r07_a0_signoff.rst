@@ -54,7 +54,8 @@ clk_dmd skew, own check (ns)        0.183 [*]_    0.114
 A second clean clone, of commit d750ee8, ran ``make signoff`` without
 ``--record``. It rebuilt the same layout (the same slack, area, wire length
 and power to the last digit), and the record check compared its figures
-with ``runs/signoff.csv``: ``SIGNOFF PASS tdmd: 30 passed``.
+with ``runs/signoff.csv``: ``SIGNOFF PASS tdmd: 30 passed``. A third, of
+commit 8f6bceb, gave the same, and ``make signoff`` ended with exit code 0.
 
 Not judged by this run: the inside of the SRAM macros in DRC and LVS, metal
 density, and the chip's share of the IR drop.

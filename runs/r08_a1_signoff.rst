@@ -53,7 +53,9 @@ worst clk_dmd path at +0.768 ns, an error register behind its erasure AND.
 
 The second clean clone of run r07 (commit d750ee8) repeated A1 without
 ``--record``, and the record check compared its figures with
-``eco/a1/signoff.csv``: ``SIGNOFF PASS tdmd_a1: 30 passed``.
+``eco/a1/signoff.csv``: ``SIGNOFF PASS tdmd_a1: 30 passed``. The third clone
+(commit 8f6bceb) also ran the equivalence proof of A1's netlist against A1's
+RTL (``EQUIVALENCE PASS``) and gave ``SIGNOFF PASS tdmd_a1: 30 passed`` again.
 
 Not judged by this run: the inside of the SRAM macros in DRC and LVS, metal
 density, the chip's share of the IR drop, and a set and a clear of a
