@@ -88,8 +88,10 @@ enable from ``scan_en``), ``tdmd_sync`` (two-flop synchronizer) and
 The sizing parameter is ``DEROT_WIDTH`` (written W below), the width of the
 table output and of the derotated sample, accepted from 10 to 14. It moves the
 size of the block and not its throughput. The first synthesis counted 20,743
-logic cells at width 10 and 24,697 at width 14 (buffers and ties aside), so
-the block is built at W = 14, the width nearest the plan's 31,000 cells.
+logic cells at width 10 and 24,697 at width 14 (buffers and ties aside). The
+block is built at W = 14, and its planned size is about 25,000 cells, the
+count of that first synthesis. The estimate before any synthesis was 31,000
+cells, and the unit estimates behind it were high.
 
 Arithmetic
 ==========

@@ -26,3 +26,6 @@ the block is 20% under the plan's estimate, because the unit estimates of the
 plan (14,500 cells a datapath) were above what the units need (about 12,000 a
 datapath at width 14). No logic is added to reach the estimate, and the
 floorplan is derived from the measured area instead.
+
+The planned size was then corrected to about 25,000 cells, the count of this
+run at width 14.

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is a ceiling of twice that
-cells = 62000
+# planned size: about 25,000 cells at a derotator width of 14, measured at the first synthesis; twice that
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
@@ -70,3 +70,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: an L in a 1,760 x 1,217 um bounding box, rows at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 2142000
