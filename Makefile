@@ -26,7 +26,7 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
+.PHONY: all synth floorplan pdn place cts route gds picture corner-picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
 # The hand-off views read the final files, so they are made once the GDS stages of A0 and A1 have ended.
 all: place check-placed gds picture
@@ -71,6 +71,13 @@ picture: $(foreach stage,floorplan pdn place cts route,$(BUILD_DIR)/$(stage)/tdm
 
 $(BUILD_DIR)/%/tdmd.png: $(BUILD_DIR)/%/tdmd.odb flow/picture.tcl
 	$(call run,STAGE=$* $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/$*/picture.log)
+
+# The inner corner, where both symbol buses turn beside the SRAM group of datapath 0
+CORNER_AREA := 640 480 1000 840
+corner-picture: $(BUILD_DIR)/route/tdmd_corner.png
+
+$(BUILD_DIR)/route/tdmd_corner.png: $(ROUTE_DB) flow/picture.tcl
+	$(call run,STAGE=route PICTURE_AREA="$(CORNER_AREA)" PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/route/corner_picture.log)
 
 # placed-design checks
 check-placed: $(PLACE_DB) scripts/check_placed.tcl

@@ -157,9 +157,20 @@ place_pin_row {soft0_* soft1_*} $horizontal_edge_pin_layer $bottom_pin_start $ha
 
 # notch edge: clk_dmd at the inner corner, then symbol port 1 and symbol port 0 above it
 set notch_pin_x [expr {$notch_x - $half_depth}]
-set next [place_pin_row {clk_dmd} $vertical_edge_pin_layer $notch_pin_x [expr {$notch_y + $notch_pin_start}] 0 $pin_pitch $vertical_pin]
-set next [place_pin_row {sym1_*} $vertical_edge_pin_layer $notch_pin_x [expr {[lindex $next 1] + 2 * $pin_pitch}] 0 $pin_pitch $vertical_pin]
-place_pin_row {sym0_*} $vertical_edge_pin_layer $notch_pin_x [expr {[lindex $next 1] + 2 * $pin_pitch}] 0 $pin_pitch $vertical_pin
+set next [place_pin_row {clk_dmd sym1_* sym0_*} $vertical_edge_pin_layer $notch_pin_x [expr {$notch_y + $notch_pin_start}] 0 $notch_pin_pitch $vertical_pin]
+
+# The last notch pin must stay below the halo of every SRAM that faces the notch edge.
+set last_pin_top [expr {[lindex $next 1] - $notch_pin_pitch + [lindex $vertical_pin 1] / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo_bottom [expr {[$box yMin] / double($dbu) - ([$inst getOrient] eq "R0" ? $sram_pin_halo : $sram_halo)}]
+    if {[$box xMax] / double($dbu) + $sram_halo < $notch_x - 50.0 || $halo_bottom < $notch_y} continue
+    if {$last_pin_top > $halo_bottom} {
+        error [format "notch pins reach %.2f um, above the halo of %s at %.2f um" $last_pin_top [$inst getName] $halo_bottom]
+    }
+    puts [format "floorplan: notch pins end at %.2f um, %.2f um below the halo of %s" $last_pin_top [expr {$halo_bottom - $last_pin_top}] [$inst getName]]
+}
 
 # scan flops
 source flow/scan_replace.tcl

@@ -13,4 +13,13 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/Physical/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Pin Markers" visible true
-save_image -resolution 1.5 $build_dir/$stage/$top.png
+
+# A close view, such as the inner corner, takes its area in um from PICTURE_AREA and leaves the grid out.
+if {[info exists ::env(PICTURE_AREA)]} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -area $::env(PICTURE_AREA) -resolution 0.4 $::env(PICTURE_FILE)
+} else {
+    save_image -resolution 1.5 $build_dir/$stage/$top.png
+}

@@ -27,6 +27,11 @@ estimate_parasitics -placement
 repair_design {*}[hook repair_design_options]
 global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# reset trees
+# The repair above chains buffers on the reset nets wherever timing allows. They are taken out, and each reset
+# gets a balanced tree from its synchronizer, built on the places that timing-driven placement has given.
+source flow/reset_tree.tcl
+
 # Spares go beside the registers where timing-driven placement has put them, since the A1 gates must sit close
 # to the error and derotated registers. They join the chains, so the chains are stitched after them.
 source flow/spares.tcl

@@ -96,10 +96,85 @@ proc report_clock_tree {file} {
         puts $report [format "%-20s %9.3f %9.3f %9.3f %6d" $name $sram_latency $mean [expr {$mean - $sram_latency}] [llength $readers]]
     }
     puts $report ""
+    report_reset_trees $report
+    puts $report ""
     puts $report "skew between registers joined by a path, setup and hold"
     close $report
     tee -quiet -append -file $file { report_clock_skew -setup -digits 3 }
     tee -quiet -append -file $file { report_clock_skew -hold -digits 3 }
+}
+
+# Insertion delay of each reset tree, from the synchronizer's bypass output to every load, with the count of
+# buffers on the way. The loads are found by walking down from the root through any buffer.
+proc report_reset_trees {report} {
+    set block [ord::get_db_block]
+    puts $report [format "%-10s %-10s %-8s %6s %6s %9s %9s %9s %9s" scene tree clock sinks depth min_ns mean_ns max_ns spread_ns]
+    foreach port $::scan_async_ports {
+        set top [$block findInst ${port}_tree_root]
+        if {$top eq "NULL"} {
+            puts $report [format "%-10s %-10s no tree" - $port]
+            continue
+        }
+        # The root is the first cell above the tree that is no buffer; repairs may have put repeaters before it.
+        set root [[$top findITerm A] getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set root [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$driver eq ""} {
+            puts $report [format "%-10s %-10s no driver above the tree" - $port]
+            continue
+        }
+        set sinks {}
+        set nets [list [list $root 0]]
+        while {[llength $nets]} {
+            lassign [lindex $nets 0] net depth
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend nets [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+                } else {
+                    lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] $depth]
+                }
+            }
+        }
+        set driver_pin [$driver getInst]
+        set driver_pin [get_pins [$driver_pin getName]/[[$driver getMTerm] getName]]
+        foreach scene {func_slow func_fast} {
+            set_mode func
+            set clock ""
+            foreach candidate [lmap item [all_clocks] { get_name $item }] {
+                set start [clock_pin_latency $driver_pin $scene $candidate]
+                if {$start ne ""} { set clock $candidate; break }
+            }
+            if {$clock eq ""} {
+                puts $report [format "%-10s %-10s no arrival at the root" $scene $port]
+                continue
+            }
+            set delays {}
+            set depths {}
+            foreach sink $sinks {
+                lassign $sink pin depth
+                set arrival [clock_pin_latency [get_pins $pin] $scene $clock]
+                if {$arrival eq ""} continue
+                lappend delays [expr {$arrival - $start}]
+                lappend depths $depth
+            }
+            if {[llength $delays] != [llength $sinks]} {
+                puts $report [format "%-10s %-10s %d of %d loads have no arrival" $scene $port [expr {[llength $sinks] - [llength $delays]}] [llength $sinks]]
+            }
+            if {![llength $delays]} continue
+            set low [tcl::mathfunc::min {*}$delays]
+            set high [tcl::mathfunc::max {*}$delays]
+            set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+            set depth_text [expr {[tcl::mathfunc::min {*}$depths] == [tcl::mathfunc::max {*}$depths] ? [lindex $depths 0] : "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]"}]
+            puts $report [format "%-10s %-10s %-8s %6d %6s %9.3f %9.3f %9.3f %9.3f" $scene $port $clock [llength $delays] $depth_text $low $mean $high [expr {$high - $low}]]
+        }
+    }
 }
 
 # the figures of a stage after placement

@@ -64,7 +64,10 @@ set pin_pitch 3.36
 set pin_depth 1.0
 set left_pin_start 40.0
 set bottom_pin_start 60.0
-set notch_pin_start 10.0
+# The 51 pins of the notch edge fit between the inner corner and the halo of the SRAM group above it at seven
+# Metal3 tracks each, so that no symbol wire has to leave through the strip beside the SRAMs.
+set notch_pin_start 2.94
+set notch_pin_pitch 2.94
 set vertical_edge_pin_layer Metal3
 set horizontal_edge_pin_layer Metal2
 
@@ -120,6 +123,15 @@ set spare_control_flops 4
 # A1 reserves: setup slack at the slow corner into the error registers and out of the derotated ones
 set a1_error_reserve 0.6
 set a1_derotated_reserve 0.3
+
+# placement: reset trees
+# Leaves take seven loads, one under the fanout limit, so that a respin can reset a spare flop from the
+# nearest leaf. Buffers grow with the span of their level, and the top one drives across the die.
+set reset_leaf_fanout 7
+set reset_fanout 8
+set reset_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set reset_tree_root_cell sg13g2_buf_16
+set reset_tree_slew 0.3
 
 # clock trees
 # IHP's Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster drives eight sinks at most.
