@@ -160,7 +160,7 @@ xcheck-sim-bad:
 
 check-targets:
 	$(call run,FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
-	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/check_targets.log
+	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/check_targets.log
 
 # The check must fail on a layout whose spare flops lost their names.
 check-targets-bad:

@@ -223,4 +223,46 @@ foreach clock {clk_dmd pclk} {
     result [expr {$skew <= $skew_limit}] "clock skew $clock" [format "%.3f ns, at most %.2f" $skew $skew_limit]
 }
 
+# reset trees, for the record beside the clock trees
+# Insertion counts from the synchronizer's bypass output, the first cell above the tree that is no buffer,
+# to every load, on the rising edge that releases the reset.
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+foreach port $scan_async_ports {
+    set top [$block findInst ${port}_tree_root]
+    if {$top eq "NULL"} {
+        puts [format "INFO  %-36s %s" "reset tree $port" "no tree"]
+        continue
+    }
+    set root [[$top findITerm A] getNet]
+    while {1} {
+        set driver [lindex [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    set start [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set delays {}
+    set depths {}
+    set nets [list [list $root 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net depth
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+                continue
+            }
+            lappend delays [expr {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] - $start}]
+            lappend depths $depth
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set low [tcl::mathfunc::min {*}$delays]
+    set high [tcl::mathfunc::max {*}$delays]
+    puts [format "INFO  %-36s %s" "reset tree $port" \
+        [format "insertion %.3f to %.3f ns (mean %.3f, spread %.3f) at %d loads, %d to %d buffers deep, slow corner, %s" \
+            $low $high $mean [expr {$high - $low}] [llength $delays] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] $parasitics]]
+}
+
 finish
