@@ -28,10 +28,12 @@ run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; 
 
 .PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
-# The hand-off views read the final files, so they are made once the GDS stages of A0 and A1 have ended.
+# The hand-off packages read the final files, and A0's spare map names what A1 takes, so both packages are
+# made once the GDS stages of A0 and A1 have ended.
 all: place check-placed gds picture
+	$(MAKE) a1
 	$(MAKE) handoff
-	$(MAKE) a1 a1-handoff
+	$(MAKE) a1-handoff
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -261,7 +263,7 @@ a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 	grep -E '^FAIL +Activ.drawing +1/0 ' $(A1_DIR)/xor_bad/xor.rpt
 
 a1-handoff: $(A1_GDS)
-	$(MAKE) handoff handoff-check HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
+	$(MAKE) handoff handoff-check HANDOFF_RELEASE=a1 HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
 
 a1-own-checks: a1-xor a1-equiv
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
@@ -272,35 +274,94 @@ a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	    > $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log 2>&1; status=$$?; tail -3 $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log; exit $$status
 
 # ---------------------------------------------------------------------------
-# Hand-off views for the chip: abstract, timing views, netlist, parasitics and constraints
+# Hand-off package for the chip: layout, abstract, timing views, netlist, parasitics and constraints
 # ---------------------------------------------------------------------------
 
-# A1's views come from the same rules, with its own final files and database (make a1-handoff).
+# A1's package comes from the same rules, with its own final files and database (make a1-handoff).
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_FINAL ?= $(BUILD_DIR)/final
 HANDOFF_DB ?= $(ROUTE_DB)
+HANDOFF_RELEASE ?= a0
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(corner).lib)
-HANDOFF_COPIES := $(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # The views follow the final files but never start the layout flow, which `make gds` runs on its own.
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_FINAL)/tdmd.,def v spef)
-CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(HANDOFF_FINAL)/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v
 
-.PHONY: handoff handoff-check handoff-check-bad
+# Sign-off times the slow corner at max RC and the fast one at min RC. It extracts once and scales every
+# capacitance of that extraction, ground and coupling alike, by 1.12 and 0.88, with resistance left nominal.
+# The views take their parasitics the same way, and the typical view stays at nominal.
+RC_MAX_SCALE := 1.12
+RC_MIN_SCALE := 0.88
+HANDOFF_SPEF_slow := $(HANDOFF_DIR)/tdmd_rcmax.spef
+HANDOFF_SPEF_typ := $(HANDOFF_DIR)/tdmd.spef
+HANDOFF_SPEF_fast := $(HANDOFF_DIR)/tdmd_rcmin.spef
+HANDOFF_SPEFS := $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast)
 
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+# A0's package holds the routed database and the spare map, and A1's the XOR against A0.
+SPARES_USED := $(A1_DIR)/spares_used.tsv
+HANDOFF_DB_SUMMARY := $(HANDOFF_DIR)/views/database.txt
+ifeq ($(HANDOFF_RELEASE),a1)
+HANDOFF_OWN := $(HANDOFF_DIR)/xor.rpt
+HANDOFF_OWN_CHECKS := --xor $(HANDOFF_DIR)/xor.rpt
+HANDOFF_CHECK_READS :=
+else
+HANDOFF_OWN := $(HANDOFF_DIR)/tdmd.odb $(HANDOFF_DIR)/tdmd_spares.tsv
+HANDOFF_CHECK_READS := $(HANDOFF_DB_SUMMARY)
+HANDOFF_OWN_CHECKS := --database $(HANDOFF_DB_SUMMARY) --spares $(HANDOFF_DIR)/tdmd_spares.tsv --chains $(SCAN_CHAINS) \
+    --spares-used $(SPARES_USED)
+endif
 
-$(HANDOFF_DIR)/tdmd.v $(HANDOFF_DIR)/tdmd.spef: $(HANDOFF_DIR)/%: $(HANDOFF_FINAL)/%
+CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(HANDOFF_FINAL)/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v \
+    --spef $(HANDOFF_DIR)/tdmd.spef --spef-max $(HANDOFF_SPEF_slow) --spef-min $(HANDOFF_SPEF_fast) \
+    --rc-max $(RC_MAX_SCALE) --rc-min $(RC_MIN_SCALE) --routed-def $(HANDOFF_DIR)/tdmd.def
+HANDOFF_CHECK_FILES := --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_OWN_CHECKS) $(HANDOFF_LIBS)
+
+.PHONY: handoff handoff-check handoff-check-bad a1-handoff-check-bad handoff-rc-shift
+
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_OWN)
+
+$(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef): $(HANDOFF_DIR)/%: $(HANDOFF_FINAL)/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/tdmd.odb: $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+$(HANDOFF_SPEF_slow): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 flow/handoff_spef.py $< $(RC_MAX_SCALE) $@
+
+$(HANDOFF_SPEF_fast): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 flow/handoff_spef.py $< $(RC_MIN_SCALE) $@
+
+# The map names A1's use of each spare, so A1 is made before A0's package. A list older than A0's routed
+# database would name the spares of an earlier layout, and stops the map.
+$(HANDOFF_DIR)/tdmd_spares.tsv: $(HANDOFF_FINAL)/tdmd.def $(SCAN_CHAINS) $(SPARES_USED) flow/handoff_spares.py
+	test $(SPARES_USED) -nt $(ROUTE_DB) || { echo "FAIL $(SPARES_USED) is older than $(ROUTE_DB): make a1 first"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	python3 flow/handoff_spares.py --lef $(CELL_LEF) $(HANDOFF_FINAL)/tdmd.def $(SCAN_CHAINS) $(SPARES_USED) $@
+
+$(A1_DIR)/xor.rpt: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
+	$(MAKE) a1-xor
+
+$(HANDOFF_DIR)/xor.rpt: $(A1_DIR)/xor.rpt
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DB_SUMMARY): $(HANDOFF_DIR)/tdmd.odb flow/handoff_database.tcl
+	$(call run,VIEW_DB=$< VIEW_SUMMARY=$@ $(PNR) flow/handoff_database.tcl,$(HANDOFF_DIR)/views/database.log)
 
 $(HANDOFF_LEF): $(HANDOFF_INPUTS) flow/handoff_abstract.tcl flow/handoff_lef.py
 	$(call run,VIEW_DB=$(HANDOFF_DB) ABSTRACT_LEF=$(HANDOFF_DIR)/abstract/tdmd_raw.lef $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract/abstract.log)
@@ -313,17 +374,58 @@ $(HANDOFF_VIEW_SDC): $(SDC_FILES)
 	sed -e '/set_driving_cell/d' constraints/tdmd_common.sdc > $(dir $@)tdmd_common.sdc
 	sed -e 's|constraints/tdmd_common.sdc|$(dir $@)tdmd_common.sdc|' constraints/tdmd_func.sdc > $@
 
-# one session for each corner
-$(HANDOFF_DIR)/tdmd_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_VIEW_SDC) flow/handoff_timing.tcl $(FLOW_COMMON)
-	$(call run,VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF_FINAL)/tdmd.spef VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIB=$@ VIEW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl,$(HANDOFF_DIR)/views/timing_$*.log)
+# one session for each corner, with the parasitics of its RC
+timing_view = $(call run,VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(2) VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_LIB=$(3) \
+    VIEW_THREADS=$(HANDOFF_THREADS) $(PNR) flow/handoff_timing.tcl,$(4))
 
-handoff-check: handoff scripts/check_handoff
-	$(CHECK_HANDOFF) --lef $(HANDOFF_LEF) $(HANDOFF_LIBS)
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/tdmd_%.lib: $(HANDOFF_INPUTS) $$(HANDOFF_SPEF_$$*) $(HANDOFF_VIEW_SDC) flow/handoff_timing.tcl $(FLOW_COMMON)
+	$(call timing_view,$*,$(HANDOFF_SPEF_$*),$@,$(HANDOFF_DIR)/views/timing_$*.log)
 
-# The check must fail on a copy of the abstract with a Metal3 obstruction over the notch.
-handoff-check-bad: handoff scripts/check_handoff
-	mkdir -p $(HANDOFF_DIR)/bad
-	awk '/^  OBS/ { print; print "    LAYER Metal3 ;"; print "      RECT 900 700 1000 800 ;"; next } 1' $(HANDOFF_LEF) > $(HANDOFF_DIR)/bad/tdmd.lef
-	! cmp -s $(HANDOFF_LEF) $(HANDOFF_DIR)/bad/tdmd.lef
-	! $(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/bad/tdmd.lef $(HANDOFF_LIBS) > $(HANDOFF_DIR)/bad/check.log
-	grep -E '^FAIL +obstruction over the notch' $(HANDOFF_DIR)/bad/check.log
+handoff-check: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
+	$(CHECK_HANDOFF) $(HANDOFF_CHECK_FILES)
+
+# The check must fail on a copy of the abstract with a Metal3 obstruction over the notch and on a GDS whose top
+# cell has another name. A0's must fail on a spare map with one row moved by a site, A1's on an XOR report whose
+# verdict line names a difference.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+check_bad = ! $(CHECK_HANDOFF) $(subst $(1),$(2),$(HANDOFF_CHECK_FILES)) > $(3)
+
+ifeq ($(HANDOFF_RELEASE),a1)
+define handoff_bad_own
+	sed -e '$$s/^PASS: 0 layers/FAIL: 1 layers/' $(HANDOFF_DIR)/xor.rpt > $(HANDOFF_BAD)/xor.rpt
+	! cmp -s $(HANDOFF_DIR)/xor.rpt $(HANDOFF_BAD)/xor.rpt
+	$(call check_bad,$(HANDOFF_DIR)/xor.rpt,$(HANDOFF_BAD)/xor.rpt,$(HANDOFF_BAD)/check_xor.log)
+	grep -E '^FAIL +XOR against A0: verdict line is a pass +FAIL: 1 layers' $(HANDOFF_BAD)/check_xor.log
+endef
+else
+define handoff_bad_own
+	awk -F '\t' -v OFS='\t' '$$1 == "spare_gate_1" { $$3 = sprintf("%.3f", $$3 + 0.48) } 1' $(HANDOFF_DIR)/tdmd_spares.tsv \
+	    > $(HANDOFF_BAD)/tdmd_spares.tsv
+	! cmp -s $(HANDOFF_DIR)/tdmd_spares.tsv $(HANDOFF_BAD)/tdmd_spares.tsv
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_spares.tsv,$(HANDOFF_BAD)/tdmd_spares.tsv,$(HANDOFF_BAD)/check_spares.log)
+	grep -E '^FAIL +spare map: place and orientation as in the DEF +spare_gate_1$$' $(HANDOFF_BAD)/check_spares.log
+endef
+endif
+
+handoff-check-bad: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^  OBS/ { print; print "    LAYER Metal3 ;"; print "      RECT 900 700 1000 800 ;"; next } 1' $(HANDOFF_LEF) > $(HANDOFF_BAD)/tdmd.lef
+	! cmp -s $(HANDOFF_LEF) $(HANDOFF_BAD)/tdmd.lef
+	$(call check_bad,$(HANDOFF_LEF),$(HANDOFF_BAD)/tdmd.lef,$(HANDOFF_BAD)/check.log)
+	grep -E '^FAIL +obstruction over the notch' $(HANDOFF_BAD)/check.log
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().name = 'tdmd_renamed'; layout.write(sys.argv[2])" $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_BAD)/tdmd.gds
+	$(call check_bad,$(HANDOFF_DIR)/tdmd.gds,$(HANDOFF_BAD)/tdmd.gds,$(HANDOFF_BAD)/check_gds.log)
+	grep -E '^FAIL +GDS top cell is tdmd, alone +tdmd_renamed$$' $(HANDOFF_BAD)/check_gds.log
+	$(handoff_bad_own)
+
+a1-handoff-check-bad: $(A1_GDS)
+	$(MAKE) handoff-check-bad HANDOFF_RELEASE=a1 HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
+
+# How far the fast view moves from nominal to min RC: a fast view at nominal beside the delivered one.
+handoff-rc-shift: $(HANDOFF_DIR)/tdmd_fast.lib $(HANDOFF_DIR)/tdmd.spef flow/handoff_rc_shift.py
+	$(call timing_view,fast,$(HANDOFF_DIR)/tdmd.spef,$(HANDOFF_DIR)/views/tdmd_fast_nominal.lib,$(HANDOFF_DIR)/views/timing_fast_nominal.log)
+	python3 flow/handoff_rc_shift.py $(HANDOFF_DIR)/views/tdmd_fast_nominal.lib $(HANDOFF_DIR)/tdmd_fast.lib \
+	    > $(HANDOFF_DIR)/views/rc_shift.rpt
+	cat $(HANDOFF_DIR)/views/rc_shift.rpt

@@ -1,4 +1,4 @@
-# tdmd hand-off: the timing view of one corner, from the routed database and its extraction
+# tdmd hand-off: the timing view of one corner, from the routed database and the parasitics of its RC
 
 source flow/common.tcl
 
