@@ -4,31 +4,50 @@ tdmd hand-off views
 
 ``tdmd`` goes to the chip as a hardened block: an L-shaped die of 1,759.68 by
 1,217.16 um (bounding box) with the upper-right quarter, the notch, left to the
-chip's front end. ``make handoff`` writes the views below into
+chip's front end. ``make handoff`` writes A0's package below into
 ``build/handoff/`` from the routed database and the final files, and
-``make handoff-check`` reads them back. ``make a1-handoff`` writes and checks
-the same views of the respin A1 in ``build/a1/handoff/``.
+``make handoff-check`` reads it back. ``make a1-handoff`` writes and checks
+the package of the respin A1 in ``build/a1/handoff/``.
 
 Integration
 ===========
 
-Views
------
+Package
+-------
 
-=================================== ==============================================================
-file                                contents and source
-=================================== ==============================================================
-``tdmd.lef``                        abstract: SIZE is the bounding box, the L on OVERLAP, pins
-                                    with their shapes and antenna values, obstructions over the L
-``tdmd_slow.lib``                   timing view at slow 1.08 V 125 C, SRAM slow 1.08 V 125 C
-``tdmd_typ.lib``                    timing view at typical 1.20 V 25 C, SRAM typical 1.20 V 25 C
-``tdmd_fast.lib``                   timing view at fast 1.32 V -40 C, SRAM fast 1.32 V -55 C
-``tdmd.v``                          final netlist, a copy
-``tdmd.spef``                       extracted parasitics of the final layout, a copy
-``tdmd_func.sdc``                    func constraints, a copy
-``tdmd_shift.sdc``                   shift constraints, a copy
-``tdmd_common.sdc``                  margins, drivers and loads, which both source
-=================================== ==============================================================
+Every file below is in both packages unless the first column says
+otherwise. A0's files come from A0's flow and A1's from A1's ECO on A0's
+routed database, so the source column gives the stage for each.
+
+=================================== ============================================ ==========================================
+file                                contents                                     source
+=================================== ============================================ ==========================================
+``tdmd.gds``                        layout, with the cells' and SRAMs' own       GDS step of ``make gds`` (A0) or
+                                    layouts merged in                            ``make a1`` (A1), a copy
+``tdmd.def``                        routed DEF                                   route stage (A0) or ECO (A1), a copy
+``tdmd.odb`` (A0 only)              routed database, read by the router only     route stage, a copy
+``tdmd.v``                          final netlist                                route stage or ECO, a copy
+``tdmd.spef``                       extracted parasitics at nominal RC           route stage or ECO, a copy
+``tdmd_rcmax.spef``                 the same with capacitance at max RC (x 1.12) ``make handoff``
+``tdmd_rcmin.spef``                 the same with capacitance at min RC (x 0.88) ``make handoff``
+``tdmd.lef``                        abstract: SIZE is the bounding box, the L on ``make handoff``, from the router's
+                                    OVERLAP, pins with their shapes and antenna  abstract of the routed database
+                                    values, obstructions over the L
+``tdmd_slow.lib``                   timing view at slow 1.08 V 125 C, SRAM slow  ``make handoff``, on ``tdmd_rcmax.spef``
+                                    1.08 V 125 C
+``tdmd_typ.lib``                    timing view at typical 1.20 V 25 C, SRAM     ``make handoff``, on ``tdmd.spef``
+                                    typical 1.20 V 25 C
+``tdmd_fast.lib``                   timing view at fast 1.32 V -40 C, SRAM fast  ``make handoff``, on ``tdmd_rcmin.spef``
+                                    1.32 V -55 C
+``tdmd_func.sdc``                   func constraints                             the constraints, a copy
+``tdmd_shift.sdc``                  shift constraints                            the constraints, a copy
+``tdmd_common.sdc``                 margins, drivers and loads, which both       the constraints, a copy
+                                    source
+``tdmd_spares.tsv`` (A0 only)       spare-cell map                               ``make handoff``, from the final DEF, the
+                                                                                 placement stage's scan chain report and
+                                                                                 A1's list of used spares (``make a1``)
+``xor.rpt`` (A1 only)               every layer below Metal1 of A1 against A0    ``make a1-xor``, a copy
+=================================== ============================================ ==========================================
 
 The abstract starts from the router's own abstract of the routed database.
 That one blocks the whole bounding box on every layer, the notch included, so
@@ -40,8 +59,82 @@ Each timing view is written in a session that has only its own corner loaded,
 because with several corners loaded the fast view gets the slow
 clock-to-output. The views come from the func constraints with the drivers
 removed (``set_driving_cell`` names a cell of the slow library and would add
-its delay to every arc), on the routed database with the final SPEF. Note that
-this SPEF was extracted once, at one RC corner, and serves all three views.
+its delay to every arc), on the routed database with the parasitics of the
+corner's RC.
+
+RC corners
+----------
+
+Sign-off times the slow corner at max RC and the fast corner at min RC. It
+extracts the layout once at nominal and writes each corner's SPEF with the
+capacitance unit scaled, by 1.12 at the slow corner and 0.88 at the fast one,
+so ground and coupling capacitance move together and resistance stays
+nominal. Its timing checks on the r07 layout, run on 21 December 2026
+(``signoff run --only timing``, SIGNOFF PARTIAL with all 8 checks passed and
+hold at +0.069 ns as in run r07), note the two factors, and their slow and
+fast SPEFs differ from the typical one in the ``*C_UNIT`` line alone. We make
+the package's corner SPEFs from the final SPEF in the same way. The slow view
+is timed on ``tdmd_rcmax.spef``, the fast view on ``tdmd_rcmin.spef`` and the
+typical view on ``tdmd.spef``.
+
+With the nominal SPEF at every corner, as the views were first made, the fast
+view's early arcs came out too late for the chip's hold checks.
+``make handoff-rc-shift`` writes a second fast view on the nominal SPEF and
+compares the early arcs of the two, taking the first entry of each table
+(fastest clock edge, least load or input slew), and gives the least, median
+and greatest shift in ps. On the r07 layout, rebuilt on 21 December 2026 with
+its DEF, netlist and SPEF identical to run r07's, it gave:
+
+=============================== ====== ================ ================ ========== ====== =====
+early arcs of the fast view     tables nominal RC (ps)  min RC (ps)      shift min  median max
+=============================== ====== ================ ================ ========== ====== =====
+clock to output (rising_edge)   222    377.1 to 1,246.9 371.5 to 1,181.8 -65.2      -20.6  -5.4
+input hold (hold_rising)        206    -271.9 to 403.3  -268.9 to 396.0  -11.5      -0.2   +12.8
+=============================== ====== ================ ================ ========== ====== =====
+
+Every clock-to-output arc comes earlier, most of all on the long scan output
+wires (``clk_dmd`` to ``scan_out[0]``, 1,246.9 to 1,181.8 ps). The input hold
+constraints hardly move, because min RC speeds up both the data path from the
+input, which raises the requirement, and the clock tree to the capturing
+register, which lowers it. The largest move is ``psel`` against ``pclk``
+(-188.1 to -175.3 ps). The slow view's move to max RC was not measured.
+
+Note that the nominal SPEF is the route stage's own extraction, not the one
+sign-off makes afresh. In the same timing run, sign-off extracted 194.9 pF of
+net capacitance at nominal, where the route stage's SPEF holds 202.6 pF, 3.9%
+more. The fast view's early arcs can therefore still be a few ps later than
+sign-off's own fast corner would give.
+
+Spare-cell map
+--------------
+
+``tdmd_spares.tsv`` lists every spare cell of A0, one line each after a header
+line, with tabs between the columns. A later metal-only change can start from
+it.
+
+=============== ===============================================================
+column          contents
+=============== ===============================================================
+``instance``    ``spare_gate_N``, ``spare_flop_N`` or ``spare_tie_N``
+``cell``        the cell, as in the DEF
+``x_um``        x of the cell's origin, in um, as in the DEF
+``y_um``        y of the cell's origin, in um, as in the DEF
+``orientation`` the DEF orientation (``N`` or ``FS``, as the row has it)
+``clock``       for a flop, the clock port behind its clock pin (``clk_dmd``
+                or ``pclk``), otherwise ``-``
+``chain``       for a flop, its scan chain (the index of ``scan_in`` and
+                ``scan_out``), otherwise ``-``
+``position``    for a flop, its place in the chain, 1 being the flop next to
+                ``scan_in``, otherwise ``-``
+``a1_use``      what A1 wires the spare to, as A1's ECO names the function
+                (``lock0_last``, ``d0i_zero_13_12``), or ``-`` for a free spare
+=============== ===============================================================
+
+``make handoff`` traces each chain in the DEF from ``scan_in`` to ``scan_out``,
+through buffers, delay cells and pairs of inverters, and stops if a chain's
+length, first or last flop differs from the scan chain report. A1 must be
+built before A0's map, since the map names A1's use of the spares, and
+``make handoff`` stops if A1's list is older than A0's routed database.
 
 The notch
 ---------
@@ -114,11 +207,29 @@ new arcs, and A1 meets every budget above.
 Checks
 ------
 
-``make handoff-check`` reads the abstract and the three views back. It checks
+``make handoff-check`` reads A0's package back. For the abstract it checks
 that OVERLAP is exactly the L, that no obstruction on any layer reaches into
 the notch or out of the L, that SIZE is the bounding box, that every port has a
 pin with shapes and the netlist's direction, and that the 50 symbol pins end on
 the notch's inner edge. For each view it checks every port and its direction,
 and that the clock-to-output of every output arc rises from fast to typical to
-slow. ``make handoff-check-bad`` puts a Metal3 obstruction into the notch of a
-copy of the abstract, and the check must fail on it.
+slow. The max- and min-RC SPEFs must differ from the nominal one only in the
+capacitance unit, by exactly the corner's factor. The GDS must have one top
+cell, ``tdmd``, whose bounding box is the abstract's SIZE, and the DEF must be
+of ``tdmd`` with the final DEF's outline. The router reads the delivered
+database, whose design name, units, die and instance count must match the
+DEF. Every spare of the DEF must be in the map exactly once with the DEF's
+cell, origin and orientation, each flop with the clock of its chain in the
+scan chain report, a position within that chain's length, and the report's
+first and last flops at the ends. The map's A1 column must name the same
+spares and functions as A1's list.
+
+``make a1-handoff`` runs the same check on A1's package, without the database
+and the spare map, and with the XOR report, whose last line must be the pass
+verdict with no layer or check that differs.
+
+``make handoff-check-bad`` puts a Metal3 obstruction into the notch of a copy
+of the abstract, renames the top cell of a copy of the GDS, and moves one
+spare gate of a copy of the map by a site, and the check must fail on each
+with a FAIL line naming it. ``make a1-handoff-check-bad`` does the first two
+on A1's package and turns the XOR report's verdict line into a difference.
