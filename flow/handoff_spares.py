@@ -239,6 +239,8 @@ def main():
     position_of = {}
     for index, chain in sorted(chains.items()):
         flops = netlist.trace_chain(index)
+        if not flops:
+            fail(f"chain {index} holds no flop")
         if (len(flops), flops[0], flops[-1]) != (chain["length"], chain["first"], chain["last"]):
             fail(f"chain {index} traced as {len(flops)} flops from {flops[0]} to {flops[-1]}, "
                  f"the report has {chain['length']} from {chain['first']} to {chain['last']}")
