@@ -26,10 +26,10 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
+.PHONY: all synth floorplan pdn place cts route gds picture ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
 # The hand-off views read the final files, so they are made once the GDS stages of A0 and A1 have ended.
-all: place check-placed gds picture
+all: place check-placed gds picture ir
 	$(MAKE) handoff
 	$(MAKE) a1 a1-handoff
 
@@ -71,6 +71,13 @@ picture: $(foreach stage,floorplan pdn place cts route,$(BUILD_DIR)/$(stage)/tdm
 
 $(BUILD_DIR)/%/tdmd.png: $(BUILD_DIR)/%/tdmd.odb flow/picture.tcl
 	$(call run,STAGE=$* $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/$*/picture.log)
+
+# static IR drop of the routed block at a stated activity; IR_ACTIVITY, IR_CORNER and IR_DB choose others
+IR_DIR ?= $(BUILD_DIR)/ir
+
+ir: $(ROUTE_DB) flow/ir.tcl flow/settings.tcl
+	$(call run,IR_DIR=$(IR_DIR) $(PNR) flow/ir.tcl,$(IR_DIR)/ir.log)
+	cat $(IR_DIR)/ir.rpt
 
 # placed-design checks
 check-placed: $(PLACE_DB) scripts/check_placed.tcl
