@@ -49,7 +49,3 @@ estimate_parasitics -placement
 save_stage place
 report_stage place
 write_spare_map $dir/spare_map.tsv $dir/spare_reach.rpt
-
-# static drop at default activity, fed from the TopMetal1 pins
-tee -quiet -file $dir/ir.rpt {analyze_power_grid -net VDD -source_type STRAPS}
-tee -quiet -append -file $dir/ir.rpt {analyze_power_grid -net VSS -source_type STRAPS}
