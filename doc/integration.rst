@@ -96,10 +96,40 @@ output loaded with 20 fF.
 Power
 -----
 
-VDD and VSS are pins on TopMetal1 straps, which the chip joins from TopMetal2.
-The block's static IR drop (0.05% in the sign-off run) is measured with the
-supply fed at its own TopMetal1 pins, so it is only the block's share. The
-chip's grid down to those pins must stay within what is left of the 3% limit.
+VDD and VSS are pins on TopMetal1 straps, 2.2 um wide every 50.4 um, which
+the chip joins from TopMetal2. Each pin is the whole length of its strap.
+The specification allows a static IR drop of 3% of the supply on each rail.
+The chip's drop down to the pins adds to the block's own, so the two share
+the 3%.
+
+The block's share is taken at a stated activity rather than at one
+workload, so that the chip can rely on it whatever the traffic. Every net
+toggles 0.5 times per ``clk_dmd`` period (8.51 ns) with a duty of 0.5, the
+clocks run at their own rates, and the supply is held at 1.20 V along every
+TopMetal1 pin at the typical corner. ``make ir`` gives on the routed block
+(run r09):
+
+==== ========== ========= ===================================================
+rail worst drop of supply worst pin
+==== ========== ========= ===================================================
+VDD  1.01 mV    0.084%    Metal1, beside a clock-tree buffer at (975, 385) um
+VSS  1.19 mV    0.099%    Metal1, beside the root buffer of a gated clock at
+                          (296, 321) um
+==== ========== ========= ===================================================
+
+At that activity the block takes 79.2 mW, which is 66 mA on each rail. We
+round its share up to 0.1%, so the chip may use 2.9% (34.8 mV at 1.20 V)
+from its supply to any point of the block's TopMetal1 pins. Note that this
+includes the drop along each strap between the places where the chip's
+TopMetal2 lands on it, because the block's figure holds the whole strap at
+the supply.
+
+A rate of 0.5 is random data on every bit in every cycle. The simulated
+workload of sign-off averages 0.19 toggles per period on the cell outputs
+outside the clock trees, and 99% of them toggle 0.5 times or less. Even at
+1.0, every net toggling in every cycle, the block stays at 0.15% on VDD and
+0.13% on VSS. Sign-off's own figure (0.045% on VDD at 31.4 mW) is the drop
+of that workload and is no bound for other traffic.
 
 The respin A1
 -------------
