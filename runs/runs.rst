@@ -18,10 +18,12 @@ r06a  A1 route     -0.423    -0.851   +0.033   none      0          -      458,6
 r06b  A1 route     +0.532    0        +0.072   none      0          -      460,072 cells  A1 on resized spares, r06_a1_trial
 r07   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A0 SIGNOFF PASS, r07_a0_signoff
 r08   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A1 SIGNOFF PASS, r08_a1_signoff
+r09   IR drop      -         -        -        -         -          -      -              IR 0.099% at 0.5, r09_ir
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
 and repair. A1 rows are the respin's routed ECO on A0's layout, with the
 flow's own timing for r06. Sign-off rows take the command's own figures, at the slow corner
 for setup and the fast corner for hold, with cells counted as placed (fill
-aside).
+aside). The IR row gives the larger rail's static drop of the routed A0 at 0.5
+toggles per ``clk_dmd`` period, the block's share of the 3%.
