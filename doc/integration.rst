@@ -126,10 +126,11 @@ the supply.
 
 A rate of 0.5 is random data on every bit in every cycle. The simulated
 workload of sign-off averages 0.19 toggles per period on the cell outputs
-outside the clock trees, and 99% of them toggle 0.5 times or less. Even at
-1.0, every net toggling in every cycle, the block stays at 0.15% on VDD and
-0.13% on VSS. Sign-off's own figure (0.045% on VDD at 31.4 mW) is the drop
-of that workload and is no bound for other traffic.
+outside the clock trees, and 1.0% of them toggle more often than 0.5. Even
+at 1.0, every net toggling in every cycle, the block stays at 0.15% on VDD
+and 0.13% on VSS (run r09). Sign-off's own figure (0.045% on VDD at 31.4 mW,
+runs r07 and r09) is the drop of that workload and is no bound for other
+traffic.
 
 The respin A1
 -------------

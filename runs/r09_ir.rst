@@ -32,39 +32,41 @@ through the logic. In the derotators' XNOR chains it adds up far past what a
 net can do without glitches. In a session on the routed database at that
 default, the cell outputs outside the clock trees had a mean of 2.07
 transitions per ``clk_dmd`` period (median 0.97, 45% above 1, at most 74.8).
-Over the same outputs the workload has a mean of 0.187 (median 0.108, 99% at
-or below 0.50, at most 0.94), read from ``activity/activity.tcl`` of the
-sign-off run. So the power is 146 mW where the workload takes 31.4 mW
+Over the same kind of outputs the workload has a mean of 0.187 (median
+0.108, 1.0% above 0.5, at most 0.94), read from ``activity/activity.tcl`` of
+the sign-off run. So the power is 146 mW where the workload takes 31.4 mW
 (4.7 times), and it piles up in the derotators. Every worst pin of runs b to
 f lies among the derotator registers, near (760, 205) or (620, 590) um,
 where the cells above 10 toggles per period cluster. The ratio of worst to
 average drop is 12.3 in run f and 4.8 at the workload (run g), which
-accounts for most of the rest of the 13.7. The last factor, 1.27, is the solver. Given sign-off's own
-instance powers, the router's solver gives 0.689 mV where sign-off gives
-0.542 mV (run g against h). Its network joins the cells to the rails at
-fewer nodes (45,577 resistors on VDD against 161,856).
+accounts for most of the rest of the 13.7. The last factor, 1.27, is the
+solver. Given sign-off's own instance powers, the router's solver gives
+0.689 mV where sign-off gives 0.542 mV (run g against h). Its network
+joins the cells to the rails at fewer nodes (45,577 resistors on VDD
+against 161,856).
 
-The SRAMs are not the cause. At the default activity they take 2.7 mW, and
-at 0.5 toggles per period, where they take 24.0 mW, their supply pins drop
-at most 0.43 mV on VDD and 0.10 mV on VSS, under half the block's worst.
+The SRAMs are not the cause. At the default activity they take 2.7 mW (run
+f). At 0.5 toggles per period they take 24.0 mW, and the voltage maps of
+run i put their supply pins at most 0.43 mV down on VDD and 0.10 mV up on
+VSS, under half the block's worst.
 
-::
+The place-stage report (run a, VDD) and sign-off's ir items (run h)::
 
-    place.tcl, slow, default activity   Worstcase IR drop: 2.23e-02 V   Percentage drop  : 2.07 %   (VDD)
-    sign-off ir_only                    0.045167 % (at most 3), 0.542 mV at _34662_ (13.81, 649.828)
-                                        0.040083 % (at most 3), 0.481 mV at u_datapath1.u_diversity.sum_q[8]$_DFF_P_ (1403.1, 117.482)
+    Worstcase IR drop: 2.23e-02 V
+    Percentage drop  : 2.07 %
+
+    drop/VDD  0.045167 % (at most 3), 0.542 mV at _34662_ (13.81, 649.828)
+    drop/VSS  0.040083 % (at most 3), 0.481 mV at u_datapath1.u_diversity.sum_q[8]$_DFF_P_ (1403.1, 117.482)
 
 Vectorless figure
 -----------------
 
 ``make ir`` puts 0.5 toggles per ``clk_dmd`` period (8.51 ns), with a duty of
 0.5, on every net and runs the clocks at their own rates. That is random data
-on every bit in every cycle, 2.7 times the workload's mean, and above all but
-1% of its cell outputs. The block is solved at the typical corner, with the
-kit's resistances and the supply held along every TopMetal1 pin, as
-sign-off does.
-
-::
+on every bit in every cycle, 2.7 times the workload's mean, and more than
+all but 1.0% of its cell outputs toggle. The block is solved at the typical
+corner, with the kit's resistances and the supply held along every
+TopMetal1 pin, as sign-off does. Run i::
 
     activity     0.50 per clk_dmd period (8.51 ns), duty 0.50, on every net; clocks at their own rates
     power, computed at that activity: 79.23 mW
