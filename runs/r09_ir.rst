@@ -13,12 +13,14 @@ placement did to what sign-off does.
 Cause
 -----
 
-Where the block is fed and which database is solved do not matter. The
-solver feeds a net at its TopMetal1 pins whatever ``-source_type`` says (in
-a session on the placed database without wire parasitics, STRAPS, FULL and
-BUMPS all gave 2.05%), and sign-off feeds the same pins. Feeding along the whole of every pin, as sign-off does,
-and the routed database with extracted wires and clock trees left the worst
-drop at 22.3 to 22.4 mV (runs b to d).
+Where the block is fed and which database is solved do not change the worst
+drop. The solver feeds a net at its TopMetal1 pins whatever
+``-source_type`` says (in a session on the placed database without wire
+parasitics, STRAPS, FULL and BUMPS all gave 2.05%), and sign-off feeds the
+same pins. Feeding along the whole of every pin, as sign-off does, lowered
+the average drop from 0.596 to 0.457 mV but left the worst at 22.33 mV, and
+the routed database with extracted wires and clock trees gave 22.40 mV
+(runs b to d).
 
 Four things make up the factor. The place-stage figure was at the slow
 corner, 1.08 V, which gives a factor of 1.19 in percent (run e). The flow's
