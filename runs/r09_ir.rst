@@ -127,7 +127,7 @@ s   routed         slow   0.5        kit    tiled  62.16   0.876  0.081   0.096
 l   placed         typ    0.5        kit    tiled  71.83   1.070  0.089   0.085
 m   placed, 75.6   typ    0.5        kit    tiled  71.85   1.884  0.157   0.188
 n   placed, 75.6   slow   default    flow's pins   118.39  85.31  7.899   3.565
-a1  A1, routed    typ    0.5        kit    tiled  79.31   1.012  0.084   0.099
+a1  A1, routed     typ    0.5        kit    tiled  79.31   1.012  0.084   0.099
 === ============== ====== ========== ====== ====== ======= ====== ======= ======
 
 Run a is ``build/place/ir.rpt`` of the flow at fb9c504, whose placement
