@@ -89,8 +89,8 @@ the figures for the chip).
 Strap pitch
 -----------
 
-A copy of the tree with ``stripe_pitch`` at 75.6 um was built to placement
-and solved beside this one's placement (runs l and m). The drop nearly
+A copy of the tree at fb9c504 with ``stripe_pitch`` at 75.6 um was built to
+placement and solved beside this one's placement (runs l and m). The drop nearly
 doubles, to 0.16% and 0.19%, which still leaves the chip most of the limit.
 The figure of 2.8% in the settings' comment came from no run we have, and
 the flow's old method gave 7.90% on the copy (run n). The pitch stays at
