@@ -194,13 +194,20 @@ signoff-quick: $(FINAL_GDS)
 # ---------------------------------------------------------------------------
 # A1: the metal-only respin, an ECO on A0's routed database
 # ---------------------------------------------------------------------------
-# The frozen tree stays as it is. A1's RTL, model and bench changes are patches that apply to a copy of the
-# tree in build/a1/src, and A1's synthesis, layout and sign-off take their sources from that copy. A1's own
-# record of sign-off figures replaces A0's there.
+# The frozen tree stays as it is. A1's RTL, model and bench changes are patches, one set for each change, that
+# apply in order to a copy of the tree in build/a1/src, and A1's synthesis, layout and sign-off take their
+# sources from that copy. A1's own record of sign-off figures replaces A0's there. A second copy with the erasure
+# alone, in build/a1/erasure/src, holds the erasure's own model and bench cases.
 A1_DIR := $(BUILD_DIR)/a1
 A1_SRC := $(A1_DIR)/src
-A1_PATCHES := eco/a1/rtl.patch eco/a1/model.patch eco/a1/bench.patch
+A1_ERASURE_PATCHES := $(addprefix eco/a1/erasure/,rtl.patch model.patch bench.patch)
+A1_LOCK_LOSS_PATCHES := $(addprefix eco/a1/lock_loss/,rtl.patch model.patch bench.patch)
+A1_PATCHES := $(A1_ERASURE_PATCHES) $(A1_LOCK_LOSS_PATCHES)
 A1_PATCHED := $(A1_SRC)/.patched
+A1_ERASURE_DIR := $(A1_DIR)/erasure
+A1_ERASURE_SRC := $(A1_ERASURE_DIR)/src
+A1_ERASURE_PATCHED := $(A1_ERASURE_SRC)/.patched
+A1_TREE := $(RTL_FILES) design.json Makefile $(wildcard model/*.py model/*.mk tb/* signoff/*.toml constraints/*.sdc tools/*)
 A1_SYNTH := $(A1_DIR)/synth/tdmd_synth.v
 A1_DB := $(A1_DIR)/tdmd.odb
 A1_GDS := $(A1_DIR)/final/tdmd.gds
@@ -210,16 +217,25 @@ LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 .PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-xor a1-xor-bad a1-own-checks a1-signoff a1-handoff
 
 a1: $(A1_GDS)
-a1-src: $(A1_PATCHED)
+a1-src: $(A1_PATCHED) $(A1_ERASURE_PATCHED)
 
-$(A1_PATCHED): $(A1_PATCHES) $(wildcard eco/a1/signoff.csv) $(RTL_FILES) design.json Makefile \
-    $(wildcard model/*.py model/*.mk tb/* signoff/*.toml constraints/*.sdc tools/*)
-	rm -rf $(A1_SRC)
-	mkdir -p $(A1_SRC)
-	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(A1_SRC)
-	cd $(A1_SRC) && for patch in $(A1_PATCHES); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+# copy of the tree in $(1) with the patches $(2) applied in order
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(1)
+cd $(1) && for patch in $(2); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+endef
+
+$(A1_PATCHED): $(A1_PATCHES) $(wildcard eco/a1/signoff.csv) $(A1_TREE)
+	$(call patched_copy,$(A1_SRC),$(A1_PATCHES))
 	if [ -f eco/a1/signoff.csv ]; then cp eco/a1/signoff.csv $(A1_SRC)/runs/signoff.csv; fi
 	$(MAKE) -C $(A1_SRC) model
+	touch $@
+
+$(A1_ERASURE_PATCHED): $(A1_ERASURE_PATCHES) $(A1_TREE)
+	$(call patched_copy,$(A1_ERASURE_SRC),$(A1_ERASURE_PATCHES))
+	$(MAKE) -C $(A1_ERASURE_SRC) model
 	touch $@
 
 $(A1_SYNTH): $(A1_PATCHED)

@@ -1,34 +1,21 @@
 diff --git a/design.json b/design.json
-index 42d7422..0ccbe45 100644
+index 6e1dd66..0ccbe45 100644
 --- a/design.json
 +++ b/design.json
-@@ -39,7 +39,8 @@
-       "+test=leads_short +valid_pct=85 +ready_pct=80 +slot0_pause=6 +seed=11",
+@@ -40,7 +40,7 @@
        "+test=leads_long",
        "+test=frame_faults +seed=13",
--      "+test=rotation_config +seed=17"
-+      "+test=rotation_config +seed=17",
+       "+test=rotation_config +seed=17",
+-      "+test=erasure +valid_pct=90 +seed=19"
 +      "+test=lock_loss +poll_status=1 +valid_pct=90 +seed=19"
      ]
    },
    "spec": "doc/spec.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index cd0aeb0..2383802 100644
+index 60a63f3..2383802 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -11,6 +11,11 @@ word with the reference model's expected words. The run's name is given as
- ``+test=NAME``, and the last line of a passing run is ``BENCH PASS``. The first
- error ends the run with ``BENCH FAIL``.
- 
-+The bench checks the respin A1 (see *tdmd: TDM demodulator specification*,
-+section The respin A1). It refuses a case folder that was not made for A1,
-+and the closing lines of a run give the number of symbols that the model
-+erased in the case.
-+
- Clocks and stimulus
- ===================
- 
-@@ -39,6 +44,8 @@ plusarg             default meaning
+@@ -44,6 +44,8 @@ plusarg             default meaning
  ``+seed=N``         1       seed of the bubbles and reset phases
  ``+min_rate=R``     2.0     fail when fewer symbols per ``clk_dmd`` cycle are
                              accepted than R (workload only)
@@ -37,7 +24,7 @@ index cd0aeb0..2383802 100644
  =================== ======= ==================================================
  
  Checks
-@@ -86,11 +93,13 @@ time allows (a note is printed for what did not fit):
+@@ -91,11 +93,13 @@ time allows (a note is printed for what did not fit):
    current runs it is 77 to 94 ns.
  
  After the release of ``presetn`` an ID read starts in the first ``pclk``
@@ -53,7 +40,7 @@ index cd0aeb0..2383802 100644
  The case's ``derot_width`` must match ID[7:0]. When the script does not start
  with symbols, every CARRIER register must read 0 once the ports have opened.
  
-@@ -131,7 +140,33 @@ configuration register reads its reset value. While ``rst_dmd_n`` is low, both
+@@ -136,7 +140,33 @@ configuration register reads its reset value. While ``rst_dmd_n`` is low, both
  ``clk_dmd`` edge after the fall, and STATUS.dmd_reset must read 1. Six
  ``pclk`` cycles after the release it must read 0. The specification gives no
  reload time in scan mode, so the symbol ports are not checked after the release,
@@ -88,10 +75,12 @@ index cd0aeb0..2383802 100644
  
  Runs
  ====
-@@ -164,6 +199,10 @@ run                  plusargs                                what it adds
+@@ -169,8 +199,10 @@ run                  plusargs                                what it adds
                                                               writes
  ``rotation_config``  none                                    slots out of rotation, gains and
                                                               thresholds changed mid-traffic
+-``erasure``          ``+valid_pct=90``                       symbols on the erasure threshold and a
+-                                                             port with most symbols erased
 +``lock_loss``        ``+poll_status=1 +valid_pct=90``        symbols on the erasure threshold, a port
 +                                                             with most symbols erased, and the
 +                                                             lock-loss flags through LOCK writes,
@@ -100,7 +89,7 @@ index cd0aeb0..2383802 100644
  
  Running it here
 diff --git a/tb/tdmd_tb.sv b/tb/tdmd_tb.sv
-index 1bdeb23..4896aba 100644
+index 166f19d..4896aba 100644
 --- a/tb/tdmd_tb.sv
 +++ b/tb/tdmd_tb.sv
 @@ -37,6 +37,7 @@ module tdmd_tb;
@@ -111,39 +100,7 @@ index 1bdeb23..4896aba 100644
    int watchdog_cycles = 4000;
  
    // ports
-@@ -191,6 +192,8 @@ module tdmd_tb;
-   logic [19:0] expected [2][$];
-   int segment_starts [2][$];
-   int derot_width = -1;
-+  string respin = "";
-+  int model_erasures = -1;
- 
-   string command_op [$];
-   logic [31:0] command_arg [$][4];
-@@ -350,15 +353,22 @@ module tdmd_tb;
-     int handle;
-     string line;
-     string word;
-+    string text;
-     int value;
-     handle = open_case_file("params.txt");
-     while ($fgets(line, handle) != 0) begin
-       if ($sscanf(line, "%s %d", word, value) == 2 && word == "derot_width")
-         derot_width = value;
-+      if ($sscanf(line, "%s %d", word, value) == 2 && word == "erasures")
-+        model_erasures = value;
-+      if ($sscanf(line, "%s %s", word, text) == 2 && word == "respin")
-+        respin = text;
-     end
-     $fclose(handle);
-     if (derot_width < 0)
-       fail("params.txt gives no derot_width");
-+    if (respin != "a1")
-+      fail($sformatf("params.txt gives respin '%s', but the bench checks A1 (make model writes A1 cases)", respin));
-   endfunction
- 
-   // Cross-check the files before anything runs, so that a case fault is not taken for a design fault.
-@@ -710,10 +720,12 @@ module tdmd_tb;
+@@ -719,10 +720,12 @@ module tdmd_tb;
             || (word_address >= ADDR_CARRIER && word_address <= ADDR_CARRIER_END);
    endfunction
  
@@ -157,7 +114,7 @@ index 1bdeb23..4896aba 100644
    endfunction
  
    function automatic int config_slot(logic [11:0] address);
-@@ -1086,6 +1098,69 @@ module tdmd_tb;
+@@ -1095,6 +1098,69 @@ module tdmd_tb;
      end
    endtask
  
@@ -227,7 +184,7 @@ index 1bdeb23..4896aba 100644
    task automatic run_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask);
      wait_issued();
      repeat (CONFIG_SETTLE) @(posedge clk_dmd);
-@@ -1131,6 +1206,8 @@ module tdmd_tb;
+@@ -1140,6 +1206,8 @@ module tdmd_tb;
      apb_read(ADDR_STATUS, status, 0);
      if (!status[0])
        fail($sformatf("STATUS.dmd_reset reads 0 during rst_dmd_n (STATUS %h)", status));
@@ -236,7 +193,7 @@ index 1bdeb23..4896aba 100644
      apb_check(ADDR_CARRIER + 12'(4 * random_below(32)), 32'h0, 32'hFFFF_FFFF, 0);
      check_register_map();
      write_in_dmd_reset();
-@@ -1150,6 +1227,7 @@ module tdmd_tb;
+@@ -1159,6 +1227,7 @@ module tdmd_tb;
    // reload time in scan mode, so symK_ready is left unchecked after the release.
    task automatic check_scan_bypass();
      logic [31:0] status;
@@ -244,7 +201,7 @@ index 1bdeb23..4896aba 100644
      current_command = "scan mode";
      quiet_holders++;
      @(negedge clk_dmd);
-@@ -1168,6 +1246,9 @@ module tdmd_tb;
+@@ -1177,6 +1246,9 @@ module tdmd_tb;
      shadow_reset();
      apb_check(ADDR_ID, id_value(), 32'hFFFF_FFFF, 0, 1'b1);
      check_config_values();
@@ -254,7 +211,7 @@ index 1bdeb23..4896aba 100644
  
      // rst_dmd_n
      @(posedge clk_dmd);
-@@ -1179,6 +1260,9 @@ module tdmd_tb;
+@@ -1188,6 +1260,9 @@ module tdmd_tb;
      apb_read(ADDR_STATUS, status, 0);
      if (!status[0])
        fail($sformatf("STATUS.dmd_reset reads 0 during rst_dmd_n in scan mode (STATUS %h)", status));
@@ -264,7 +221,7 @@ index 1bdeb23..4896aba 100644
      @(posedge clk_dmd);
      random_phase(period_ns);
      scan_dmd_reset = 1'b0;
-@@ -1197,10 +1281,7 @@ module tdmd_tb;
+@@ -1206,10 +1281,7 @@ module tdmd_tb;
        args = command_arg[index];
        current_command = $sformatf("script line %0d: %s", command_line[index], command_op[index]);
        case (command_op[index])
@@ -276,11 +233,10 @@ index 1bdeb23..4896aba 100644
          "reset_dmd": run_reset_dmd(args[0], args[1], args[2], args[3], index + 1);
          "reset_apb": run_reset_apb(args[0], args[1], args[2], args[3]);
          "config": begin
-@@ -1232,6 +1313,18 @@ module tdmd_tb;
-     end
+@@ -1242,6 +1314,17 @@ module tdmd_tb;
      $display("test %s: %0d and %0d symbols sent, %0d and %0d lane words checked in %0d segments, %0d clk_dmd cycles",
               test_name, next_index[0], next_index[1], checked[0], checked[1], segment + 1, dmd_cycle);
-+    $display("test %s: the model erases %0d of the symbols in the case", test_name, model_erasures);
+     $display("test %s: the model erases %0d of the symbols in the case", test_name, model_erasures);
 +    if (poll_status) begin
 +      $display("test %s: %0d STATUS polls saw %0d lock falls, %0d of them with the flag already set on the first read",
 +               test_name, poll_reads, poll_falls, poll_same_read);
@@ -295,7 +251,7 @@ index 1bdeb23..4896aba 100644
      if (rate_mark_total >= 0 && rate_last_cycle > rate_mark_cycle) begin
        rate = real'(rate_last_total - rate_mark_total) / real'(rate_last_cycle - rate_mark_cycle);
        if (test_name == "workload")
-@@ -1250,6 +1343,7 @@ module tdmd_tb;
+@@ -1260,6 +1343,7 @@ module tdmd_tb;
      void'($value$plusargs("stall_len=%d", stall_len));
      void'($value$plusargs("slot0_pause=%d", slot0_pause));
      void'($value$plusargs("seed=%d", seed));
