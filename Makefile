@@ -197,7 +197,8 @@ signoff-quick: $(FINAL_GDS)
 # The frozen tree stays as it is. A1's RTL, model and bench changes are patches, one set for each change, that
 # apply in order to a copy of the tree in build/a1/src, and A1's synthesis, layout and sign-off take their
 # sources from that copy. A1's own record of sign-off figures replaces A0's there. A second copy with the erasure
-# alone, in build/a1/erasure/src, holds the erasure's own model and bench cases.
+# alone, in build/a1/erasure/src, holds the erasure's own model and bench cases and is the reference of the
+# erasure step's proof.
 A1_DIR := $(BUILD_DIR)/a1
 A1_SRC := $(A1_DIR)/src
 A1_ERASURE_PATCHES := $(addprefix eco/a1/erasure/,rtl.patch model.patch bench.patch)
@@ -210,11 +211,13 @@ A1_ERASURE_PATCHED := $(A1_ERASURE_SRC)/.patched
 A1_TREE := $(RTL_FILES) design.json Makefile $(wildcard model/*.py model/*.mk tb/* signoff/*.toml constraints/*.sdc tools/*)
 A1_SYNTH := $(A1_DIR)/synth/tdmd_synth.v
 A1_DB := $(A1_DIR)/tdmd.odb
+A1_ERASURE_NETLIST := $(A1_DIR)/tdmd_erasure.v
 A1_GDS := $(A1_DIR)/final/tdmd.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-xor a1-xor-bad a1-own-checks a1-signoff a1-handoff
+.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-equiv-erasure a1-equiv-erasure-bad a1-xor a1-xor-bad a1-own-checks \
+    a1-signoff a1-handoff
 
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED) $(A1_ERASURE_PATCHED)
@@ -241,7 +244,8 @@ $(A1_ERASURE_PATCHED): $(A1_ERASURE_PATCHES) $(A1_TREE)
 $(A1_SYNTH): $(A1_PATCHED)
 	$(MAKE) -C $(A1_SRC) BUILD_DIR=$(CURDIR)/$(A1_DIR) synth
 
-$(A1_DB): $(ROUTE_DB) flow/eco_a1.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+# The ECO writes the netlist of its erasure step on the way.
+$(A1_DB) $(A1_ERASURE_NETLIST) &: $(ROUTE_DB) flow/eco_a1.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call run,$(PNR) flow/eco_a1.tcl,$(A1_DIR)/eco.log)
 	cat $(A1_DIR)/route_summary.rpt $(A1_DIR)/slack.rpt
 
@@ -259,6 +263,19 @@ a1-equiv: $(A1_DB) $(A1_PATCHED)
 a1-equiv-bad: $(A1_DB)
 	! BUILD_DIR=$(A1_DIR)/equiv_a0 $(EQUIV) $(A1_DIR)/tdmd.v $(BUILD_DIR)/synth/stages > $(A1_DIR)/equiv_a0.log 2>&1
 	grep -E '^EQUIVALENCE FAIL' $(A1_DIR)/equiv_a0.log
+
+# The netlist after the erasure step against the RTL with the erasure alone, and A1's final netlist against the
+# same RTL, which it must not match.
+a1-equiv-erasure: $(A1_ERASURE_NETLIST) $(A1_ERASURE_PATCHED)
+	cd $(A1_ERASURE_SRC) && BUILD_DIR=$(CURDIR)/$(A1_ERASURE_DIR) $(CURDIR)/$(EQUIV) $(CURDIR)/$(A1_ERASURE_NETLIST) \
+	    $(CURDIR)/$(BUILD_DIR)/synth/stages > $(CURDIR)/$(A1_ERASURE_DIR)/equiv.log 2>&1 \
+	    || { tail -5 $(CURDIR)/$(A1_ERASURE_DIR)/equiv.log; exit 1; }
+	tail -1 $(A1_ERASURE_DIR)/equiv.log
+
+a1-equiv-erasure-bad: $(A1_DB) $(A1_ERASURE_PATCHED)
+	cd $(A1_ERASURE_SRC) && ! BUILD_DIR=$(CURDIR)/$(A1_ERASURE_DIR)/equiv_a1 $(CURDIR)/$(EQUIV) $(CURDIR)/$(A1_DIR)/tdmd.v \
+	    $(CURDIR)/$(BUILD_DIR)/synth/stages > $(CURDIR)/$(A1_ERASURE_DIR)/equiv_a1.log 2>&1
+	grep -E '^EQUIVALENCE FAIL' $(A1_ERASURE_DIR)/equiv_a1.log
 
 # Every layer below Metal1 must match A0's.
 a1-xor: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
@@ -279,7 +296,7 @@ a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 a1-handoff: $(A1_GDS)
 	$(MAKE) handoff handoff-check HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
 
-a1-own-checks: a1-xor a1-equiv
+a1-own-checks: a1-xor a1-equiv-erasure a1-equiv
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)

@@ -210,6 +210,10 @@ foreach datapath {0 1} {
     }
 }
 
+# The erasure has its own proof, so its netlist is written before the flags go in. Nothing is routed yet, and
+# the proof needs none.
+write_verilog $dir/${top}_erasure.v
+
 # lock-loss flags on pclk, set on a fall of STATUS.lock_k and cleared by a write of 1 to STATUS
 set control_anchor [centre_of [lmap name [dict keys $registers] { if {[string match u_regs.* $name]} { set name } else continue }]]
 set address {}
