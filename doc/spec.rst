@@ -580,10 +580,29 @@ resized, so every layer below Metal1 stays as in A0.
   ORed into ``prdata``, and an AND2 in front of the ``pslverr`` port buffer
   removes the error of a STATUS write.
 
-The change takes 138 spare gates and 4 spare flops. Its RTL, model and
-testbench changes stand as patches beside the frozen files, and make applies
-them to a copy of the tree, from which A1 is synthesized, simulated and
-signed off.
+The change takes 138 spare gates and 4 spare flops.
+
+Each change has its own RTL, model and testbench patches beside the frozen
+files, and the lock-loss patches apply on top of the erasure's. Make applies
+both sets to one copy of the tree (``build/a1/src``), from which A1 is
+synthesized, simulated and signed off. The erasure's set alone goes to a
+second copy (``build/a1/erasure/src``), where the model writes a bench run of
+its own, ``erasure``, with the threshold symbols and the low-amplitude port of
+the ``lock_loss`` run but no flags. ``make bench`` runs it in that copy.
+
+The ECO makes the changes in the same order, and each step is proved on its
+own. Once the erasure is wired, the ECO writes the netlist as it stands,
+before any net is routed again, and goes on with the flags. The proofs and
+the cases that show they can fail are these:
+
+=========================== ========================== ========== ==========================
+netlist                     RTL                        required   make target
+=========================== ========================== ========== ==========================
+after the erasure step      with the erasure alone     PASS       ``a1-equiv-erasure``
+final A1                    with both changes          PASS       ``a1-equiv``
+final A1                    with the erasure alone     FAIL       ``a1-equiv-erasure-bad``
+final A1                    A0                         FAIL       ``a1-equiv-bad``
+=========================== ========================== ========== ==========================
 
 RTL freeze
 ==========
