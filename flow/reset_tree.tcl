@@ -145,7 +145,7 @@ foreach {root_name root} $roots {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $net
             foreach item $group { [lindex $item 0] connect $net }
             lappend next [concat [list [$buffer findITerm A]] [pin_place [$buffer findITerm A]]]
