@@ -78,7 +78,11 @@ proc reconnect {iterm net} {
         $old setDoNotTouch 0
         $iterm disconnect
     }
+    # The reset trees are kept from repairs by dont_touch, which also bars a new load; the flag goes back on.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     lappend ::touched $net
 }
 
