@@ -26,7 +26,7 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture corner-picture ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
+.PHONY: all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
 
 # The hand-off packages read the final files, and A0's spare map names what A1 takes, so both packages are
 # made once the GDS stages of A0 and A1 have ended.
@@ -79,7 +79,24 @@ CORNER_AREA := 640 480 1000 840
 corner-picture: $(BUILD_DIR)/route/tdmd_corner.png
 
 $(BUILD_DIR)/route/tdmd_corner.png: $(ROUTE_DB) flow/picture.tcl
-	$(call run,STAGE=route PICTURE_AREA="$(CORNER_AREA)" PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/route/corner_picture.log)
+	$(call run,STAGE=route PICTURE_AREA="$(CORNER_AREA)" PICTURE_RESOLUTION=0.4 PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/route/corner_picture.log)
+
+# Copies small enough for the documents, about 760 pixels wide in 256 colours; doc/images holds them under the
+# run's name.
+DOC_PICTURES := $(addprefix $(BUILD_DIR)/doc/tdmd_,placed.png routed.png corner.png)
+doc-pictures: $(DOC_PICTURES)
+
+$(BUILD_DIR)/doc/tdmd_placed.png: $(PLACE_DB) flow/picture.tcl
+	$(call run,STAGE=place PICTURE_RESOLUTION=2.45 PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/doc/placed.log)
+	convert $@ -colors 256 PNG8:$@
+
+$(BUILD_DIR)/doc/tdmd_routed.png: $(ROUTE_DB) flow/picture.tcl
+	$(call run,STAGE=route PICTURE_RESOLUTION=2.45 PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/doc/routed.log)
+	convert $@ -colors 256 PNG8:$@
+
+$(BUILD_DIR)/doc/tdmd_corner.png: $(ROUTE_DB) flow/picture.tcl
+	$(call run,STAGE=route PICTURE_AREA="$(CORNER_AREA)" PICTURE_RESOLUTION=0.6 PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/doc/corner.log)
+	convert $@ -colors 256 PNG8:$@
 
 # static IR drop of the routed block at a stated activity; IR_ACTIVITY, IR_CORNER and IR_DB choose others
 IR_DIR ?= $(BUILD_DIR)/ir

@@ -60,8 +60,8 @@ Findings
      - serious
      - Each datapath also takes part of the lower-left quarter beside its
        band, with its loop in one piece around the inner corner.
-     - placements r02a and r02b, routed r03b and r07: no overflow, 53.0%
-       of the rows in r07
+     - placements r02a and r02b, routed r03b, r07 and r10: no overflow,
+       52.9% of the rows in r07 and 52.8% in r10
    * - R5
      - The A1 erasure compares need the derotated sample, one stage before the
        error register, and gating after the register adds 0.53 to 0.68 ns to
@@ -71,9 +71,9 @@ Findings
        beside L2. A0 keeps 0.6 ns of setup slack into the error register and
        0.3 ns out of the derotated register, and places spare gates beside
        both.
-     - both path groups at every stage (r07); the A1 trial on the A0
+     - both path groups at every stage (r07, r10); the A1 trial on the A0
        layout (r06), whose first try found the spare groups short and far
-       from the registers, and A1 on the final A0 (r08)
+       from the registers, and A1 on the final A0 (r08, r11)
    * - R6
      - ``presetn`` alone made the ``clk_dmd`` side reload APB reset values
        into the running datapaths, and a status read during ``rst_dmd_n``
@@ -115,8 +115,8 @@ Findings
      - Four ``pclk`` spare flops and 42 gates beside control, since the STATUS
        decode, the strobes and the read-back take 34. STATUS bits 5 and 7 are
        left free beside the lock summaries.
-     - four pclk spare flops and 42 gates by control (r07), which the A1
-       flags use (r06, r08), with the ``lock_loss`` bench run on A1
+     - four pclk spare flops and 42 gates by control (r07, r10), which the
+       A1 flags use (r06, r08, r11), with the ``lock_loss`` bench run on A1
    * - R11
      - The stage budget was taken as 7.2 ns and the area sized on 30,700
        cells against a unit table of 32,600.

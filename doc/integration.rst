@@ -69,10 +69,10 @@ Sign-off times the slow corner at max RC and the fast corner at min RC. It
 extracts the layout once at nominal and writes each corner's SPEF with the
 capacitance unit scaled, by 1.12 at the slow corner and 0.88 at the fast one,
 so ground and coupling capacitance move together and resistance stays
-nominal. Its timing checks on the r07 layout, run on 21 December 2026
-(``signoff run --only timing``, SIGNOFF PARTIAL with all 8 checks passed and
-hold at +0.069 ns as in run r07), note the two factors, and their slow and
-fast SPEFs differ from the typical one in the ``*C_UNIT`` line alone. We make
+nominal. Its timing checks note the two factors, and their slow and fast
+SPEFs differ from the typical one in the ``*C_UNIT`` line alone (a run of
+``signoff run --only timing`` on the layout of run r07, which passed all 8
+checks with hold at +0.069 ns as in that run). We make
 the package's corner SPEFs from the final SPEF in the same way. The slow view
 is timed on ``tdmd_rcmax.spef``, the fast view on ``tdmd_rcmin.spef`` and the
 typical view on ``tdmd.spef``.
@@ -82,27 +82,27 @@ view's early arcs came out too late for the chip's hold checks.
 ``make handoff-rc-shift`` writes a second fast view on the nominal SPEF and
 compares the early arcs of the two, taking the first entry of each table
 (fastest clock edge, least load or input slew), and gives the least, median
-and greatest shift in ps. On the r07 layout, rebuilt on 21 December 2026 with
-its DEF, netlist and SPEF identical to run r07's, it gave:
+and greatest shift in ps. On the layout of run r10 it gave:
 
 =============================== ====== ================ ================ ========== ====== =====
 early arcs of the fast view     tables nominal RC (ps)  min RC (ps)      shift min  median max
 =============================== ====== ================ ================ ========== ====== =====
-clock to output (rising_edge)   222    377.1 to 1,246.9 371.5 to 1,181.8 -65.2      -20.6  -5.4
-input hold (hold_rising)        206    -271.9 to 403.3  -268.9 to 396.0  -11.5      -0.2   +12.8
+clock to output (rising_edge)   222    549.7 to 1,177.7 543.1 to 1,111.0 -66.7      -23.3  -6.2
+input hold (hold_rising)        206    -135.6 to 352.9  -129.0 to 345.2  -9.6       -1.3   +13.2
 =============================== ====== ================ ================ ========== ====== =====
 
-Every clock-to-output arc comes earlier, most of all on the long scan output
-wires (``clk_dmd`` to ``scan_out[0]``, 1,246.9 to 1,181.8 ps). The input hold
+Every clock-to-output arc comes earlier, most of all on the long output wires
+(``clk_dmd`` to ``soft1_combined``, 1,177.7 to 1,111.0 ps). The input hold
 constraints hardly move, because min RC speeds up both the data path from the
 input, which raises the requirement, and the clock tree to the capturing
-register, which lowers it. The largest move is ``psel`` against ``pclk``
-(-188.1 to -175.3 ps). The slow view's move to max RC was not measured.
+register, which lowers it. The largest move is ``scan_in[1]`` against
+``clk_dmd`` (160.1 to 173.3 ps). The slow view's move to max RC was not
+measured.
 
 Note that the nominal SPEF is the route stage's own extraction, not the one
-sign-off makes afresh. In the same timing run, sign-off extracted 194.9 pF of
-net capacitance at nominal, where the route stage's SPEF holds 202.6 pF, 3.9%
-more. The fast view's early arcs can therefore still be a few ps later than
+sign-off makes afresh. In its timing run on the r07 layout, sign-off
+extracted 194.9 pF of net capacitance at nominal, where the route stage's
+SPEF holds 202.6 pF, 3.9% more. The fast view's early arcs can therefore still be a few ps later than
 sign-off's own fast corner would give.
 
 Spare-cell map
@@ -200,30 +200,33 @@ workload, so that the chip can rely on it whatever the traffic. Every net
 toggles 0.5 times per ``clk_dmd`` period (8.51 ns) with a duty of 0.5, the
 clocks run at their own rates, and the supply is held at 1.20 V along every
 TopMetal1 pin at the typical corner. ``make ir`` gives on the routed block
-(run r09):
+(run r10):
 
 ==== ========== ========= ===================================================
 rail worst drop of supply worst pin
 ==== ========== ========= ===================================================
-VDD  1.01 mV    0.084%    Metal1, beside a clock-tree buffer at (975, 385) um
-VSS  1.19 mV    0.099%    Metal1, beside the root buffer of a gated clock at
-                          (296, 321) um
+VDD  1.24 mV    0.103%    Metal1, at the root buffer of a gated clock,
+                          (421, 53) um
+VSS  0.98 mV    0.082%    Metal1, at a register of datapath 0's estimator,
+                          (401, 495) um
 ==== ========== ========= ===================================================
 
-At that activity the block takes 79.2 mW, which is 66 mA on each rail. We
-round its share up to 0.1%, so the chip may use 2.9% (34.8 mV at 1.20 V)
-from its supply to any point of the block's TopMetal1 pins. Note that this
-includes the drop along each strap between the places where the chip's
-TopMetal2 lands on it, because the block's figure holds the whole strap at
-the supply.
+At that activity the block takes 78.8 mW, which is 66 mA on each rail. Even
+at 1.0, every net toggling in every cycle, the block stays at 0.163% on VDD
+and 0.128% on VSS (127.5 mW, run r10). We give the block 0.2%, above both,
+so the chip may use 2.8% (33.6 mV at 1.20 V) from its supply to any point of
+the block's TopMetal1 pins. Note that this includes the drop along each strap
+between the places where the chip's TopMetal2 lands on it, because the
+block's figure holds the whole strap at the supply.
 
 A rate of 0.5 is random data on every bit in every cycle. The simulated
 workload of sign-off averages 0.19 toggles per period on the cell outputs
-outside the clock trees, and 1.0% of them toggle more often than 0.5. Even
-at 1.0, every net toggling in every cycle, the block stays at 0.15% on VDD
-and 0.13% on VSS (run r09). Sign-off's own figure (0.045% on VDD at 31.4 mW,
-runs r07 and r09) is the drop of that workload and is no bound for other
-traffic.
+outside the clock trees, and 1.0% of them toggle more often than 0.5
+(run r09). Sign-off's own figure (0.047% on VDD at 31.1 mW, run r10) is the
+drop of that workload and is no bound for other traffic. Run r09 explains
+why the flow's earlier figure at placement (2.07% at 119 mW) was so much
+higher: the timer's default activity, the flow's own layer resistances and
+the slow corner's supply.
 
 The respin A1
 -------------

@@ -431,6 +431,13 @@ pins on the notch's inner vertical edge. Control and both output stages sit in
 the bottom-left corner, beside the APB pins on the left edge and the soft-bit
 pins on the bottom edge.
 
+The 51 pins of the notch's inner edge (``clk_dmd``, then ``sym1_*``, then
+``sym0_*``) stand on Metal3 at seven tracks (2.94 um) from 2.94 um above the
+inner corner, and end at 758.7 um, 7 um below the halo of ``u_sram3``. That
+SRAM stands 11.6 um from the notch edge, so a pin beside it would have to be
+left through that strip. The floorplan stops if the pins would reach the
+halo.
+
 The symbol bus of datapath 1 turns the inner corner beside the left end of its
 SRAM group, where congestion is expected. The placer's congestion-driven cell
 inflation must see that corner, in the manner of *A New Congestion-Driven
@@ -439,13 +446,14 @@ and the corner keeps a partial placement blockage that limits the cell density
 there, as the spread factor of *Congestion Mitigation During Placement*,
 section II, limits the circuits mapped to a region.
 
-.. image:: images/tdmd_placed_r07.png
+.. image:: images/tdmd_placed_r10.png
    :width: 560
-   :alt: placed tdmd (run r07)
+   :alt: placed tdmd (run r10)
 
-The picture shows the placement of run r07: datapath 0's SRAM group along the
-top of the upper-left quarter, datapath 1's under the notch, the loops and
-control in the lower-left quarter, and the APB and scan pins on the left edge.
+The picture shows the placement of run r10 (``make doc-pictures``):
+datapath 0's SRAM group along the top of the upper-left quarter, datapath 1's
+under the notch, the loops and control in the lower-left quarter, and the APB
+and scan pins on the left edge.
 
 Outline from the measured area
 ------------------------------
@@ -475,7 +483,8 @@ only 51.1% of the rows (run r04), so the outline was made as high as the
 measured growth asks. The rule above leaves out the core margins and the
 rows lost at the SRAM halos, and at 1,202 um the rows ended at 54.3%
 (run r05), so the final height is 1,217 um, where the routed rows are at
-53.0% (runs r06 and r07).
+52.9% (run r07), and at 52.8% once the reset trees replaced the repair's
+chains (run r10).
 
 ============================= ============================
 outline                       value
@@ -505,6 +514,36 @@ what the stage budget leaves for clock variation: of the 8.51 ns period,
 scan-flop setup and 0.37 ns of derating leave 7.1 ns, of which the logic of a
 stage takes 6.9 ns. Insertion delay has no bound of its own and is reported
 with the skew for each clock and corner.
+
+Reset trees
+-----------
+
+Each reset reaches its registers through a buffer tree from the scan bypass
+output of its synchronizer. Placement finds the two roots by walking up from
+every register's reset pin through buffers, takes out what the first repair
+has chained there, and builds each tree level by level from the loads up. A
+level cuts its pins at the median of the wider side until each group holds at
+most seven loads at the leaves, or eight above, and puts a buffer at each
+group's centre. Seven loads is one under the fanout limit, so that a respin
+can reset a spare flop from the nearest leaf. Leaves start as
+``sg13g2_buf_1``, each level above one size larger and the root as
+``sg13g2_buf_16``, and a buffer grows until its output slew is under 0.3 ns
+at the slow corner. The trees are then kept from later repairs, which would
+otherwise chain buffers into them again.
+
+=============== ====== ====================== ==================================
+tree            loads  buffers by level       insertion at the slow corner
+=============== ====== ====================== ==================================
+``rst_dmd_n``   1,476  211, 27, 4, root       1.31 to 1.54 ns, spread 0.24 ns
+``presetn``     122    18, 3, root            0.62 to 0.74 ns, spread 0.13 ns
+=============== ====== ====================== ==================================
+
+The insertion counts from the bypass output to each reset pin, without
+derating, on the extracted routed layout (run r10). On ``rst_dmd_n`` a repair
+buffer stands between the bypass output and the tree's root, so its loads are
+five buffers deep. Recovery and removal then have several nanoseconds to
+spare, and the tree's spread matters only against the domain's single release
+edge.
 
 Late changes and spares
 =======================
