@@ -73,8 +73,8 @@ set horizontal_edge_pin_layer Metal2
 
 # power grid
 set rail_width 0.44
-# With TopMetal1 straps every 50.4 um the routed block drops 0.08% on VDD and 0.10% on VSS at 0.5 toggles
-# per clk_dmd period (make ir, run r09). A copy with a 75.6 um pitch, compared with this one at placement,
+# With TopMetal1 straps every 50.4 um the routed block drops 0.10% on VDD and 0.08% on VSS at 0.5 toggles
+# per clk_dmd period (make ir, run r10). A copy with a 75.6 um pitch, compared with this one at placement,
 # dropped 0.16% and 0.19% where this one dropped 0.09% on each rail.
 set stripe_width 2.2
 set stripe_pitch 50.4
