@@ -34,7 +34,27 @@ proc register {name} {
     dict get $::registers $name
 }
 
-proc q_net {name} { [[register $name] findITerm Q] getNet }
+proc load_count {net} {
+    expr {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] \
+        + [llength [$net getBTerms]]}
+}
+
+# A register's value on a net that can take the given number of new loads within the fanout limit of eight:
+# its Q, else a repair buffer behind Q with room, else a spare buffer hung on Q as one load.
+proc q_net {name {more 1}} {
+    set net [[[register $name] findITerm Q] getNet]
+    if {[load_count $net] + $more <= 8} { return $net }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set copy [[$inst findITerm X] getNet]
+        if {[load_count $copy] + $more <= 8} { return $copy }
+    }
+    if {[load_count $net] >= 8} { error "no room on $name for $more loads, nor for a buffer" }
+    set function [string map {. _ \[ _ \] {}} [regsub {^u_datapath(\d)\.u_derotator\.derotated_} $name {d\1}]]_copy
+    gate sg13g2_buf_2 [centre [register $name]] $function [list A $net]
+}
 
 proc centre_of {names} {
     set x 0.0
@@ -180,7 +200,7 @@ foreach datapath {0 1} {
     set large {}
     foreach part {i q} {
         set x {}
-        for {set bit 0} {$bit < 14} {incr bit} { lappend x [q_net $loop.u_derotator.derotated_${part}_q\[$bit\]] }
+        for {set bit 0} {$bit < 14} {incr bit} { lappend x [q_net $loop.u_derotator.derotated_${part}_q\[$bit\] [expr {$bit >= 9 ? 2 : 1}]] }
         set tag d${datapath}$part
         set high_a [gate sg13g2_nor2_1 $compare_anchor ${tag}_zero_13_12 [list A [lindex $x 13] B [lindex $x 12]]]
         set high_b [gate sg13g2_nor2_1 $compare_anchor ${tag}_zero_11_10 [list A [lindex $x 11] B [lindex $x 10]]]
@@ -268,6 +288,11 @@ foreach datapath {0 1} bit {5 7} {
 set error_pin [output_source pslverr]
 set error_old [$error_pin getNet]
 reconnect $error_pin [gate sg13g2_and2_1 $control_anchor pslverr [list A $error_old B $status_miss]]
+
+# Sign-off holds every net to the fanout limit of eight, and the new loads must not break it.
+foreach net [lsort -unique $touched] {
+    if {[load_count $net] > 8} { error "[$net getName] drives [load_count $net] loads after the change, over eight" }
+}
 
 # route the touched nets again
 set touched [lsort -unique $touched]
