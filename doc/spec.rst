@@ -619,7 +619,14 @@ resized, so every layer below Metal1 stays as in A0.
   ORed into ``prdata``, and an AND2 in front of the ``pslverr`` port buffer
   removes the error of a STATUS write.
 
-The change takes 138 spare gates and 4 spare flops.
+* Every net that the change loads stays within the fanout limit of eight.
+  A derotated bit whose register already drives too many loads is taken
+  from a repair buffer behind it, or through a spare ``sg13g2_buf_2`` hung on
+  its Q, and the ECO stops before routing if any touched net would drive
+  more than eight.
+
+The change takes 139 spare gates, one of them such a buffer, and 4 spare
+flops (run r11).
 
 Each change has its own RTL, model and testbench patches beside the frozen
 files, and the lock-loss patches apply on top of the erasure's. Make applies

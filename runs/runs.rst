@@ -19,6 +19,8 @@ r06b  A1 route     +0.532    0        +0.072   none      0          -      460,0
 r07   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A0 SIGNOFF PASS, r07_a0_signoff
 r08   sign-off     +0.867    0        +0.069   none      0          30,575 459,274 cells  A1 SIGNOFF PASS, r08_a1_signoff
 r09   IR drop      -         -        -        -         -          -      -              IR 0.099% at 0.5, r09_ir
+r10   sign-off     +0.813    0        +0.078   none      0          30,731 458,709 cells  A0 reset trees, r10_reset_trees
+r11   sign-off     +0.754    0        +0.078   none      0          30,731 458,709 cells  A1 in two steps, r11_a1_steps
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
