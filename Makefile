@@ -154,7 +154,8 @@ own-checks: scan-sim xcheck-sim check-targets
 scan-sim:
 	scripts/scan_shift_sim.py --simulator $(SIM) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_sim $(FINAL_NETLIST)
 
-# The simulation must fail when the report gives chain 2 one flop more than it has, and when scan_out[3] is inverted.
+# The simulation must fail when the report gives chain 2 one flop more than it has, and when scan_out[3] is inverted
+# (its port buffer, which drives the port's net directly or through an assign, becomes an inverter).
 scan-sim-bad:
 	rm -rf $(CHECKS_DIR)/scan_sim_bad
 	mkdir -p $(CHECKS_DIR)/scan_sim_bad
@@ -162,7 +163,8 @@ scan-sim-bad:
 	! scripts/scan_shift_sim.py --simulator $(SIM) --chains $(CHECKS_DIR)/scan_sim_bad/scan_chains.txt \
 	    --work $(CHECKS_DIR)/scan_sim_bad/long $(FINAL_NETLIST) > $(CHECKS_DIR)/scan_sim_bad/long.log
 	grep -E '^FAIL +chain 2 .*follows length' $(CHECKS_DIR)/scan_sim_bad/long.log
-	perl -0pe 's/sg13g2_buf_(\d+)(\s[^;]*?)\.X\(scan_out\[3\]\)/sg13g2_inv_$$1$$2.Y(scan_out[3])/' $(FINAL_NETLIST) \
+	perl -0pe 'my $$net = /assign scan_out\[3\] = (\w+);/ ? $$1 : "scan_out\\[3\\]"; \
+	    s/sg13g2_buf_(\d+)(\s[^;]*?)\.X\($$net\)/sg13g2_inv_$$1$$2.Y($$net)/' $(FINAL_NETLIST) \
 	    > $(CHECKS_DIR)/scan_sim_bad/inverted.v
 	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/scan_sim_bad/inverted.v
 	! scripts/scan_shift_sim.py --simulator $(SIM) --chains $(SCAN_CHAINS) \
