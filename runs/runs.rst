@@ -21,6 +21,7 @@ r08   sign-off     +0.867    0        +0.069   none      0          30,575 459,2
 r09   IR drop      -         -        -        -         -          -      -              IR 0.099% at 0.5, r09_ir
 r10   sign-off     +0.813    0        +0.078   none      0          30,731 458,709 cells  A0 reset trees, r10_reset_trees
 r11   sign-off     +0.754    0        +0.078   none      0          30,731 458,709 cells  A1 in two steps, r11_a1_steps
+r12   release      +0.754    0        +0.078   none      0          30,731 458,709 cells  A0, A1 --release, r12_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -28,4 +29,5 @@ and repair. A1 rows are the respin's routed ECO on A0's layout, with the
 flow's own timing for r06. Sign-off rows take the command's own figures, at the slow corner
 for setup and the fast corner for hold, with cells counted as placed (fill
 aside). The IR row gives the larger rail's static drop of the routed A0 at 0.5
-toggles per ``clk_dmd`` period, the block's share of the 3%.
+toggles per ``clk_dmd`` period, the block's share of the 3%. The release row
+gives the lower slack of A0 and A1.
