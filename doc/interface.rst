@@ -126,14 +126,14 @@ STICKY (0x024), reset 0 (in the ``clk_dmd`` domain), write 1 to clear
     =========== ===== =====================================================
 
 CARRIER c (0x100 + 16c), read-only, by snapshot
-    ======== ========================= ======================================
-    offset   content                   notes
-    ======== ========================= ======================================
-    +0x0     [23:0] phase P            unsigned
-    +0x4     [23:0] frequency F        two's complement, bit 23 is the sign
-    +0x8     [W+8:0] amplitude A       8 fraction bits
+    ======== ========================== ======================================
+    offset   content                    notes
+    ======== ========================== ======================================
+    +0x0     [23:0] phase P             unsigned
+    +0x4     [23:0] frequency F         two's complement, bit 23 is the sign
+    +0x8     [W+8:0] amplitude A        8 fraction bits
     +0xC     [W+5:0] noise N, [31] lock 4 fraction bits
-    ======== ========================= ======================================
+    ======== ========================== ======================================
 
     Carrier c is slot c mod 4 of datapath c / 4. The value is the one after
     the carrier's last symbol that had left L3 when the snapshot was taken.

@@ -210,7 +210,7 @@ Positive LLRs stand for bit 0::
 The erasure threshold of the metal-only change
 ----------------------------------------------
 
-The A1 change zeroes e on its way into the error register while |yI| or |yQ|
+The A1 change zeroes e on its way into the error register while ``|yI|`` or ``|yQ|``
 is below the fixed erasure threshold 2^(W-5) (512 at W = 14). The noise
 estimate reads e from the error register too, so an erased symbol also
 counts as zero error there. A0 leaves the
@@ -581,8 +581,8 @@ other behaviour of A0 holds in A1.
 Erasure
 -------
 
-In L2 a symbol is erased when |yI| < 512 or |yQ| < 512, where |y| is the
-magnitude of the 14-bit two's complement value (|-8192| is 8,192, so that
+In L2 a symbol is erased when ``|yI|`` < 512 or ``|yQ|`` < 512, where ``|y|`` is the
+magnitude of the 14-bit two's complement value (``|-8192|`` is 8,192, so that
 value is never erased). An erased symbol loads 0 into the error register, so
 the PI filter takes no step from it and the noise estimate counts it as zero
 error. Its valid bit, slot and frame start pass as in A0, and the demapper,
@@ -607,7 +607,7 @@ nearest unused spare of its kind, its inputs come off the spare ties, and
 only the nets whose pins changed are routed again. No cell is added, moved or
 resized, so every layer below Metal1 stays as in A0.
 
-* Each compare finds |y| < 512 from the top five bits of the derotated
+* Each compare finds ``|y|`` < 512 from the top five bits of the derotated
   register (all 0, or all 1 with any lower bit set) in 17 gates, one A21OI
   of them giving "large". Two AND2 combine the two components into the keep
   signal, each for eight error bits, and one AND2 per error bit sits on the D
