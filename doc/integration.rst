@@ -1,6 +1,6 @@
-====================
-tdmd hand-off views
-====================
+======================
+tdmd hand-off package
+======================
 
 ``tdmd`` goes to the chip as a hardened block: an L-shaped die of 1,759.68 by
 1,217.16 um (bounding box) with the upper-right quarter, the notch, left to the
