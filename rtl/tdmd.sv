@@ -123,6 +123,7 @@ module tdmd #(
   ) u_regs (
     .pclk              (pclk),
     .rst_n             (apb_reset_n),
+    .test_enable       (scan_en),
     .open_now          (apb_open_now),
     .psel              (psel),
     .penable           (penable),
@@ -162,6 +163,7 @@ module tdmd #(
   // Crossings
 
   logic                          run;
+  logic                          config_take;
   logic [3:0]                    early_b;
   logic [4:0]                    kp_shift0;
   logic [4:0]                    ki_shift0;
@@ -192,6 +194,7 @@ module tdmd #(
   ) u_cdc (
     .pclk              (pclk),
     .apb_rst_n         (apb_reset_n),
+    .test_enable       (scan_en),
     .early_next        (early_next),
     .kp_shift0_next    (kp_shift0_next),
     .ki_shift0_next    (ki_shift0_next),
@@ -221,6 +224,7 @@ module tdmd #(
     .dmd_rst_n         (dmd_reset_n),
     .dmd_port_open     (dmd_port_open),
     .run               (run),
+    .take              (config_take),
     .early_b           (early_b),
     .kp_shift0         (kp_shift0),
     .ki_shift0         (ki_shift0),
@@ -291,6 +295,7 @@ module tdmd #(
     .soft_overlay       (soft0_overlay),
     .soft_overlay_valid (soft0_overlay_valid),
     .soft_combined      (soft0_combined),
+    .config_take        (config_take),
     .early_b            (early_b[1:0]),
     .kp_shift           (kp_shift0),
     .ki_shift           (ki_shift0),
@@ -350,6 +355,7 @@ module tdmd #(
     .soft_overlay       (soft1_overlay),
     .soft_overlay_valid (soft1_overlay_valid),
     .soft_combined      (soft1_combined),
+    .config_take        (config_take),
     .early_b            (early_b[3:2]),
     .kp_shift           (kp_shift1),
     .ki_shift           (ki_shift1),

@@ -11,6 +11,7 @@ module tdmd_cdc #(
   // pclk side
   input  logic        pclk,
   input  logic        apb_rst_n,
+  input  logic        test_enable,
 
   input  logic [3:0]  early_next,
   input  logic [4:0]  kp_shift0_next,
@@ -45,6 +46,7 @@ module tdmd_cdc #(
   input  logic        dmd_rst_n,
   input  logic        dmd_port_open,
   output logic        run,
+  output logic        take,
 
   output logic [3:0]  early_b,
   output logic [4:0]  kp_shift0,
@@ -139,22 +141,29 @@ module tdmd_cdc #(
 
   // The transfer register has no reset, so presetn cannot change a value
   // that clk_dmd may still be loading.
-  always_ff @(posedge pclk) begin
-    if (transfer_start) begin
-      transfer_early        <= early_next;
-      transfer_kp_shift0    <= kp_shift0_next;
-      transfer_ki_shift0    <= ki_shift0_next;
-      transfer_kp_shift1    <= kp_shift1_next;
-      transfer_ki_shift1    <= ki_shift1_next;
-      transfer_base_gain    <= base_gain_next;
-      transfer_overlay_gain <= overlay_gain_next;
-      transfer_offset_gain  <= offset_gain_next;
-      transfer_lock_on      <= lock_on_next;
-      transfer_lock_off     <= lock_off_next;
-      transfer_mask         <= (write_mask & {6{write_start}}) | {6{reload_start}};
-      transfer_clear        <= write_clear & {10{write_start}};
-      transfer_reload       <= reload_start;
-    end
+  logic transfer_clk;
+
+  tdmd_clock_gate u_transfer_gate (
+    .clk         (pclk),
+    .enable      (transfer_start),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer_early        <= early_next;
+    transfer_kp_shift0    <= kp_shift0_next;
+    transfer_ki_shift0    <= ki_shift0_next;
+    transfer_kp_shift1    <= kp_shift1_next;
+    transfer_ki_shift1    <= ki_shift1_next;
+    transfer_base_gain    <= base_gain_next;
+    transfer_overlay_gain <= overlay_gain_next;
+    transfer_offset_gain  <= offset_gain_next;
+    transfer_lock_on      <= lock_on_next;
+    transfer_lock_off     <= lock_off_next;
+    transfer_mask         <= (write_mask & {6{write_start}}) | {6{reload_start}};
+    transfer_clear        <= write_clear & {10{write_start}};
+    transfer_reload       <= reload_start;
   end
 
   // After presetn the acknowledge synchronizer restarts from 0 while clk_dmd
@@ -187,7 +196,6 @@ module tdmd_cdc #(
   // breaks a handshake that pclk has open. A transfer taken during the reset
   // is acknowledged but changes nothing, because its targets are held reset.
   logic request_sync;
-  logic take;
 
   tdmd_sync u_request_sync (
     .clk   (clk_dmd),
@@ -203,7 +211,22 @@ module tdmd_cdc #(
   assign take = request_sync & ~acknowledge;
 
   // configuration copies
-  always_ff @(posedge clk_dmd or negedge dmd_rst_n) begin
+  // The copies take the clock only with a transfer. The gate also opens
+  // during reset, so that the copies see a clock edge while dmd_rst_n is low
+  // even when simulation starts without one.
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = take | ~dmd_rst_n;
+
+  tdmd_clock_gate u_copy_gate (
+    .clk         (clk_dmd),
+    .enable      (copy_enable),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge dmd_rst_n) begin
     if (!dmd_rst_n) begin
       early_b      <= 4'h0;
       kp_shift0    <= 5'd6;
@@ -314,10 +337,17 @@ module tdmd_cdc #(
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (snapshot_start) begin
-      snapshot_address <= carrier_address;
-    end
+  logic address_clk;
+
+  tdmd_clock_gate u_address_gate (
+    .clk         (pclk),
+    .enable      (snapshot_start),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    snapshot_address <= carrier_address;
   end
 
   tdmd_sync u_snapshot_acknowledge_sync (
@@ -356,15 +386,34 @@ module tdmd_cdc #(
     snapshot_seen        <= snapshot_request_sync;
     snapshot_capture     <= snapshot_take;
     snapshot_acknowledge <= snapshot_request_sync & snapshot_seen;
-    if (snapshot_take) begin
-      snapshot_datapath <= snapshot_address[4];
-      carrier_select    <= snapshot_address[3:2];
-      snapshot_word     <= snapshot_address[1:0];
-    end
-    if (snapshot_capture) begin
-      holding_value <= word_value;
-      holding_lock  <= word_lock;
-    end
+  end
+
+  logic select_clk;
+  logic holding_clk;
+
+  tdmd_clock_gate u_select_gate (
+    .clk         (clk_dmd),
+    .enable      (snapshot_take),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  tdmd_clock_gate u_holding_gate (
+    .clk         (clk_dmd),
+    .enable      (snapshot_capture),
+    .test_enable (test_enable),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    snapshot_datapath <= snapshot_address[4];
+    carrier_select    <= snapshot_address[3:2];
+    snapshot_word     <= snapshot_address[1:0];
+  end
+
+  always_ff @(posedge holding_clk) begin
+    holding_value <= word_value;
+    holding_lock  <= word_lock;
   end
 
   // word select

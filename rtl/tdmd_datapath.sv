@@ -22,6 +22,7 @@ module tdmd_datapath #(
     output logic [4:0]             soft_overlay,
     output logic                   soft_overlay_valid,
     output logic                   soft_combined,
+    input  logic                   config_take,
     input  logic [1:0]             early_b,
     input  logic [4:0]             kp_shift,
     input  logic [4:0]             ki_shift,
@@ -59,6 +60,11 @@ module tdmd_datapath #(
     // Both stages load on the same edge, so every unit of both datapaths sees
     // a change in the same cycle, one after the copies. The clear pulses take
     // the same stage and keep their order with the configuration.
+    //
+    // The copies change only at the edge that ends a take, so the stage
+    // takes the clock one cycle after it, from take registered here. Gated
+    // by take itself it would load the copies' old values. The clear pulses
+    // load every cycle and stay on the free clock.
     logic [1:0]  config_early_q;
     logic [4:0]  config_kp_shift_q;
     logic [4:0]  config_ki_shift_q;
@@ -71,7 +77,28 @@ module tdmd_datapath #(
     logic [1:0]  clear_no_record_q;
     logic        clear_slot_error_q;
 
+    logic config_take_q;
+    logic config_enable;
+    logic config_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_take_q <= 1'b0;
+        end else begin
+            config_take_q <= config_take;
+        end
+    end
+
+    assign config_enable = config_take_q | ~rst_n;
+
+    tdmd_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             config_early_q        <= 2'b00;
             config_kp_shift_q     <= 5'd6;
@@ -81,9 +108,6 @@ module tdmd_datapath #(
             config_offset_gain_q  <= 8'h6A;
             config_lock_on_q      <= 16'h0100;
             config_lock_off_q     <= 16'h0180;
-            clear_align_drop_q    <= 2'b00;
-            clear_no_record_q     <= 2'b00;
-            clear_slot_error_q    <= 1'b0;
         end else begin
             config_early_q        <= early_b;
             config_kp_shift_q     <= kp_shift;
@@ -93,6 +117,15 @@ module tdmd_datapath #(
             config_offset_gain_q  <= offset_gain;
             config_lock_on_q      <= lock_on;
             config_lock_off_q     <= lock_off;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_align_drop_q    <= 2'b00;
+            clear_no_record_q     <= 2'b00;
+            clear_slot_error_q    <= 1'b0;
+        end else begin
             clear_align_drop_q    <= clear_align_drop;
             clear_no_record_q     <= clear_no_record;
             clear_slot_error_q    <= clear_slot_error;
@@ -274,6 +307,7 @@ module tdmd_datapath #(
     ) u_diversity (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_enable      (scan_en),
         .dm_valid         (dm_valid),
         .dm_slot          (dm_slot),
         .dm_frame         (dm_frame),
@@ -303,6 +337,7 @@ module tdmd_datapath #(
     ) u_output (
         .clk                (clk),
         .rst_n              (rst_n),
+        .test_enable        (scan_en),
         .run                (run),
         .symbol_kept        (symbol_kept),
         .sym_ready          (sym_ready),

@@ -10,6 +10,7 @@ module tdmd_diversity #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_enable,
     input  logic                  dm_valid,
     input  logic [1:0]            dm_slot,
     input  logic                  dm_frame,
@@ -95,13 +96,20 @@ module tdmd_diversity #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (wait_enter) begin
-            wait_ensemble_q <= dm_slot[1];
-            wait_frame_q <= dm_frame;
-            wait_overlay_q <= dm_overlay;
-            wait_index_q <= word_index;
-        end
+    logic wait_clk;
+
+    tdmd_clock_gate u_wait_gate (
+        .clk         (clk),
+        .enable      (wait_enter),
+        .test_enable (test_enable),
+        .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+        wait_ensemble_q <= dm_slot[1];
+        wait_frame_q <= dm_frame;
+        wait_overlay_q <= dm_overlay;
+        wait_index_q <= word_index;
     end
 
     // Ensembles
@@ -222,22 +230,79 @@ module tdmd_diversity #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 early_last_q <= 1'b0;
-                write_index_q <= 13'd0;
-                read_index_q <= 13'd0;
                 full_q <= 1'b0;
                 aligned_q <= 1'b0;
                 record_valid_q <= 1'b0;
-                record_index_q <= 13'd0;
-                record_age_q <= 13'd0;
             end else begin
                 early_last_q <= early_go;
-                write_index_q <= write_index_d;
-                read_index_q <= read_index_d;
                 full_q <= full_d;
                 aligned_q <= aligned_d;
                 record_valid_q <= record_valid_d;
-                record_index_q <= record_index_d;
+            end
+        end
+
+        // Indexes
+        // Each index takes the clock only with the symbols that can move it:
+        // the write index and the record's age with an early symbol, the
+        // record's index with an early frame start and the read index with a
+        // late symbol. The gates also open during reset, so that the indexes
+        // see a clock edge while rst_n is low even when simulation starts
+        // without one.
+        logic early_enable;
+        logic record_enable;
+        logic late_enable;
+        logic early_clk;
+        logic record_clk;
+        logic late_clk;
+
+        assign early_enable = early_go | ~rst_n;
+        assign record_enable = (early_go & dm_frame) | ~rst_n;
+        assign late_enable = late_go | ~rst_n;
+
+        tdmd_clock_gate u_early_gate (
+            .clk         (clk),
+            .enable      (early_enable),
+            .test_enable (test_enable),
+            .gated_clk   (early_clk)
+        );
+
+        tdmd_clock_gate u_record_gate (
+            .clk         (clk),
+            .enable      (record_enable),
+            .test_enable (test_enable),
+            .gated_clk   (record_clk)
+        );
+
+        tdmd_clock_gate u_late_gate (
+            .clk         (clk),
+            .enable      (late_enable),
+            .test_enable (test_enable),
+            .gated_clk   (late_clk)
+        );
+
+        always_ff @(posedge early_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_index_q <= 13'd0;
+                record_age_q <= 13'd0;
+            end else begin
+                write_index_q <= write_index_d;
                 record_age_q <= record_age_d;
+            end
+        end
+
+        always_ff @(posedge record_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                record_index_q <= 13'd0;
+            end else begin
+                record_index_q <= record_index_d;
+            end
+        end
+
+        always_ff @(posedge late_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_index_q <= 13'd0;
+            end else begin
+                read_index_q <= read_index_d;
             end
         end
 
@@ -260,14 +325,23 @@ module tdmd_diversity #(
         assign no_record[e] = no_record_q;
 
         // Packing register
-        // Each nibble has its own decoded enable. Yosys reads a write at a
-        // variable +: index as a shift by a negative amount, and the netlist
-        // it writes for that is simulated wrongly by Verilator.
-        always_ff @(posedge clk) begin
-            for (int n = 0; n < 8; n++) begin
-                if (early_go && write_index_q[2:0] == 3'(n)) begin
-                    packing_q[4*n +: 4] <= saturate_7(dm_overlay);
-                end
+        // Each nibble has its own clock gate, opened by the early symbol that
+        // writes it.
+        for (genvar n = 0; n < 8; n++) begin : g_nibble
+            logic nibble_write;
+            logic nibble_clk;
+
+            assign nibble_write = early_go & (write_index_q[2:0] == 3'(n));
+
+            tdmd_clock_gate u_nibble_gate (
+                .clk         (clk),
+                .enable      (nibble_write),
+                .test_enable (test_enable),
+                .gated_clk   (nibble_clk)
+            );
+
+            always_ff @(posedge nibble_clk) begin
+                packing_q[4*n +: 4] <= saturate_7(dm_overlay);
             end
         end
 

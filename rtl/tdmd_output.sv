@@ -10,6 +10,7 @@ module tdmd_output #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_enable,
     input  logic                  run,
     input  logic                  symbol_kept,
     output logic                  sym_ready,
@@ -61,26 +62,53 @@ module tdmd_output #(
     end
 
     // Entries
-    logic [13:0] entry_q [DEPTH];
-    logic [4:0]  overlay_q [DEPTH];
-    logic        combined_q [DEPTH];
+    logic [13:0] entry [DEPTH];
+    logic [4:0]  overlay [DEPTH];
+    logic        combined [DEPTH];
     logic        complete_q [DEPTH];
 
     for (genvar n = 0; n < DEPTH; n++) begin : g_entry
-        logic reserve;
-        logic finish;
+        logic        reserve;
+        logic        finish;
+        logic        reserve_clk;
+        logic        finish_clk;
+        logic [13:0] entry_q;
+        logic [4:0]  overlay_q;
+        logic        combined_q;
 
         assign reserve = dm_valid & (word_index == INDEX_BITS'(n));
         assign finish = done_valid & (done_index == INDEX_BITS'(n));
 
+        // An entry is written once in sixteen symbols, so its fields take
+        // the clock only with their own write select.
+        tdmd_clock_gate u_reserve_gate (
+            .clk         (clk),
+            .enable      (reserve),
+            .test_enable (test_enable),
+            .gated_clk   (reserve_clk)
+        );
+
+        tdmd_clock_gate u_finish_gate (
+            .clk         (clk),
+            .enable      (finish),
+            .test_enable (test_enable),
+            .gated_clk   (finish_clk)
+        );
+
+        always_ff @(posedge reserve_clk) begin
+            entry_q <= {word_late, dm_slot, dm_frame, dm_base0, dm_base1};
+        end
+
+        always_ff @(posedge finish_clk) begin
+            overlay_q <= done_overlay;
+            combined_q <= done_combined;
+        end
+
+        assign entry[n] = entry_q;
+        assign overlay[n] = overlay_q;
+        assign combined[n] = combined_q;
+
         always_ff @(posedge clk) begin
-            if (reserve) begin
-                entry_q[n] <= {word_late, dm_slot, dm_frame, dm_base0, dm_base1};
-            end
-            if (finish) begin
-                overlay_q[n] <= done_overlay;
-                combined_q[n] <= done_combined;
-            end
             if (reserve) begin
                 complete_q[n] <= ~word_late;
             end else if (finish) begin
@@ -97,10 +125,10 @@ module tdmd_output #(
     logic [WORD_BITS-1:0]  head_word;
 
     assign head = read_pointer_q[INDEX_BITS-1:0];
-    assign head_entry = entry_q[head];
+    assign head_entry = entry[head];
     assign head_late = head_entry[13];
     assign head_go = run & ~empty & complete_q[head];
-    assign head_word = {head_entry, head_late ? overlay_q[head] : 5'd0, head_late & combined_q[head]};
+    assign head_word = {head_entry, head_late ? overlay[head] : 5'd0, head_late & combined[head]};
 
     // Output register
     // soft_ready only selects between two prepared values for the valid bit,
@@ -183,7 +211,7 @@ module tdmd_output #(
     no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dm_valid && full));
     credits_within_depth: assert property (@(posedge clk) disable iff (!rst_n) committed_q <= (INDEX_BITS + 1)'(DEPTH));
     entries_within_credits: assert property (@(posedge clk) disable iff (!rst_n) occupancy <= committed_q);
-    completion_of_reserved_entry: assert property (@(posedge clk) disable iff (!rst_n) !done_valid || ((INDEX_BITS + 1)'(done_offset) < occupancy && !complete_q[done_index] && entry_q[done_index][13]));
+    completion_of_reserved_entry: assert property (@(posedge clk) disable iff (!rst_n) !done_valid || ((INDEX_BITS + 1)'(done_offset) < occupancy && !complete_q[done_index] && entry[done_index][13]));
     completion_apart_from_reservation: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && dm_valid && done_index == word_index));
 
     /* verilator lint_on SYNCASYNCNET */

@@ -8,6 +8,7 @@ module tdmd_regs #(
 ) (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        open_now,
 
   // APB
@@ -170,29 +171,80 @@ module tdmd_regs #(
     end
   end
 
-  always_ff @(posedge pclk or negedge rst_n) begin
+  // Each word's fields take the clock only with a write to that word, and
+  // then load from pwdata. The gates also open during reset, so that the
+  // registers see a clock edge while rst_n is low even when simulation
+  // starts without one.
+  localparam logic [9:0] CONFIG_WORDS [6] = '{EARLY_WORD, LOOP0_WORD, LOOP1_WORD, DEMAP_WORD, OFFSET_WORD, LOCK_WORD};
+
+  logic [5:0] word_clk;
+
+  for (genvar n = 0; n < 6; n++) begin : g_word_gate
+    logic word_enable;
+
+    assign word_enable = (write_done & (word == CONFIG_WORDS[n])) | ~rst_n;
+
+    tdmd_clock_gate u_clock_gate (
+      .clk         (pclk),
+      .enable      (word_enable),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk[n])
+    );
+  end
+
+  always_ff @(posedge word_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      early        <= 4'h0;
-      kp_shift0    <= 5'd6;
-      ki_shift0    <= 5'd12;
-      kp_shift1    <= 5'd6;
-      ki_shift1    <= 5'd12;
+      early <= 4'h0;
+    end else begin
+      early <= pwdata[3:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift0 <= 5'd6;
+      ki_shift0 <= 5'd12;
+    end else begin
+      kp_shift0 <= pwdata[4:0];
+      ki_shift0 <= pwdata[12:8];
+    end
+  end
+
+  always_ff @(posedge word_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift1 <= 5'd6;
+      ki_shift1 <= 5'd12;
+    end else begin
+      kp_shift1 <= pwdata[4:0];
+      ki_shift1 <= pwdata[12:8];
+    end
+  end
+
+  always_ff @(posedge word_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       base_gain    <= 8'h40;
       overlay_gain <= 8'h40;
-      offset_gain  <= 8'h6A;
-      lock_on      <= 16'h0100;
-      lock_off     <= 16'h0180;
     end else begin
-      early        <= early_next;
-      kp_shift0    <= kp_shift0_next;
-      ki_shift0    <= ki_shift0_next;
-      kp_shift1    <= kp_shift1_next;
-      ki_shift1    <= ki_shift1_next;
-      base_gain    <= base_gain_next;
-      overlay_gain <= overlay_gain_next;
-      offset_gain  <= offset_gain_next;
-      lock_on      <= lock_on_next;
-      lock_off     <= lock_off_next;
+      base_gain    <= pwdata[7:0];
+      overlay_gain <= pwdata[15:8];
+    end
+  end
+
+  always_ff @(posedge word_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_gain <= 8'h6A;
+    end else begin
+      offset_gain <= pwdata[7:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_on  <= 16'h0100;
+      lock_off <= 16'h0180;
+    end else begin
+      lock_on  <= pwdata[15:0];
+      lock_off <= pwdata[31:16];
     end
   end
 
