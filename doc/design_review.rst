@@ -161,3 +161,73 @@ Findings
        in the cycle the roles change, and a late symbol waiting under the old
        roles is sent alone.
      - ``frame_faults``
+
+Power recovery
+==============
+
+The clock gating of release 1.1 changed the design again, and its plan had
+the same kind of reading before the RTL changed. Rows P1 to P5 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - P1
+     - The crossing loads its copies on ``take`` and each datapath registers
+       them one edge later. Gated by ``take``, the datapath's stage clocks on
+       the same edge as the copies and loads the old values, so a LOOP write
+       of kp from 6 to 4 leaves datapath 0 at 6, and after ``rst_dmd_n`` both
+       datapaths stay at reset values. Clear pulses gated by a strobe would
+       hold a pulse at 1.
+     - serious
+     - Each group is gated by its own load condition. The datapath's stage
+       takes ``take`` registered once beside it, and the clear pulses,
+       which load every cycle, stay on the free clock.
+     - ``reset_dmd``, ``reset_apb``, ``rotation_config`` and
+       ``frame_faults`` (STICKY clears, lock drops and reads) on the gated
+       RTL and on the netlists of sign-off
+   * - P2
+     - An enable predicted from the slot rotation opens on an idle cycle at
+       a gap, a dropped symbol or a restart after reset, and loses a nibble
+       or context write. A record gated by the rotation never clocks on a
+       change of the early satellite written after 40 idle cycles.
+     - serious
+     - Every enable is the exact load condition from the registers of the
+       stage that writes, never a prediction. The record's index takes an
+       early frame start, and its valid bit, which a late frame start or a
+       change of roles also clears, stays on the free clock.
+     - ``frame_faults``, ``backpressure``, ``reset_dmd``, ``leads_short``
+   * - P3
+     - A gate for each lane entry drives 21 flops, the LOCK copy group 32
+       and the ``pclk`` transfer register 97, past the fanout limit of 8
+       that sign-off applies to clock nets too.
+     - serious
+     - The limit of 8 holds on every clock net. The tree builder buffers
+       each gate's output, and levels come from buffer spacing and size.
+     - sign-off's electrical check on the routed layout, and the clock
+       report's largest fanout on any clock net (``make clock-latency``)
+   * - P4
+     - Gating saves 3 to 4 mW by a clock-pin estimate of 2.5 uW a flop, and
+       26.5 mW would be out of reach. The SRAMs are already deselected when
+       idle.
+     - serious (partly upheld)
+     - The SRAM part stands and the plan counts nothing from them. Release
+       1.0's own power gives a holding flop 4.8 uW at ``clk_dmd``, about
+       twice the estimate, and the goal stays.
+     - run r13 (release 1.0 power by group), the trial of the gated RTL
+       through placement and power (run r14)
+   * - P5
+     - Fewer tree levels bring the mean clock arrival from 1.26 ns to about
+       0.75 ns, so symbols arrive 0.5 ns late against their 3.4 ns budget at
+       the chip, while the block's own sign-off still passes.
+     - serious
+     - Each clock's mean arrival at the registers stays within 0.1 ns of
+       release 1.0's at every corner, or the change is stated as an
+       interface change beside the views.
+     - ``make clock-latency`` against release 1.0's figures

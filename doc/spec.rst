@@ -398,12 +398,62 @@ Modes, scan and clock gating
 ``func`` runs both clocks at speed. ``shift`` runs both at 50 MHz (20 ns) with
 ``scan_en`` and ``scan_mode`` high. Every flip-flop is a scan flop, and eight
 chains run from ``scan_in`` to ``scan_out``. No chain mixes ``clk_dmd`` and
-``pclk``, and no chain ends on the first stage of a synchronizer. Clock gates
-are inferred by synthesis for register groups with an enable, and pass the
-clock while ``scan_en`` is high. In ``scan_mode`` the reset synchronizers are
-bypassed, so the reset pins follow the reset ports, and the SRAMs are
-deselected. The scan ports stand in the RTL with ``scan_out`` tied low until
-the chains are stitched after placement.
+``pclk``, and no chain ends on the first stage of a synchronizer. In
+``scan_mode`` the reset synchronizers are bypassed, so the reset pins follow
+the reset ports, and the SRAMs are deselected. The scan ports stand in the RTL
+with ``scan_out`` tied low until the chains are stitched after placement.
+
+A register group that holds its value in most cycles takes its clock through a
+``tdmd_clock_gate`` of its own, opened by the group's load condition and by
+nothing else. Every gate passes the clock while ``scan_en`` is high, and its
+enable is timed against the clock by the gate's setup and hold checks.
+Synthesis infers no gates. The groups and their conditions are below (run r13
+gives each group's share of the power of release 1.0 and the rate of its
+condition on the workload).
+
+========================== ========== ================================= ==========
+group                      flops      load condition                    gates
+========================== ========== ================================= ==========
+lane entry n, fields       14 each    entry n reserved by a demapped    16 a lane
+                                      symbol (``dm_valid``, write
+                                      index n)
+lane entry n, overlay and  6 each     entry n completed by the          16 a lane
+combined bit                          diversity buffer
+packing register nibble n  4 each     early symbol of the ensemble      8 an
+                                      with write index n mod 8          ensemble
+write index, record age    26         early symbol of the ensemble      1 an
+                                                                        ensemble
+record index               13         early symbol with a frame start   1 an
+                                                                        ensemble
+read index                 13         late symbol of the ensemble       1 an
+                                      processed                         ensemble
+waiting late symbol        11         late symbol that enters the wait  1 a
+                                      register                          datapath
+configuration stage        68         ``take`` registered once, in the  1 a
+                                      datapath                          datapath
+``clk_dmd`` copies         80         ``take``                          1
+transfer register          97         a transfer starts (``pclk``)      1
+snapshot address           5          a snapshot starts (``pclk``)      1
+snapshot select            5          the snapshot is taken             1
+holding register           25         the snapshot is captured          1
+APB configuration word     4 to 32    a write to that word (``pclk``)   6
+NCO and estimator contexts 15 to 48   a symbol in L3 of that carrier,   12 a
+                                      or the offset one cycle later     datapath
+input port register        22         a transfer at the symbol port     1 a
+                                                                        datapath
+========================== ========== ================================= ==========
+
+Registers that load in every cycle stay on the free clock: the pipeline
+stages, the SRAM read data registers, the output register, the pointers, the
+credit count, the sticky bits and the clear pulses. The copies change only at
+the edge that ends a ``take``, so the configuration stage takes the clock one
+cycle later, from ``take`` registered beside it. A gate opened by ``take``
+itself would clock the stage on the same edge as the copies, and the stage
+would load the old values. Each enable is the exact condition of its load,
+taken from the registers of the stage that writes, and never a prediction from
+the slot rotation, because a gap, a dropped symbol or a reset breaks the
+rotation. The gates of registers with a reset also open while the reset is
+held, so that a simulation that starts in reset clocks them.
 
 Floorplan
 =========
