@@ -22,9 +22,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# inferred clock gates; the Liberty marks the gate dont_use
+# Clock gates stand in the RTL, one for each register group and its load condition, so synthesis infers none.
+# The Liberty marks the gate dont_use.
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -off
 
 # design
 set sources {}
