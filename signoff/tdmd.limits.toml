@@ -75,3 +75,8 @@ min = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 2142000
+
+# power recovery after release 1.0 (31.1 mW at the workload): 15% under it, at the same workload
+[[goal]]
+figure = "power_mw"
+max = 26.5
