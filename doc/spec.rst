@@ -421,7 +421,7 @@ lane entry n, overlay and  6 each     entry n completed by the          16 a lan
 combined bit                          diversity buffer
 packing register nibble n  4 each     early symbol of the ensemble      8 an
                                       with write index n mod 8          ensemble
-write index, record age    26         early symbol of the ensemble      1 an
+write index, record age    13 each    early symbol of the ensemble      2 an
                                                                         ensemble
 record index               13         early symbol with a frame start   1 an
                                                                         ensemble
@@ -429,10 +429,10 @@ read index                 13         late symbol of the ensemble       1 an
                                       processed                         ensemble
 waiting late symbol        11         late symbol that enters the wait  1 a
                                       register                          datapath
-configuration stage        68         ``take`` registered once, in the  1 a
+configuration stage        36 and 32  ``take`` registered once, in the  2 a
                                       datapath                          datapath
-``clk_dmd`` copies         80         ``take``                          1
-transfer register          97         a transfer starts (``pclk``)      1
+``clk_dmd`` copies         40 and 40  ``take``                          2
+transfer register          48 and 49  a transfer starts (``pclk``)      2
 snapshot address           5          a snapshot starts (``pclk``)      1
 snapshot select            5          the snapshot is taken             1
 holding register           25         the snapshot is captured          1
@@ -453,7 +453,16 @@ would load the old values. Each enable is the exact condition of its load,
 taken from the registers of the stage that writes, and never a prediction from
 the slot rotation, because a gap, a dropped symbol or a reset breaks the
 rotation. The gates of registers with a reset also open while the reset is
-held, so that a simulation that starts in reset clocks them.
+held, so that a simulation that starts in reset clocks them. A group of more
+than 64 flops is split between gates with the same condition, so that no
+gate needs more than one level of buffers below it and the trees below the
+gates are no deeper than those of the carrier contexts.
+
+A gate that opens only on its condition is not enough where the data moves in
+every cycle. The lane entries, the packing nibbles, the waiting late symbol
+and the holding register keep their load condition as a multiplexer on the
+data as well, so that the flops' data pins stay still while the gate is shut
+(run r13 puts the cost of a moving data pin at 1.3 mW over these groups).
 
 Floorplan
 =========

@@ -140,14 +140,23 @@ module tdmd_cdc #(
   assign transfer_start = write_start | reload_start;
 
   // The transfer register has no reset, so presetn cannot change a value
-  // that clk_dmd may still be loading.
+  // that clk_dmd may still be loading. Its two halves have a gate each, so
+  // that neither gate's tree is deeper than a carrier context's.
   logic transfer_clk;
+  logic transfer_lock_clk;
 
   tdmd_clock_gate u_transfer_gate (
     .clk         (pclk),
     .enable      (transfer_start),
     .test_enable (test_enable),
     .gated_clk   (transfer_clk)
+  );
+
+  tdmd_clock_gate u_transfer_lock_gate (
+    .clk         (pclk),
+    .enable      (transfer_start),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_lock_clk)
   );
 
   always_ff @(posedge transfer_clk) begin
@@ -159,6 +168,9 @@ module tdmd_cdc #(
     transfer_base_gain    <= base_gain_next;
     transfer_overlay_gain <= overlay_gain_next;
     transfer_offset_gain  <= offset_gain_next;
+  end
+
+  always_ff @(posedge transfer_lock_clk) begin
     transfer_lock_on      <= lock_on_next;
     transfer_lock_off     <= lock_off_next;
     transfer_mask         <= (write_mask & {6{write_start}}) | {6{reload_start}};
@@ -216,6 +228,7 @@ module tdmd_cdc #(
   // even when simulation starts without one.
   logic copy_enable;
   logic copy_clk;
+  logic copy_lock_clk;
 
   assign copy_enable = take | ~dmd_rst_n;
 
@@ -224,6 +237,13 @@ module tdmd_cdc #(
     .enable      (copy_enable),
     .test_enable (test_enable),
     .gated_clk   (copy_clk)
+  );
+
+  tdmd_clock_gate u_copy_lock_gate (
+    .clk         (clk_dmd),
+    .enable      (copy_enable),
+    .test_enable (test_enable),
+    .gated_clk   (copy_lock_clk)
   );
 
   always_ff @(posedge copy_clk or negedge dmd_rst_n) begin
@@ -235,9 +255,6 @@ module tdmd_cdc #(
       ki_shift1    <= 5'd12;
       base_gain    <= 8'h40;
       overlay_gain <= 8'h40;
-      offset_gain  <= 8'h6A;
-      lock_on      <= 16'h0100;
-      lock_off     <= 16'h0180;
     end else if (take) begin
       if (transfer_mask[MASK_EARLY]) begin
         early_b <= transfer_early;
@@ -254,6 +271,15 @@ module tdmd_cdc #(
         base_gain    <= transfer_base_gain;
         overlay_gain <= transfer_overlay_gain;
       end
+    end
+  end
+
+  always_ff @(posedge copy_lock_clk or negedge dmd_rst_n) begin
+    if (!dmd_rst_n) begin
+      offset_gain  <= 8'h6A;
+      lock_on      <= 16'h0100;
+      lock_off     <= 16'h0180;
+    end else if (take) begin
       if (transfer_mask[MASK_OFFSET]) begin
         offset_gain <= transfer_offset_gain;
       end
@@ -411,9 +437,12 @@ module tdmd_cdc #(
     snapshot_word     <= snapshot_address[1:0];
   end
 
+  // The carrier values move every cycle, so the capture also selects the data.
   always_ff @(posedge holding_clk) begin
-    holding_value <= word_value;
-    holding_lock  <= word_lock;
+    if (snapshot_capture) begin
+      holding_value <= word_value;
+      holding_lock  <= word_lock;
+    end
   end
 
   // word select

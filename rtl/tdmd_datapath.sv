@@ -80,6 +80,7 @@ module tdmd_datapath #(
     logic config_take_q;
     logic config_enable;
     logic config_clk;
+    logic config_lock_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,6 +99,13 @@ module tdmd_datapath #(
         .gated_clk   (config_clk)
     );
 
+    tdmd_clock_gate u_config_lock_gate (
+        .clk         (clk),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gated_clk   (config_lock_clk)
+    );
+
     always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             config_early_q        <= 2'b00;
@@ -106,8 +114,6 @@ module tdmd_datapath #(
             config_base_gain_q    <= 8'h40;
             config_overlay_gain_q <= 8'h40;
             config_offset_gain_q  <= 8'h6A;
-            config_lock_on_q      <= 16'h0100;
-            config_lock_off_q     <= 16'h0180;
         end else begin
             config_early_q        <= early_b;
             config_kp_shift_q     <= kp_shift;
@@ -115,6 +121,14 @@ module tdmd_datapath #(
             config_base_gain_q    <= base_gain;
             config_overlay_gain_q <= overlay_gain;
             config_offset_gain_q  <= offset_gain;
+        end
+    end
+
+    always_ff @(posedge config_lock_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_lock_on_q      <= 16'h0100;
+            config_lock_off_q     <= 16'h0180;
+        end else begin
             config_lock_on_q      <= lock_on;
             config_lock_off_q     <= lock_off;
         end

@@ -106,10 +106,12 @@ module tdmd_diversity #(
     );
 
     always_ff @(posedge wait_clk) begin
-        wait_ensemble_q <= dm_slot[1];
-        wait_frame_q <= dm_frame;
-        wait_overlay_q <= dm_overlay;
-        wait_index_q <= word_index;
+        if (wait_enter) begin
+            wait_ensemble_q <= dm_slot[1];
+            wait_frame_q <= dm_frame;
+            wait_overlay_q <= dm_overlay;
+            wait_index_q <= word_index;
+        end
     end
 
     // Ensembles
@@ -251,7 +253,8 @@ module tdmd_diversity #(
         logic early_enable;
         logic record_enable;
         logic late_enable;
-        logic early_clk;
+        logic write_clk;
+        logic age_clk;
         logic record_clk;
         logic late_clk;
 
@@ -259,11 +262,18 @@ module tdmd_diversity #(
         assign record_enable = (early_go & dm_frame) | ~rst_n;
         assign late_enable = late_go | ~rst_n;
 
-        tdmd_clock_gate u_early_gate (
+        tdmd_clock_gate u_write_gate (
             .clk         (clk),
             .enable      (early_enable),
             .test_enable (test_enable),
-            .gated_clk   (early_clk)
+            .gated_clk   (write_clk)
+        );
+
+        tdmd_clock_gate u_age_gate (
+            .clk         (clk),
+            .enable      (early_enable),
+            .test_enable (test_enable),
+            .gated_clk   (age_clk)
         );
 
         tdmd_clock_gate u_record_gate (
@@ -280,12 +290,18 @@ module tdmd_diversity #(
             .gated_clk   (late_clk)
         );
 
-        always_ff @(posedge early_clk or negedge rst_n) begin
+        always_ff @(posedge write_clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_index_q <= 13'd0;
-                record_age_q <= 13'd0;
             end else begin
                 write_index_q <= write_index_d;
+            end
+        end
+
+        always_ff @(posedge age_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                record_age_q <= 13'd0;
+            end else begin
                 record_age_q <= record_age_d;
             end
         end
@@ -326,7 +342,7 @@ module tdmd_diversity #(
 
         // Packing register
         // Each nibble has its own clock gate, opened by the early symbol that
-        // writes it.
+        // writes it, and the same select on its data.
         for (genvar n = 0; n < 8; n++) begin : g_nibble
             logic nibble_write;
             logic nibble_clk;
@@ -341,7 +357,9 @@ module tdmd_diversity #(
             );
 
             always_ff @(posedge nibble_clk) begin
-                packing_q[4*n +: 4] <= saturate_7(dm_overlay);
+                if (nibble_write) begin
+                    packing_q[4*n +: 4] <= saturate_7(dm_overlay);
+                end
             end
         end
 
