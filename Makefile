@@ -136,6 +136,38 @@ early: $(PLACE_DB)
 	signoff run signoff/tdmd.toml --early $(BUILD_DIR)/place/tdmd.def
 
 # ---------------------------------------------------------------------------
+# Power by kind, unit and register group (run r13: release 1.0 and the rates of its load conditions)
+# ---------------------------------------------------------------------------
+# power-rates counts the load conditions on the workload of a release 1.0 checkout (POWER_SOURCE), and
+# power-groups reads a power run of sign-off with its netlist.
+POWER_SOURCE ?= .
+POWER_RUN ?= $(BUILD_DIR)/signoff/tdmd
+POWER_NETLIST ?= $(BUILD_DIR)/final/tdmd.v
+POWER_RATES := runs/r13_rates.tsv
+POWER_BAD := $(BUILD_DIR)/power_groups_bad
+.PHONY: power-rates power-groups power-groups-bad
+
+power-rates:
+	scripts/power_rates.py --source $(POWER_SOURCE) --work $(BUILD_DIR)/power_rates --out $(POWER_RATES)
+
+power-groups:
+	scripts/power_groups.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_RATES)
+
+# The script must fail on a copy of the power table with one clock buffer's switching doubled, and on a rate
+# table with an RTL clock gate's count off by 100.
+power-groups-bad:
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/run/power
+	ln -s $(abspath $(POWER_RUN))/report.json $(abspath $(POWER_RUN))/activity $(POWER_BAD)/run/
+	awk -F '\t' -v OFS='\t' '$$1 == "clkbuf_0_clk_dmd" { $$4 = $$4 * 2; $$6 = $$3 + $$4 + $$5 } 1' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/run/power/instances.tsv
+	! cmp -s $(POWER_RUN)/power/instances.tsv $(POWER_BAD)/run/power/instances.tsv
+	! scripts/power_groups.py $(POWER_BAD)/run $(POWER_NETLIST) $(POWER_RATES) > $(POWER_BAD)/kinds.log
+	grep -E '^FAIL +clock tree and gates against clock_power_mw' $(POWER_BAD)/kinds.log
+	awk -F '\t' -v OFS='\t' '$$1 == "u_datapath0.u_nco" && $$2 == "write_enable[0]" { $$4 -= 100; $$6 = sprintf("%.6f", $$4 / $$5) } 1' $(POWER_RATES) > $(POWER_BAD)/rates.tsv
+	! cmp -s $(POWER_RATES) $(POWER_BAD)/rates.tsv
+	! scripts/power_groups.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_BAD)/rates.tsv > $(POWER_BAD)/rates.log
+	grep -E '^FAIL +rates against the netlist run' $(POWER_BAD)/rates.log
+
+# ---------------------------------------------------------------------------
 # Own sign-off checks: scan shift, unknown values after reset, layout targets
 # ---------------------------------------------------------------------------
 

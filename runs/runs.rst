@@ -22,6 +22,7 @@ r09   IR drop      -         -        -        -         -          -      -    
 r10   sign-off     +0.813    0        +0.078   none      0          30,731 458,709 cells  A0 reset trees, r10_reset_trees
 r11   sign-off     +0.754    0        +0.078   none      0          30,731 458,709 cells  A1 in two steps, r11_a1_steps
 r12   release      +0.754    0        +0.078   none      0          30,731 458,709 cells  A0, A1 --release, r12_release
+r13   power        -         -        -        -         -          -      -              1.0 by group, r13_power_analysis
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
