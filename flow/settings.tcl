@@ -144,6 +144,7 @@ set cts_cluster_size 8
 set cts_buffer_distance 300.0
 set cts_max_skew 0.15
 set cts_tiny_buffer sg13g2_buf_4
+set clock_gate_cell sg13g2_slgcp_1
 
 # repair after the tree
 # Hold into the SRAMs needed 0.1 ns of margin at the fast corner, and the same margin serves the registers.
