@@ -527,3 +527,63 @@ handoff-rc-shift: $(HANDOFF_DIR)/tdmd_fast.lib $(HANDOFF_DIR)/tdmd.spef flow/han
 	python3 flow/handoff_rc_shift.py $(HANDOFF_DIR)/views/tdmd_fast_nominal.lib $(HANDOFF_DIR)/tdmd_fast.lib \
 	    > $(HANDOFF_DIR)/views/rc_shift.rpt
 	cat $(HANDOFF_DIR)/views/rc_shift.rpt
+
+# ---------------------------------------------------------------------------
+# Clock trees and latency of the final layout at each corner, one session a corner, with each clock's mean
+# arrival held to release 1.0's within 0.1 ns
+# ---------------------------------------------------------------------------
+CLOCK_DIR ?= $(BUILD_DIR)/clock
+CLOCK_SPEF ?= $(BUILD_DIR)/final/tdmd.spef
+CLOCK_THREADS ?= 4
+CLOCK_REFERENCE := runs/clock_reference_1.0.txt
+CLOCK_REPORTS := $(foreach corner,slow typ fast,$(CLOCK_DIR)/clock_$(corner).rpt)
+CLOCK_INPUTS := $(FINAL_DEF) scripts/clock_report.tcl flow/settings.tcl $(SDC_FILES)
+CLOCK_CHECK := python3 scripts/clock_latency_check.py
+
+.PHONY: clock-report clock-latency clock-latency-bad clock-reference
+
+clock-report: $(CLOCK_REPORTS)
+	grep -hE '^[a-z_]+ [a-z]+ mean_arrival_ns ' $(CLOCK_REPORTS)
+
+$(CLOCK_DIR)/tdmd_rcmax.spef: $(CLOCK_SPEF) flow/handoff_spef.py
+	mkdir -p $(CLOCK_DIR)
+	python3 flow/handoff_spef.py $< $(RC_MAX_SCALE) $@
+
+$(CLOCK_DIR)/tdmd_rcmin.spef: $(CLOCK_SPEF) flow/handoff_spef.py
+	mkdir -p $(CLOCK_DIR)
+	python3 flow/handoff_spef.py $< $(RC_MIN_SCALE) $@
+
+clock_report = $(call run,CLOCK_CORNER=$(1) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(2) CLOCK_REPORT=$@ \
+    CLOCK_THREADS=$(CLOCK_THREADS) $(PNR) scripts/clock_report.tcl,$(CLOCK_DIR)/clock_$(1).log)
+
+$(CLOCK_DIR)/clock_slow.rpt: $(CLOCK_DIR)/tdmd_rcmax.spef $(CLOCK_INPUTS)
+	$(call clock_report,slow,$(CLOCK_DIR)/tdmd_rcmax.spef)
+
+$(CLOCK_DIR)/clock_typ.rpt: $(CLOCK_SPEF) $(CLOCK_INPUTS)
+	$(call clock_report,typ,$(CLOCK_SPEF))
+
+$(CLOCK_DIR)/clock_fast.rpt: $(CLOCK_DIR)/tdmd_rcmin.spef $(CLOCK_INPUTS)
+	$(call clock_report,fast,$(CLOCK_DIR)/tdmd_rcmin.spef)
+
+clock-latency: $(CLOCK_REPORTS) scripts/clock_latency_check.py
+	$(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_REPORTS)
+
+# The check must fail on a reference whose typical clk_dmd arrival is moved by 0.15 ns, and on a fast report
+# that gives pclk a net of fanout 9.
+clock-latency-bad: $(CLOCK_REPORTS) scripts/clock_latency_check.py
+	mkdir -p $(CLOCK_DIR)/bad
+	awk '$$1 == "clk_dmd" && $$2 == "typ" && $$3 == "mean_arrival_ns" { $$4 = sprintf("%.3f", $$4 + 0.15) } 1' \
+	    $(CLOCK_REFERENCE) > $(CLOCK_DIR)/bad/reference.txt
+	! cmp -s $(CLOCK_REFERENCE) $(CLOCK_DIR)/bad/reference.txt
+	! $(CLOCK_CHECK) --reference $(CLOCK_DIR)/bad/reference.txt $(CLOCK_REPORTS) > $(CLOCK_DIR)/bad/moved.log
+	grep -E '^FAIL +clk_dmd typ mean arrival' $(CLOCK_DIR)/bad/moved.log
+	sed -e 's/^pclk fast max_fanout [0-9]*$$/pclk fast max_fanout 9/' $(CLOCK_DIR)/clock_fast.rpt > $(CLOCK_DIR)/bad/clock_fast.rpt
+	! cmp -s $(CLOCK_DIR)/clock_fast.rpt $(CLOCK_DIR)/bad/clock_fast.rpt
+	! $(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_DIR)/clock_slow.rpt $(CLOCK_DIR)/clock_typ.rpt \
+	    $(CLOCK_DIR)/bad/clock_fast.rpt > $(CLOCK_DIR)/bad/fanout.log
+	grep -E '^FAIL +pclk fast fanout' $(CLOCK_DIR)/bad/fanout.log
+
+# Release 1.0's figures, made once on its layout (make clock-reference BUILD_DIR=<1.0 build> CLOCK_DIR=<folder>).
+clock-reference: $(CLOCK_REPORTS)
+	{ echo "# Made by scripts/clock_report.tcl at the slow, typical and fast corners on the layout of release 1.0 (commit 2eb2148, runs r10 and r12)"; \
+	    cat $(CLOCK_REPORTS); } > $(CLOCK_REFERENCE)
