@@ -137,11 +137,14 @@ set reset_tree_slew 0.3
 
 # clock trees
 # IHP's Liberty caps every net at a fanout of 8, clock nets too, so a leaf cluster drives eight sinks at most.
-# Root buffers stand at most 300 um apart. At 160 um clk_dmd took 957 buffers in 19 levels and 2.0 ns of
-# latency, at 300 um 569 buffers and 1.4 ns. The skew bound keeps the routed tree within the 0.2 ns that the
-# layout targets allow; at 0.25 it came out at 0.21 ns.
+# At 160 um between buffers clk_dmd took 957 buffers in 19 levels and 2.0 ns of latency, at 300 um 569
+# buffers and 1.4 ns. With the register groups behind clock gates the tree builder balances every register
+# against the branches below the gates, and at 300 um the tree grew to 11 levels and 1.70 ns at the slow
+# corner, where release 1.0 had 9 levels and 1.36 ns (estimates after the tree stage). At 500 um it takes
+# 9 levels and 1.47 ns (run r14). The skew bound keeps the routed tree within the 0.2 ns that the layout
+# targets allow; at 0.25 it came out at 0.21 ns.
 set cts_cluster_size 8
-set cts_buffer_distance 300.0
+set cts_buffer_distance 500.0
 set cts_max_skew 0.15
 set cts_tiny_buffer sg13g2_buf_4
 set clock_gate_cell sg13g2_slgcp_1
