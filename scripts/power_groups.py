@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Sign-off power of the routed block by kind, unit and register group, and the saving expected from clock gating."""
+"""Sign-off power of the block by kind, unit and register group, and either the saving expected from clock gating
+or the change to a gated layout."""
 
 import argparse
 import csv
@@ -7,7 +8,7 @@ import json
 import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
@@ -17,7 +18,10 @@ GATE_CELL = re.compile(r"sg13g2_s?lgcp")
 MACRO_CELL = re.compile(r"^RM_")
 TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
 MAX_FLOPS_PER_GATE = 8
-TOLERANCE = 1e-3
+SUM_TOLERANCE_MW = 1e-3
+WORKLOAD_TOLERANCE = 1e-3
+KINDS = ["flip-flops", "clock tree buffers and inverters", "clock gates", "other logic", "SRAMs"]
+GOAL_MW = 26.5
 
 failures = []
 
@@ -54,19 +58,30 @@ def table(header, rows):
 
 # Inputs
 
+def existing(path):
+    if not Path(path).is_file():
+        stop(f"{path}: no such file")
+    return path
+
+
 def read_report(path):
-    figures = json.loads(Path(path).read_text()).get("figures", {})
+    """Figures of a run's report, and the layout files that the run read."""
+    try:
+        report = json.loads(Path(existing(path)).read_text())
+    except json.JSONDecodeError as error:
+        stop(f"{path}: unparsed ({error})")
+    figures = report.get("figures", {})
     needed = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
               "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns"]
     missing = [name for name in needed if name not in figures]
     if missing:
         stop(f"{path}: figures missing: {' '.join(missing)}")
-    return figures
+    return figures, [name for name in report.get("inputs", {}) if re.search(r"\.(def|odb|v)$", name)]
 
 
 def read_instances(path):
     power = {}
-    with open(path) as handle:
+    with open(existing(path)) as handle:
         reader = csv.reader(handle, delimiter="\t")
         header = next(reader, None)
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -90,7 +105,7 @@ ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 def read_activity(path):
     """Transitions per second of each annotated pin, as the power run set them."""
     activity = {}
-    with open(path) as handle:
+    with open(existing(path)) as handle:
         for line in handle:
             match = ACTIVITY_LINE.match(line)
             if match:
@@ -108,7 +123,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|[
 
 def read_netlist(path):
     """Cells with their pins' nets, and the top's ports, of a flat structural netlist."""
-    tokens = TOKEN.findall(Path(path).read_text())
+    tokens = TOKEN.findall(Path(existing(path)).read_text())
     cells = {}
     ports = {}
     aliases = []
@@ -214,6 +229,9 @@ def unit_of(name):
     if name.startswith("spare_"):
         return "spare cells"
     parts = name.split(".")
+    # a clock gate's cell belongs to the module that holds its wrapper
+    if len(parts) > 2 and parts[-1] == "u_cell":
+        parts = parts[:-2] + parts[-1:]
     if len(parts) < 2 or not parts[0].startswith("u_"):
         return None
     if parts[0].startswith("u_datapath") and len(parts) > 2 and parts[1].startswith("u_"):
@@ -326,9 +344,9 @@ def solve(matrix, vector):
 FIT_PINS = ("CLK", "D", "Q", "SCD", "RESET_B")
 
 
-def fit_flop_energy(power, activity, flops):
-    """Energy per transition of each flip-flop pin, by least squares over every flip-flop of the block. The reset pin's
-    term only takes up the offset of the flip-flops with a reset, whose clock energy differs a little."""
+def fit_pins(power, activity, flops):
+    """Least squares of the flip-flops' internal power over their pin transitions: the energies, R2 and each
+    flip-flop's residual."""
     samples = []
     for flop in flops:
         rates = [activity.get(f"{flop}.{pin}") for pin in FIT_PINS]
@@ -344,9 +362,17 @@ def fit_flop_energy(power, activity, flops):
     mean = sum(internal for _, internal in samples) / len(samples)
     spread = sum((internal - mean) ** 2 for _, internal in samples)
     fit = 1 - sum(value * value for value in residuals) / spread
+    return coefficients, fit, dict(zip(flops, residuals))
+
+
+def fit_flop_energy(power, activity, flops):
+    """Energy per transition of each flip-flop pin, by least squares over every flip-flop of the block. The reset pin's
+    term only takes up the offset of the flip-flops with a reset, whose clock energy differs a little."""
+    coefficients, fit, residuals = fit_pins(power, activity, flops)
     if fit < 0.9 or min(coefficients) <= 0:
         fail(f"flip-flop power fit: R2 {fit:.3f}, energies {coefficients}")
-    return dict(zip(FIT_PINS, coefficients)), fit, math.sqrt(sum(v * v for v in residuals) / len(samples)), len(samples)
+    values = list(residuals.values())
+    return dict(zip(FIT_PINS, coefficients)), fit, math.sqrt(sum(v * v for v in values) / len(values)), len(values)
 
 
 def clock_pin_power(flop, power, activity, energies):
@@ -471,7 +497,7 @@ def gated_groups():
 
 def read_rates(path):
     rates = {}
-    with open(path) as handle:
+    with open(existing(path)) as handle:
         first = handle.readline()
         if not first.startswith("# Generated by"):
             stop(f"{path}: first line does not name its generator")
@@ -491,136 +517,187 @@ def read_rates(path):
     return rates
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="folder of the sign-off power run (report.json, power/, activity/)")
-    parser.add_argument("netlist", help="routed netlist of the same layout")
-    parser.add_argument("rates", help="rate table of the load conditions")
-    args = parser.parse_args()
+class Layout:
+    """A power run of sign-off and the netlist that it read, with the cells sorted by kind."""
 
-    run = Path(args.run)
-    figures = read_report(run / "report.json")
-    power = read_instances(run / "power/instances.tsv")
-    activity = read_activity(run / "activity/activity.tcl")
-    cells, ports, aliases = read_netlist(args.netlist)
-    for clock in CLOCK_PORTS:
-        if ports.get(clock) != "input":
-            stop(f"{args.netlist}: no input port {clock}")
-    rates = read_rates(args.rates)
-    circuit = Circuit(cells, aliases)
-    print(f"Inputs: {run}, {args.netlist}, {args.rates}")
+    def __init__(self, run, netlist):
+        self.run = Path(run)
+        self.netlist = netlist
+        self.figures, self.files = read_report(self.run / "report.json")
+        self.power = read_instances(self.run / "power/instances.tsv")
+        self.activity = read_activity(self.run / "activity/activity.tcl")
+        self.cells, ports, aliases = read_netlist(netlist)
+        for clock in CLOCK_PORTS:
+            if ports.get(clock) != "input":
+                stop(f"{netlist}: no input port {clock}")
+            if clock not in self.activity:
+                stop(f"{self.run}: no activity on {clock}")
+        self.circuit = Circuit(self.cells, aliases)
 
-    # the netlist and the power table name the same cells
-    physical = {name for name, (cell_type, _) in cells.items() if name not in power}
-    extra = [name for name in power if name not in cells]
-    if extra:
-        fail(f"instances in the power table but not in the netlist: {len(extra)} (first {extra[0]})")
-    for name in physical:
-        cell_type = cells[name][0]
-        if not re.search(r"fill|decap|tap", cell_type):
-            fail(f"instance without power: {name} ({cell_type})")
-            break
+        self.tree, self.gates = clock_network(self.circuit)
+        self.flops = [name for name, values in self.power.items() if FLOP_CELL.search(values[0])]
+        self.kinds = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+        self.kind_of = {}
+        for name, (cell_type, internal, switching, leakage, total) in self.power.items():
+            if FLOP_CELL.search(cell_type):
+                kind = "flip-flops"
+            elif name in self.gates:
+                kind = "clock gates"
+            elif name in self.tree:
+                kind = "clock tree buffers and inverters"
+            elif MACRO_CELL.search(cell_type):
+                kind = "SRAMs"
+            else:
+                kind = "other logic"
+            self.kind_of[name] = kind
+            entry = self.kinds[kind]
+            entry[0] += 1
+            entry[1] += internal
+            entry[2] += switching
+            entry[3] += leakage
+            entry[4] += total
+        self.total = sum(entry[4] for entry in self.kinds.values())
+        self.below = {}
+        self.shares = None
+
+    def check_instances(self, prefix=""):
+        """The netlist and the power table name the same cells."""
+        extra = [name for name in self.power if name not in self.cells]
+        if extra:
+            fail(f"{prefix}instances in the power table but not in the netlist: {len(extra)} (first {extra[0]})")
+        for name in sorted(name for name in self.cells if name not in self.power):
+            cell_type = self.cells[name][0]
+            if not re.search(r"fill|decap|tap", cell_type):
+                fail(f"{prefix}instance without power: {name} ({cell_type})")
+                break
+
+    def sum_checks(self, prefix=""):
+        kinds = self.kinds
+        checks = [
+            ("sum of the instances against power_mw", None, self.total * 1e3, self.figures["power_mw"]),
+            ("clock tree and gates against clock_power_mw", None,
+             (kinds["clock tree buffers and inverters"][4] + kinds["clock gates"][4]) * 1e3,
+             self.figures["clock_power_mw"]),
+            ("flip-flops against sequential_power_mw", "flip-flops", kinds["flip-flops"][4] * 1e3,
+             self.figures["sequential_power_mw"]),
+            ("SRAMs against macro_power_mw", None, kinds["SRAMs"][4] * 1e3, self.figures["macro_power_mw"]),
+            ("other logic against combinational_power_mw", None, kinds["other logic"][4] * 1e3,
+             self.figures["combinational_power_mw"]),
+        ]
+        for label, kind, ours, theirs in checks:
+            if abs(ours - theirs) > SUM_TOLERANCE_MW:
+                culprit = self.furthest_flop() if kind == "flip-flops" else ""
+                fail(f"{prefix}{label}: {ours:.4f} against {theirs:.4f} mW{culprit}")
+            else:
+                print(f"PASS  {prefix}{label}: {ours:.4f} against {theirs:.4f} mW")
+
+    def furthest_flop(self):
+        # A flip-flop whose figure is off shows up as the largest residual of the pin fit.
+        _, _, residuals = fit_pins(self.power, self.activity, self.flops)
+        flop = max(residuals, key=lambda name: abs(residuals[name]))
+        return f", furthest from the pin fit {flop} at {residuals[flop] * 1e6:+.2f} uW"
+
+    def unit_power(self):
+        """Power of each unit by kind, and the power attributed to none."""
+        anchors = {}
+        for name, (cell_type, _) in self.cells.items():
+            unit = unit_of(name)
+            if unit and (FLOP_CELL.search(cell_type) or MACRO_CELL.search(cell_type) or GATE_CELL.search(cell_type)
+                         or name.startswith("spare_")):
+                anchors[name] = unit
+        shares = attribute_units(self.circuit, anchors)
+        units = defaultdict(lambda: defaultdict(float))
+        unattributed = 0.0
+        for name, values in self.power.items():
+            share = shares.get(name) or {}
+            if not share:
+                unattributed += values[4]
+                units["not attributed"][self.kind_of[name]] += values[4]
+                continue
+            for unit, weight in share.items():
+                units[unit][self.kind_of[name]] += weight * values[4]
+        return units, unattributed
+
+    def sinks_below(self, instance):
+        """Clock pins below a tree cell or gate, through the tree and the gates."""
+        if instance in self.below:
+            return self.below[instance]
+        found = []
+        stack = [instance]
+        while stack:
+            current = stack.pop()
+            for net in self.circuit.outputs(current):
+                for sink, pin in self.circuit.sinks.get(net, []):
+                    if sink in self.tree or (sink in self.gates and pin == "CLK"):
+                        stack.append(sink)
+                    else:
+                        found.append(sink)
+        self.below[instance] = found
+        return found
+
+    def tree_shares(self):
+        """Each tree cell's power spread evenly over the clock pins below it."""
+        if self.shares is None:
+            self.shares = defaultdict(float)
+            for instance in self.tree:
+                found = self.sinks_below(instance)
+                for sink in found:
+                    self.shares[sink] += self.power[instance][4] / len(found)
+        return self.shares
+
+    def clock_root(self, net):
+        """The first cell above a clock net that is not a tree buffer: a clock gate, or else the port's net."""
+        while net in self.circuit.driver and self.circuit.driver[net][0] in self.tree:
+            net = self.circuit.net_of(self.circuit.driver[net][0], "A")
+        return self.circuit.driver[net][0] if net in self.circuit.driver else net
+
+    def root_of(self, flop):
+        return self.clock_root(self.circuit.net_of(flop, "CLK"))
+
+    def enable_share(self, gate):
+        """Share of its clock's cycles in which a gate passes the clock."""
+        pin = f"{gate}.GCLK"
+        if pin not in self.activity:
+            stop(f"{self.run}: no activity on {pin}")
+        return self.activity[pin] / self.activity[self.gates[gate]]
+
+
+def analyse(args, rates):
+    """Release 1.0: power by kind, unit and register group, and the saving expected from gating each group."""
+    print(f"Inputs: {args.run}, {args.netlist}, {args.rates}")
+    layout = Layout(args.run, args.netlist)
+    layout.check_instances()
+    power, activity, circuit = layout.power, layout.activity, layout.circuit
+    tree, gates, flops, figures = layout.tree, layout.gates, layout.flops, layout.figures
+    kinds, kind_of, total = layout.kinds, layout.kind_of, layout.total
 
     # By kind
-    tree, gates = clock_network(circuit)
-    flops = [name for name, values in power.items() if FLOP_CELL.search(values[0])]
-    kinds = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
-    kind_of = {}
-    for name, (cell_type, internal, switching, leakage, total) in power.items():
-        if FLOP_CELL.search(cell_type):
-            kind = "flip-flops"
-        elif name in gates:
-            kind = "clock gates"
-        elif name in tree:
-            kind = "clock tree buffers and inverters"
-        elif MACRO_CELL.search(cell_type):
-            kind = "SRAMs"
-        else:
-            kind = "other logic"
-        kind_of[name] = kind
-        entry = kinds[kind]
-        entry[0] += 1
-        entry[1] += internal
-        entry[2] += switching
-        entry[3] += leakage
-        entry[4] += total
-    total = sum(entry[4] for entry in kinds.values())
-    order = ["flip-flops", "clock tree buffers and inverters", "clock gates", "other logic", "SRAMs"]
     rows = [[kind, kinds[kind][0], mw(kinds[kind][1]), mw(kinds[kind][2]), mw(kinds[kind][3]), mw(kinds[kind][4]),
-             f"{100 * kinds[kind][4] / total:.1f}"] for kind in order]
+             f"{100 * kinds[kind][4] / total:.1f}"] for kind in KINDS]
     rows.append(["total", sum(entry[0] for entry in kinds.values()), mw(sum(e[1] for e in kinds.values())),
                  mw(sum(e[2] for e in kinds.values())), mw(sum(e[3] for e in kinds.values())), mw(total), "100.0"])
     print("\nPower by kind (mW)\n")
     print(table(["kind", "cells", "internal", "switching", "leakage", "total", "share (%)"], rows))
 
     # sums against the report
-    checks = [
-        ("sum of the instances against power_mw", total * 1e3, figures["power_mw"]),
-        ("clock tree and gates against clock_power_mw", (kinds["clock tree buffers and inverters"][4] + kinds["clock gates"][4]) * 1e3,
-         figures["clock_power_mw"]),
-        ("flip-flops against sequential_power_mw", kinds["flip-flops"][4] * 1e3, figures["sequential_power_mw"]),
-        ("SRAMs against macro_power_mw", kinds["SRAMs"][4] * 1e3, figures["macro_power_mw"]),
-        ("other logic against combinational_power_mw", kinds["other logic"][4] * 1e3, figures["combinational_power_mw"]),
-    ]
     print()
-    for label, ours, theirs in checks:
-        if abs(ours - theirs) > TOLERANCE * theirs:
-            fail(f"{label}: {ours:.4f} against {theirs:.4f} mW")
-        else:
-            print(f"PASS  {label}: {ours:.4f} against {theirs:.4f} mW")
+    layout.sum_checks()
 
     # By unit
-    anchors = {}
-    for name, (cell_type, _) in cells.items():
-        unit = unit_of(name)
-        if unit and (FLOP_CELL.search(cell_type) or MACRO_CELL.search(cell_type) or GATE_CELL.search(cell_type)
-                     or name.startswith("spare_")):
-            anchors[name] = unit
-    shares = attribute_units(circuit, anchors)
-    units = defaultdict(lambda: defaultdict(float))
-    unattributed = 0.0
-    for name, values in power.items():
-        share = shares.get(name) or {}
-        if not share:
-            unattributed += values[4]
-            units["not attributed"][kind_of[name]] += values[4]
-            continue
-        for unit, weight in share.items():
-            units[unit][kind_of[name]] += weight * values[4]
+    units, unattributed = layout.unit_power()
     print("\nPower by unit (mW); cells without a hierarchical name are shared by the units whose registers they reach\n")
     rows = []
     for unit in sorted(units, key=lambda key: -sum(units[key].values())):
         split = units[unit]
-        rows.append([unit] + [mw(split[kind]) for kind in order] + [mw(sum(split.values())),
+        rows.append([unit] + [mw(split[kind]) for kind in KINDS] + [mw(sum(split.values())),
                                                                     f"{100 * sum(split.values()) / total:.1f}"])
     print(table(["unit", "flip-flops", "tree", "gates", "other", "SRAMs", "total", "share (%)"], rows))
     if unattributed > 0.001 * total:
         fail(f"{mw(unattributed)} mW not attributed to a unit")
 
     # Clock tree: each cell's power spread evenly over the clock pins below it
-    below = {}
-
-    def sinks_below(instance):
-        if instance in below:
-            return below[instance]
-        found = []
-        stack = [instance]
-        while stack:
-            current = stack.pop()
-            for net in circuit.outputs(current):
-                for sink, pin in circuit.sinks.get(net, []):
-                    if sink in tree or (sink in gates and pin == "CLK"):
-                        stack.append(sink)
-                    else:
-                        found.append(sink)
-        below[instance] = found
-        return found
-
-    tree_share = defaultdict(float)
-    for instance in tree:
-        found = sinks_below(instance)
-        for sink in found:
-            tree_share[sink] += power[instance][4] / len(found)
+    sinks_below = layout.sinks_below
+    tree_share = layout.tree_shares()
     leaf_share = {}
     for flop in flops:
         net = circuit.net_of(flop, "CLK")
@@ -666,12 +743,7 @@ def main():
         print(f"PASS  rates against the netlist run: every RTL clock gate opens within {worst:.5f} of its counted enable")
 
     # The model on the RTL's own gates: clock pin power over the gate's rate is what the flip-flops draw ungated
-    def root_of(flop):
-        # the first cell above a flip-flop that is not a tree buffer: a clock gate, or the port's net
-        net = circuit.net_of(flop, "CLK")
-        while net in circuit.driver and circuit.driver[net][0] in tree:
-            net = circuit.net_of(circuit.driver[net][0], "A")
-        return circuit.driver[net][0] if net in circuit.driver else net
+    root_of = layout.root_of
 
     open_flops = [flop for flop in flops if root_of(flop) == "clk_dmd"]
     reference = sum(clock_pin_power(flop, power, activity, energies) for flop in open_flops) / len(open_flops)
@@ -800,15 +872,242 @@ def main():
           f"{int(sums['gates'])} gates for {len(planned_flops)} more")
 
     # Against the goal
-    goal = 26.5
-    needed = figures["power_mw"] - goal
-    print(f"\nGoal: {figures['power_mw']:.3f} mW now, at most {goal} mW, so {needed:.3f} mW to save. The planned groups "
+    needed = figures["power_mw"] - GOAL_MW
+    print(f"\nGoal: {figures['power_mw']:.3f} mW now, at most {GOAL_MW} mW, so {needed:.3f} mW to save. The planned groups "
           f"are expected to save {mw(sums['kept'])} mW with their hold multiplexers, {mw(sums['removed'])} mW without, "
           f"and up to {mw(sums['leaf_internal'])} mW more if the tree loses leaf buffers in proportion")
 
     leftover = [flop for flop in flops if "$_DFFE" in flop and flop not in assigned]
     names = sorted({re.sub(r"(\[\d+\])+", "", flop.split("$")[0]) for flop in leftover})
     print(f"\nEnable flip-flops in no group: {len(leftover)} ({', '.join(names)})")
+
+
+# Release 1.1 beside release 1.0
+#
+# Release 1.1 moved the lane entries into a generate block of their own, so its entry, overlay and combined flip-flops
+# are renamed to release 1.0's names before the groups' patterns are matched.
+
+RENAMED = [
+    (re.compile(r"\.g_entry\[(\d+)\]\.(entry_q|overlay_q)\[(\d+)\]"), r".\2[\1][\3]"),
+    (re.compile(r"\.g_entry\[(\d+)\]\.combined_q"), r".combined_q[\1]"),
+]
+
+
+def release10_name(name):
+    for pattern, replacement in RENAMED:
+        name = pattern.sub(replacement, name)
+    return name
+
+
+def compared_groups():
+    """The plan's register groups, then the flip-flops behind release 1.0's RTL gates, each with the patterns and
+    rate table keys of its sets."""
+    groups = [(group["name"], [(item["flops"], item["rate"]) for item in group["sets"]]) for group in planned_groups()]
+    gated = {}
+    for label, pattern, key, _ in gated_groups():
+        gated.setdefault(re.sub(r"u_datapath\d\.|\[\d\]", "", label), []).append((pattern, key))
+    return groups + list(gated.items())
+
+
+def group_figures(layout, rates, groups):
+    """Flip-flops, clock gates and power of each group in one layout, then of the other and of all flip-flops."""
+    names = {flop: release10_name(flop) for flop in layout.flops}
+    tree_share = layout.tree_shares()
+    root = {flop: layout.root_of(flop) for flop in layout.flops}
+    below = Counter(root[flop] for flop in layout.flops if root[flop] in layout.gates)
+    behind = defaultdict(float)
+    for name in layout.tree:
+        top = layout.clock_root(layout.circuit.net_of(name, "A"))
+        if top in layout.gates:
+            behind[top] += layout.power[name][4]
+
+    def figures(members, rate):
+        gated = [flop for flop in members if root[flop] in layout.gates]
+        # a gate shared with another group is split by its flip-flops
+        part = {gate: count / below[gate] for gate, count in Counter(root[flop] for flop in gated).items()}
+        return {
+            "flops": len(members),
+            "gates": len(part),
+            "power": sum(layout.power[flop][4] for flop in members),
+            "tree": sum(tree_share[flop] for flop in members),
+            "behind": sum(behind[gate] * share for gate, share in part.items()),
+            "gate": sum(layout.power[gate][4] * share for gate, share in part.items()),
+            "enable": sum(layout.enable_share(root[flop]) for flop in gated) / len(gated) if gated else None,
+            "rate": rate,
+        }
+
+    assigned = set()
+    results = []
+    for name, sets in groups:
+        members = []
+        weighted = 0.0
+        for pattern, key in sets:
+            found = [flop for flop in layout.flops if pattern.match(names[flop])]
+            if not found:
+                stop(f"{name}: no flip-flop of {layout.netlist} matches {pattern.pattern}")
+            if assigned.intersection(found):
+                stop(f"{name}: {sorted(assigned.intersection(found))[0]} is in two groups")
+            if key not in rates:
+                stop(f"rate table has no {key}")
+            assigned.update(found)
+            weighted += rates[key][0] * len(found)
+            members += found
+        results.append((name, figures(members, weighted / len(members))))
+    results.append(("other flip-flops", figures([flop for flop in layout.flops if flop not in assigned], None)))
+    results.append(("all flip-flops", figures(layout.flops, None)))
+    return results
+
+
+def clock_parts(layout):
+    """Cells and power of the tree from each clock port, of the tree behind gates, and of the gates."""
+    parts = defaultdict(lambda: [0, 0.0])
+    for name, clock in layout.tree.items():
+        behind = layout.clock_root(layout.circuit.net_of(name, "A")) in layout.gates
+        entry = parts[(clock, "tree behind gates" if behind else "tree from the port")]
+        entry[0] += 1
+        entry[1] += layout.power[name][4]
+    for name, clock in layout.gates.items():
+        entry = parts[(clock, "clock gates")]
+        entry[0] += 1
+        entry[1] += layout.power[name][4]
+    return parts
+
+
+def change(before, after, scale=1e3, digits=3):
+    return f"{(after - before) * scale:+.{digits}f}"
+
+
+def percent(before, after):
+    return f"{100 * (after - before) / before:+.1f}" if before else "-"
+
+
+def compare(args, rates):
+    """Release 1.1's power by kind, unit and register group beside release 1.0's."""
+    print(f"Inputs: release 1.0 {args.run}, {args.netlist}; release 1.1 {args.compare[0]}, {args.compare[1]}; "
+          f"{args.rates}")
+    before = Layout(args.run, args.netlist)
+    after = Layout(*args.compare)
+    releases = (("1.0", before), ("1.1", after))
+    for label, layout in releases:
+        print(f"Release {label}'s power run read {', '.join(layout.files) or 'no layout that it names'}")
+
+    # Checks of both runs
+    print()
+    units = {}
+    for label, layout in releases:
+        layout.check_instances(f"{label} ")
+        layout.sum_checks(f"{label} ")
+        units[label], unattributed = layout.unit_power()
+        if unattributed > 0.001 * layout.total:
+            fail(f"{label} {mw(unattributed)} mW not attributed to a unit")
+    workloads = [layout.figures["workload_ns"] for _, layout in releases]
+    message = f"workload: {workloads[0]:.1f} ns in release 1.0's run, {workloads[1]:.1f} ns in release 1.1's"
+    if abs(workloads[1] - workloads[0]) > WORKLOAD_TOLERANCE * workloads[0]:
+        fail(message)
+    else:
+        print(f"PASS  {message}")
+
+    # By kind
+    rows = []
+    for kind in KINDS:
+        old, new = before.kinds[kind], after.kinds[kind]
+        rows.append([kind, old[0], new[0], mw(old[4]), mw(new[4]), change(old[4], new[4]), percent(old[4], new[4])])
+    counts = [sum(entry[0] for entry in layout.kinds.values()) for _, layout in releases]
+    rows.append(["total", *counts, mw(before.total), mw(after.total), change(before.total, after.total),
+                 percent(before.total, after.total)])
+    print("\nPower by kind (mW)\n")
+    print(table(["kind", "cells 1.0", "cells 1.1", "1.0", "1.1", "change", "change (%)"], rows))
+
+    # Clock tree
+    parts = [clock_parts(layout) for _, layout in releases]
+    rows = []
+    for clock in CLOCK_PORTS:
+        for part in ("tree from the port", "tree behind gates", "clock gates"):
+            old, new = parts[0][(clock, part)], parts[1][(clock, part)]
+            rows.append([clock, part, old[0], new[0], mw(old[1]), mw(new[1]), change(old[1], new[1])])
+    print("\nClock tree and gates by clock (mW)\n")
+    print(table(["clock", "part", "cells 1.0", "cells 1.1", "1.0", "1.1", "change"], rows))
+    for label, split in zip(("1.0", "1.1"), parts):
+        tree = [entry for (_, part), entry in split.items() if part != "clock gates"]
+        behind = [entry for (_, part), entry in split.items() if part == "tree behind gates"]
+        share = sum(entry[1] for entry in behind) / sum(entry[1] for entry in tree)
+        print(f"  {label}: {sum(entry[0] for entry in behind)} of the {sum(entry[0] for entry in tree)} tree cells, "
+              f"{mw(sum(entry[1] for entry in behind))} of {mw(sum(entry[1] for entry in tree))} mW "
+              f"({100 * share:.1f}%), sit behind clock gates")
+
+    # By unit
+    rows = []
+    order = sorted(set(units["1.0"]) | set(units["1.1"]),
+                   key=lambda unit: (-sum(units["1.0"].get(unit, {}).values()),
+                                     -sum(units["1.1"].get(unit, {}).values())))
+    clock = ("clock tree buffers and inverters", "clock gates")
+    for unit in order:
+        old, new = units["1.0"].get(unit, {}), units["1.1"].get(unit, {})
+        rows.append([unit, mw(old.get("flip-flops", 0.0)), mw(new.get("flip-flops", 0.0)),
+                     mw(sum(old.get(kind, 0.0) for kind in clock)), mw(sum(new.get(kind, 0.0) for kind in clock)),
+                     mw(sum(old.values())), mw(sum(new.values())), change(sum(old.values()), sum(new.values()))])
+    print("\nPower by unit (mW); clock is the unit's share of the tree and its gates\n")
+    print(table(["unit", "flops 1.0", "flops 1.1", "clock 1.0", "clock 1.1", "total 1.0", "total 1.1", "change"], rows))
+
+    # Register groups
+    groups = compared_groups()
+    figures = [group_figures(layout, rates, groups) for _, layout in releases]
+    rows = []
+    for (name, old), (_, new) in zip(*figures):
+        each = [entry["power"] / entry["flops"] for entry in (old, new)]
+        rows.append([name, old["flops"], new["flops"], old["gates"], new["gates"], mw(old["power"]), mw(new["power"]),
+                     change(old["power"], new["power"]), uw(each[0]), uw(each[1]), change(*each, 1e6, 2)])
+    print("\nRegister groups: flip-flop power (mW) and power a flip-flop (uW)\n")
+    print(table(["group", "flops 1.0", "flops 1.1", "gates 1.0", "gates 1.1", "1.0", "1.1", "change", "each 1.0",
+                 "each 1.1", "change"], rows))
+
+    rows = []
+    for (name, old), (_, new) in zip(*figures):
+        with_clock = [entry["power"] + entry["tree"] + entry["gate"] for entry in (old, new)]
+        rows.append([name, mw(old["tree"]), mw(new["tree"]), mw(new["behind"]), mw(old["gate"]), mw(new["gate"]),
+                     mw(with_clock[0]), mw(with_clock[1]), change(*with_clock)])
+    print("\nRegister groups with their clock (mW). Tree is the group's share of the tree cells above its flip-flops, "
+          "each cell's power spread evenly over the clock pins below it, and behind is the part of it below the "
+          "group's own gates.\n")
+    print(table(["group", "tree 1.0", "tree 1.1", "behind 1.1", "gates 1.0", "gates 1.1", "total 1.0", "total 1.1",
+                 "change"], rows))
+
+    rows = []
+    for (name, old), (_, new) in zip(*figures):
+        if new["enable"] is None or name == "all flip-flops":
+            continue
+        counted = old["rate"] is not None
+        rows.append([name, new["gates"], f"{old['rate']:.5f}" if counted else "-", f"{new['enable']:.5f}",
+                     f"{new['enable'] - old['rate']:+.5f}" if counted else "-"])
+    print("\nEnable share of the gates in release 1.1's run, the share of clock cycles in which a group's gates pass "
+          "the clock, beside the load condition's rate counted on release 1.0's RTL. A gate that also opens while "
+          "the reset is held adds the reset's share of the cycles.\n")
+    print(table(["group", "gates", "rate 1.0", "share 1.1", "difference"], rows))
+
+    names = [{re.sub(r"\$.*", "", release10_name(flop)) for flop in layout.flops} for _, layout in releases]
+    for label, own, other in (("1.0", names[0], names[1]), ("1.1", names[1], names[0])):
+        only = sorted(own - other)
+        listed = ", ".join(only[:12]) + (f" and {len(only) - 12} more" if len(only) > 12 else "")
+        print(f"\nFlip-flops in release {label} only: {len(only)}" + (f" ({listed})" if only else ""))
+
+    # Against the goal
+    print(f"\nGoal: release 1.1 draws {mw(after.total)} mW at the workload against {mw(before.total)} mW for release "
+          f"1.0, {change(before.total, after.total)} mW. The specification's goal is at most {GOAL_MW} mW.")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("run", help="folder of the sign-off power run (report.json, power/, activity/)")
+    parser.add_argument("netlist", help="routed netlist of the same layout")
+    parser.add_argument("rates", help="rate table of the load conditions")
+    parser.add_argument("--compare", nargs=2, metavar=("RUN", "NETLIST"),
+                        help="power run of the gated layout and its netlist, printed beside the first")
+    args = parser.parse_args()
+    rates = read_rates(args.rates)
+    if args.compare:
+        compare(args, rates)
+    else:
+        analyse(args, rates)
 
     if failures:
         print(f"\n{len(failures)} check(s) failed")
