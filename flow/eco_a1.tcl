@@ -18,13 +18,14 @@ proc centre {inst} {
 }
 
 # registers by their RTL name, without the database's escapes, and spares by kind
+# A scan flop is known by its scan data pin; the clock gates have a scan enable too.
 set registers {}
 set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match spare_gate_* $name]} {
         dict lappend free [[$inst getMaster] getName] $inst
-    } elseif {[$inst findITerm SCE] ne "NULL"} {
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         dict set registers [string map {\\ {}} [lindex [split $name \$] 0]] $inst
     }
 }
