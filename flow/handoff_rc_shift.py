@@ -1,13 +1,21 @@
 #!/usr/bin/env python3
-"""Shift of the early arcs between two timing views of one corner: clock to output and input hold."""
+"""Shift of the early arcs between two timing views of one corner: clock to output and input hold.
+With --late, the late arcs instead: clock to output and input setup."""
 
 import re
 import statistics
 import sys
 
 
-def early_arcs(path):
-    """First table value of each early clock-to-output arc and each hold constraint, by pin, clock and edge."""
+# The views give each output an early clock-to-output arc, marked by an sdf_cond, and a late one without.
+LABELS = {
+    "early": {"rising_edge": "clock to output", "hold_rising": "input hold"},
+    "late": {"rising_edge": "clock to output", "setup_rising": "input setup"},
+}
+
+
+def view_arcs(path, kind="early"):
+    """First table value of each clock-to-output arc and each input constraint of one kind, by pin, clock and edge."""
     arcs = {}
     pin = None
     group = None
@@ -23,23 +31,22 @@ def early_arcs(path):
                 group.append(line)
                 depth += line.count("{") - line.count("}")
                 if depth == 0:
-                    read_group(pin, "".join(group), arcs)
+                    read_group(pin, "".join(group), arcs, kind)
                     group = None
     if not arcs:
-        sys.exit(f"FAIL no early arcs in {path}")
+        sys.exit(f"FAIL no {kind} arcs in {path}")
     return arcs
 
 
-def read_group(pin, text, arcs):
-    kind = re.search(r"timing_type\s*:\s*(\w+)", text)
+def read_group(pin, text, arcs, kind="early"):
+    timing_type = re.search(r"timing_type\s*:\s*(\w+)", text)
     related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
-    if not kind or not related:
+    if not timing_type or not related:
         return
-    if kind.group(1) == "rising_edge" and "sdf_cond" in text:
-        label = "clock to output"
-    elif kind.group(1) == "hold_rising":
-        label = "input hold"
-    else:
+    label = LABELS[kind].get(timing_type.group(1))
+    if label is None:
+        return
+    if timing_type.group(1) == "rising_edge" and ("sdf_cond" in text) != (kind == "early"):
         return
     for table, value in re.findall(r'(cell_rise|cell_fall|rise_constraint|fall_constraint)\([^)]*\)\s*\{\s*values\(\s*"([-\d.eE]+)', text):
         key = (label, pin, related.group(1), table)
@@ -49,15 +56,22 @@ def read_group(pin, text, arcs):
 
 
 def main():
-    nominal_path, corner_path = sys.argv[1:3]
-    nominal = early_arcs(nominal_path)
-    corner = early_arcs(corner_path)
+    arguments = sys.argv[1:]
+    kind = "early"
+    if arguments[:1] == ["--late"]:
+        kind = "late"
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        sys.exit("usage: handoff_rc_shift.py [--late] NOMINAL.lib CORNER.lib")
+    nominal_path, corner_path = arguments
+    nominal = view_arcs(nominal_path, kind)
+    corner = view_arcs(corner_path, kind)
     if set(nominal) != set(corner):
         sys.exit(f"FAIL the views differ in their arcs: {len(set(nominal) ^ set(corner))} unmatched")
 
-    print(f"early arcs of {corner_path} against {nominal_path}, first table entry, ps")
+    print(f"{kind} arcs of {corner_path} against {nominal_path}, first table entry, ps")
     print(f"{'arcs':<16} {'tables':>6} {'nominal':>16} {'corner':>16} {'shift min':>10} {'median':>8} {'max':>8}")
-    for label in ("clock to output", "input hold"):
+    for label in LABELS[kind].values():
         keys = [key for key in nominal if key[0] == label]
         if not keys:
             sys.exit(f"FAIL no {label} arcs")
