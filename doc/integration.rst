@@ -96,14 +96,38 @@ Every clock-to-output arc comes earlier, most of all on the long output wires
 constraints hardly move, because min RC speeds up both the data path from the
 input, which raises the requirement, and the clock tree to the capturing
 register, which lowers it. The largest move is ``scan_in[1]`` against
-``clk_dmd`` (160.1 to 173.3 ps). The slow view's move to max RC was not
-measured.
+``clk_dmd`` (160.1 to 173.3 ps).
 
 Note that the nominal SPEF is the route stage's own extraction, not the one
 sign-off makes afresh. In its timing run on the r07 layout, sign-off
 extracted 194.9 pF of net capacitance at nominal, where the route stage's
 SPEF holds 202.6 pF, 3.9% more. The fast view's early arcs can therefore still be a few ps later than
 sign-off's own fast corner would give.
+
+The slow view at max RC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-rc-shift-slow`` measures the slow view in the same way. It
+writes a second slow view on the nominal SPEF and compares the late arcs of
+the two, the clock-to-output arcs without an ``sdf_cond`` and the setup
+constraints of the inputs, again at the first entry of each table. On the
+release 1.0 layout (run r10) it gave:
+
+=============================== ====== ================ ================ ========== ====== ======
+late arcs of the slow view      tables nominal RC (ps)  max RC (ps)      shift min  median max
+=============================== ====== ================ ================ ========== ====== ======
+clock to output (rising_edge)   222    1,315.8 to       1,331.7 to       +15.9      +60.9  +162.9
+                                       2,869.1          3,032.0
+input setup (setup_rising)      210    -551.9 to        -569.6 to        -21.4      +3.4   +73.8
+                                       3,102.0          3,162.8
+=============================== ====== ================ ================ ========== ====== ======
+
+Every clock-to-output arc comes later, again most of all on the long output
+wires (``clk_dmd`` to ``soft1_combined``, 2,869.1 to 3,032.0 ps). The setup
+constraints move less, for the same reason as the hold constraints at the
+fast corner. The largest move is ``soft1_ready`` against ``clk_dmd`` (1,121.0
+to 1,194.8 ps). The slow view moves about two and a half times as far as the
+fast one, because the slow cells drive the same added capacitance more weakly.
 
 Spare-cell map
 --------------
@@ -227,6 +251,147 @@ drop of that workload and is no bound for other traffic. Run r09 explains
 why the flow's earlier figure at placement (2.07% at 119 mW) was so much
 higher: the timer's default activity, the flow's own layer resistances and
 the slow corner's supply.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Every segment and via of the grid is checked against the DC current density
+limits of the kit's technology LEF (``DCCURRENTDENSITY AVERAGE``). We take
+them from the flow platform's LEF, which the layout was made with, and the
+check stops unless the kit's own LEF gives the same values, as it does now.
+The metal limits are in mA per um of width and the via limits in mA per
+cut, as the kit's process specification gives them for 11 years at 105 °C
+(SG13G2 Process Specification, section 2.15, Maximum Current Densities).
+
+The currents come from the solved grid, one line for each segment or via,
+in files with the columns below.
+
+=================== ===============================================================
+column              contents
+=================== ===============================================================
+``Node0 Layer``     layer of the segment's first node
+``Node0 X, Y``      its place, in um (the headers say ``X location``)
+``Node1 Layer``     layer of the second node, another one for a via
+``Node1 X, Y``      its place, in um
+``Current``         current between the two nodes, in A, with no sign
+=================== ===============================================================
+
+``make current-density`` reads those of sign-off's ir check at the workload
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in the folder of a sign-off
+run, ``EM_SIGNOFF_DIR``, by default the whole run's ``build/signoff/tdmd``),
+and ``make current-density-ir`` those that ``make ir`` writes at 0.5 toggles.
+A segment's width is that of the shape that runs along it, found in the
+special nets of the routed DEF, the cells' supply pins and the SRAMs' Metal4
+pins. A via carries the sum of its lines, which its cuts share equally. The
+check fails on any segment or via over its limit, on a layer without a limit,
+on a line it cannot read or match to the layout, and on a missing file.
+``make current-density-bad`` shows it failing on a copy of the workload's
+currents with one Metal1 segment at 1 mA and on a copy with a line cut short.
+
+The router's grid network has Metal1 nodes only at the via stacks, so its
+Metal1 segments run 50.4 um from stack to stack and hold none of the cells'
+own supply fingers. ``make current-density-scaled`` therefore also scales
+the workload's currents, on sign-off's finer network, by the ratio of the
+two powers (78.75 over 31.12 mW, 2.53). This is an estimate, because the
+0.5 toggles spread the power differently, and the SRAMs alone take 24 mW
+there against 3 mW in the workload. Both solves are at the typical corner
+(1.20 V). The worst segment or via of each layer on the release 1.0 layout
+(run r10) is given with its current, its own limit and the share of that
+limit it uses, in mA:
+
+=========== =========== ================== ================== ==================
+layer       limit       workload, 31.1 mW  0.5 toggles,       0.5 toggles,
+                        (sign-off)         78.8 mW (router)   estimate
+=========== =========== ================== ================== ==================
+Metal1      1 mA/um     0.0298 of 0.26,    0.0239 of 0.44,    0.0755 of 0.26,
+                        11.5%              5.4%               29.0%
+Via1 to 4   0.4 mA/cut  0.0059 of 0.4,     0.0105 of 0.4,     0.0150 of 0.4,
+                        1.5%               2.6%               3.7%
+Metal4      2 mA/um     0.0336 of 5.62,    0.0236 of 5.62,    0.0851 of 5.62,
+                        0.6%               0.4%               1.5%
+Metal5      2 mA/um     0.0187 of 4.0,     0.0966 of 4.0,     0.0472 of 4.0,
+                        0.5%               2.4%               1.2%
+TopVia1     1.4 mA/cut  0.0184 of 1.4,     0.0691 of 1.4,     0.0466 of 1.4,
+                        1.3%               4.9%               3.3%
+TopMetal1   15 mA/um    0                  0                  0
+one strap   15 mA/um    1.25 of 33, 3.8%   3.14 of 33, 9.5%   3.16 of 33, 9.6%
+=========== =========== ================== ================== ==================
+
+The worst Metal1 segment at the workload is a 0.26 um supply finger of a cell
+at (1093.4, 23.3) um, where the router's worst is a 0.44 um rail between two
+stacks. The worst vias of Via1 to Via4 are one stack of 5 cuts at each level.
+The worst Metal4 segment is on an SRAM's supply pin (2.81 um wide) and the
+worst Metal5 segment on a strap across the SRAMs (2 um wide). Every limit
+is more than three times the worst current.
+
+No current flows along the TopMetal1 straps in either solve, because both
+hold every pin at the supply over its whole length. Where the chip's
+TopMetal2 lands sets that current. The strap row is the bound for it, the
+whole current that the vias draw from one strap, which a strap fed at a
+single point would carry. It is within a tenth of the 2.2 um strap's limit.
+
+The LEF standard reads a cut layer's value as mA per um2 of cut. Read so,
+the 0.19 um cuts of Via1 to Via4 would take 0.0144 mA each, and the worst
+via stack would stand at 41% at the workload and at 104% in the estimate at
+0.5 toggles. We follow the process specification, which gives the value per
+via. Not checked are the fast corner's higher supply, junctions above
+105 °C, peak and RMS currents, and the signal wires.
+
+Metal density
+-------------
+
+The block has no metal fill of its own, so the chip's fill must bring each
+layer within the kit's density rules (SG13G2 Layout Rules, sections 5.16
+to 5.18, 5.22 and 5.25). ``make metal-density`` measures the final GDS,
+the cells' and SRAMs' own metal included, over the L of the DEF's outline
+(1,606,359 um2). The notch is not part of the block, and every percentage
+below is of the L. The windows are 800 by 800 um at a step of 400 um, laid
+from the lower left corner as the kit's deck lays them, and each is taken
+within the L. The last column is the fill that the chip must add over the
+block to reach the global minimum, in points of density and in area. On the
+release 1.0 layout (run r10):
+
+=========== ======= ============== ============= ==============================
+layer       density global rule    windows       fill over the block
+=========== ======= ============== ============= ==============================
+Metal1      30.1%   35 to 60%      27.6 to 36.7% at least 4.9 points
+                                                 (0.078 mm2)
+Metal2      19.6%   35 to 60%      9.4 to 35.2%  at least 15.4 points
+                                                 (0.248 mm2)
+Metal3      22.9%   35 to 60%      12.6 to 38.3% at least 12.1 points
+                                                 (0.195 mm2)
+Metal4      22.3%   35 to 60%      8.0 to 45.0%  at least 12.7 points
+                                                 (0.203 mm2)
+Metal5      11.2%   35 to 60%      6.0 to 18.5%  at least 23.8 points
+                                                 (0.383 mm2)
+TopMetal1   8.8%    25 to 70%      no rule       at least 16.2 points
+                                                 (0.261 mm2)
+TopMetal2   0%      25 to 70%      no rule       the chip's layer
+=========== ======= ============== ============= ==============================
+
+The global rules are M1.j and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, and
+TM2.c and TM2.d, and every window of Metal1 to Metal5 must lie between 25 and
+75% (MFil.h and MFil.k). For Metal2 to Metal5 the sparsest window is the one
+at the lower left corner, which is mostly logic, and it needs up to 19 points
+of fill (Metal5). No layer comes near its maximum, so the chip's fill has
+nothing to avoid over the block. The GDS holds no fill exclusion shapes
+(nofill or NoMetFiller).
+
+``make metal-density-kit`` runs the kit's own density check
+(``run_drc.py --density_only`` on four threads, about 15 minutes) and
+compares its area of each layer with ours. They agree to the hundredth of a
+um2. Its percentages are lower (Metal1 22.6%), because the GDS has no
+prBoundary shape, so the kit's check divides by the bounding box
+(2,141,812 um2) and counts the notch as empty in its windows. We also ran it
+once by hand on a copy of the GDS with the L drawn as prBoundary. It then
+divided by the L and gave our densities to the hundredth of a point, and for
+Metal2 to Metal5 the same range of window densities. It still listed eight
+Metal1 windows under MFil.h, although the densities it gives for them lie
+between 30.0 and 36.7%. The kit's check also found Activ at 32.9% of the L,
+under the minimum of 35% (AFil.g), which the chip's fill must make up too.
+
+``make metal-density-bad`` shows the measurement failing on a copy of the GDS
+without Metal3 and on a copy of the DEF without its outline.
 
 The respin A1
 -------------
