@@ -614,3 +614,96 @@ clock-latency-bad: $(CLOCK_REPORTS) scripts/clock_latency_check.py
 clock-reference: $(CLOCK_REPORTS)
 	{ echo "# Made by scripts/clock_report.tcl at the slow, typical and fast corners on the layout of release 1.0 (commit 2eb2148, runs r10 and r12)"; \
 	    cat $(CLOCK_REPORTS); } > $(CLOCK_REFERENCE)
+
+# ---------------------------------------------------------------------------
+# Hand-off measurements: current density in the grid, metal density, the slow view's RC shift
+# ---------------------------------------------------------------------------
+
+# Current density of every grid segment and via against the technology LEF's limits, at the workload from
+# sign-off's ir currents (a whole run's or one of --only power,ir, named by EM_SIGNOFF_DIR) and at 0.5 toggles from
+# make ir. The scaled run puts the workload's currents at make ir's power, on sign-off's finer grid network.
+EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/tdmd
+EM_DIR := $(BUILD_DIR)/em
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+CHECK_CURRENT_DENSITY = python3 scripts/check_current_density.py --tech-lef $(TECH_LEF) --kit-lef $(KIT_TECH_LEF) \
+    --def $(FINAL_DEF) --cell-lef $(CELL_LEF) --cell-lef $(SRAM_LEF)
+
+.PHONY: current-density current-density-ir current-density-scaled current-density-bad metal-density metal-density-kit \
+    metal-density-bad handoff-rc-shift-slow
+
+current-density: scripts/check_current_density.py
+	mkdir -p $(EM_DIR)
+	$(CHECK_CURRENT_DENSITY) --label "sign-off's workload" --report $(EM_DIR)/workload.rpt $(EM_SIGNOFF_DIR)/ir
+
+current-density-ir: ir scripts/check_current_density.py
+	mkdir -p $(EM_DIR)
+	$(CHECK_CURRENT_DENSITY) --label "make ir" --report $(EM_DIR)/ir.rpt $(IR_DIR)
+
+current-density-scaled: ir scripts/check_current_density.py
+	mkdir -p $(EM_DIR)
+	$(CHECK_CURRENT_DENSITY) --label "sign-off's workload" --scale-to $(IR_DIR)/ir.rpt --report $(EM_DIR)/scaled.rpt \
+	    $(EM_SIGNOFF_DIR)/ir
+
+# The check must fail on a copy of the workload's currents with one Metal1 segment at 1 mA, and on one with a line
+# cut short.
+EM_BAD := $(EM_DIR)/bad
+current-density-bad: scripts/check_current_density.py
+	rm -rf $(EM_BAD)
+	mkdir -p $(EM_BAD)/high $(EM_BAD)/short
+	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" { $$7 = "1.000e-03"; done = 1 } 1' \
+	    $(EM_SIGNOFF_DIR)/ir/VDD.current.csv > $(EM_BAD)/high/VDD.current.csv
+	cp $(EM_SIGNOFF_DIR)/ir/VSS.current.csv $(EM_BAD)/high/
+	! cmp -s $(EM_SIGNOFF_DIR)/ir/VDD.current.csv $(EM_BAD)/high/VDD.current.csv
+	! $(CHECK_CURRENT_DENSITY) $(EM_BAD)/high > $(EM_BAD)/high.log
+	grep -E '^FAIL +Metal1 +wire .*; 1 over$$' $(EM_BAD)/high.log
+	cp $(EM_SIGNOFF_DIR)/ir/VDD.current.csv $(EM_BAD)/short/
+	sed -e '2s/,[^,]*$$//' $(EM_SIGNOFF_DIR)/ir/VSS.current.csv > $(EM_BAD)/short/VSS.current.csv
+	! $(CHECK_CURRENT_DENSITY) $(EM_BAD)/short > $(EM_BAD)/short.log
+	grep -E '^FAIL +.*VSS.current.csv line 2: unparsed' $(EM_BAD)/short.log
+
+# Metal density of the GDS over the L, against the kit deck's rule values. The kit's own density check runs
+# on four threads for about 15 minutes and exits 1 on every rule that the block breaks without fill, so its log
+# is judged by the comparison of each layer's area.
+DENSITY_GDS ?= $(FINAL_GDS)
+DENSITY_DIR := $(BUILD_DIR)/density
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+METAL_DENSITY = $(PYTHON_EXE) scripts/metal_density.py --rules $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+    --rules $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json --def $(FINAL_DEF)
+
+metal-density: scripts/metal_density.py
+	mkdir -p $(DENSITY_DIR)
+	$(METAL_DENSITY) --gds $(DENSITY_GDS) --report $(DENSITY_DIR)/density.rpt
+
+metal-density-kit: scripts/metal_density.py
+	rm -rf $(DENSITY_DIR)/kit
+	mkdir -p $(DENSITY_DIR)/kit
+	-$(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(DENSITY_GDS)) --topcell=tdmd \
+	    --run_dir=$(abspath $(DENSITY_DIR)/kit) --density_only --density_thr=4 --mp=1 > $(DENSITY_DIR)/kit.log 2>&1
+	grep -q 'Completed running Density checks' $(DENSITY_DIR)/kit.log
+	$(METAL_DENSITY) --gds $(DENSITY_GDS) --kit-log $(DENSITY_DIR)/kit/tdmd_tdmd_density.log \
+	    --report $(DENSITY_DIR)/density_kit.rpt
+
+# The measurement must fail on a copy of the GDS without Metal3, and on a copy of the DEF without its DIEAREA.
+DENSITY_BAD := $(DENSITY_DIR)/bad
+metal-density-bad: scripts/metal_density.py
+	rm -rf $(DENSITY_BAD)
+	mkdir -p $(DENSITY_BAD)
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    [layout.delete_layer(index) for index in layout.layer_indexes() if layout.get_info(index).layer == 30]; \
+	    layout.write(sys.argv[2])" $(DENSITY_GDS) $(DENSITY_BAD)/tdmd.gds
+	! $(METAL_DENSITY) --gds $(DENSITY_BAD)/tdmd.gds --report $(DENSITY_BAD)/density.rpt > $(DENSITY_BAD)/no_metal3.log 2>&1
+	grep -E '^FAIL +Metal3 +no shapes' $(DENSITY_BAD)/no_metal3.log
+	sed -e '/^DIEAREA/d' $(FINAL_DEF) > $(DENSITY_BAD)/tdmd.def
+	! $(PYTHON_EXE) scripts/metal_density.py --rules $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+	    --def $(DENSITY_BAD)/tdmd.def --gds $(DENSITY_GDS) --report $(DENSITY_BAD)/density_no_outline.rpt \
+	    > $(DENSITY_BAD)/no_outline.log 2>&1
+	grep -E '^FAIL no UNITS or DIEAREA' $(DENSITY_BAD)/no_outline.log
+
+# How far the slow view moves from nominal to max RC: a slow view at nominal beside the delivered one, and the
+# late arcs of the two.
+handoff-rc-shift-slow: $(HANDOFF_DIR)/tdmd_slow.lib $(HANDOFF_DIR)/tdmd.spef flow/handoff_rc_shift.py
+	$(call timing_view,slow,$(HANDOFF_DIR)/tdmd.spef,$(HANDOFF_DIR)/views/tdmd_slow_nominal.lib,$(HANDOFF_DIR)/views/timing_slow_nominal.log)
+	python3 flow/handoff_rc_shift.py --late $(HANDOFF_DIR)/views/tdmd_slow_nominal.lib $(HANDOFF_DIR)/tdmd_slow.lib \
+	    > $(HANDOFF_DIR)/views/rc_shift_slow.rpt
+	cat $(HANDOFF_DIR)/views/rc_shift_slow.rpt

@@ -721,3 +721,11 @@ bounding box is 1,760 x 1,217 um, the notch 880 x 608.6 um and the die area
 2,141,800 um2, as ``die_area_um2``. A later RTL change needs a reason from a
 report, a review or a failing test, and A1's changes stand as patches beside
 the frozen RTL.
+
+Release 1.1 changed the RTL once more, for power. Run r13 broke release 1.0's
+31.1 mW down by register group and found about 5 mW in flops that hold their
+value behind an enable multiplexer. The changes put those groups behind
+clock gates of their own (see *Modes, scan and clock gating*) and change no
+port, register read or timing at the ports. The bench and its cases are
+those of release 1.0, unchanged, and A1's two patch sets apply to the gated
+RTL as they did to the frozen one.
