@@ -437,12 +437,10 @@ module tdmd_cdc #(
     snapshot_word     <= snapshot_address[1:0];
   end
 
-  // The carrier values move every cycle, so the capture also selects the data.
+  // The carrier values move every cycle, so the capture also masks the data.
   always_ff @(posedge holding_clk) begin
-    if (snapshot_capture) begin
-      holding_value <= word_value;
-      holding_lock  <= word_lock;
-    end
+    holding_value <= word_value & {24{snapshot_capture}};
+    holding_lock  <= word_lock & snapshot_capture;
   end
 
   // word select

@@ -106,12 +106,10 @@ module tdmd_diversity #(
     );
 
     always_ff @(posedge wait_clk) begin
-        if (wait_enter) begin
-            wait_ensemble_q <= dm_slot[1];
-            wait_frame_q <= dm_frame;
-            wait_overlay_q <= dm_overlay;
-            wait_index_q <= word_index;
-        end
+        wait_ensemble_q <= dm_slot[1] & wait_enter;
+        wait_frame_q <= dm_frame & wait_enter;
+        wait_overlay_q <= dm_overlay & {5{wait_enter}};
+        wait_index_q <= word_index & {INDEX_BITS{wait_enter}};
     end
 
     // Ensembles
@@ -342,7 +340,7 @@ module tdmd_diversity #(
 
         // Packing register
         // Each nibble has its own clock gate, opened by the early symbol that
-        // writes it, and the same select on its data.
+        // writes it, and the same select masks its data.
         for (genvar n = 0; n < 8; n++) begin : g_nibble
             logic nibble_write;
             logic nibble_clk;
@@ -357,9 +355,7 @@ module tdmd_diversity #(
             );
 
             always_ff @(posedge nibble_clk) begin
-                if (nibble_write) begin
-                    packing_q[4*n +: 4] <= saturate_7(dm_overlay);
-                end
+                packing_q[4*n +: 4] <= saturate_7(dm_overlay) & {4{nibble_write}};
             end
         end
 

@@ -80,9 +80,9 @@ module tdmd_output #(
         assign finish = done_valid & (done_index == INDEX_BITS'(n));
 
         // An entry is written once in sixteen symbols, so its fields take
-        // the clock only with their own write select. The select stays on
-        // the data side too, so that the demapper's bus, which moves every
-        // cycle, stops at the multiplexer and not at the flops.
+        // the clock only with their own write select. The select also masks
+        // the data, so that the demapper's bus, which moves every cycle,
+        // stops at an AND and not at the flops.
         tdmd_clock_gate u_reserve_gate (
             .clk         (clk),
             .enable      (reserve),
@@ -98,16 +98,12 @@ module tdmd_output #(
         );
 
         always_ff @(posedge reserve_clk) begin
-            if (reserve) begin
-                entry_q <= {word_late, dm_slot, dm_frame, dm_base0, dm_base1};
-            end
+            entry_q <= {word_late, dm_slot, dm_frame, dm_base0, dm_base1} & {14{reserve}};
         end
 
         always_ff @(posedge finish_clk) begin
-            if (finish) begin
-                overlay_q <= done_overlay;
-                combined_q <= done_combined;
-            end
+            overlay_q <= done_overlay & {5{finish}};
+            combined_q <= done_combined & finish;
         end
 
         assign entry[n] = entry_q;
