@@ -41,7 +41,8 @@ proc load_count {net} {
 }
 
 # A register's value on a net that can take the given number of new loads within the fanout limit of eight:
-# its Q, else a repair buffer behind Q with room, else a spare buffer hung on Q as one load.
+# its Q, else a repair buffer behind Q with room, else a spare buffer hung on Q as one load. Where Q already
+# drives eight, the spare buffer takes the load nearest to it off Q as well, so that Q keeps eight.
 proc q_net {name {more 1}} {
     set net [[[register $name] findITerm Q] getNet]
     if {[load_count $net] + $more <= 8} { return $net }
@@ -52,9 +53,28 @@ proc q_net {name {more 1}} {
         set copy [[$inst findITerm X] getNet]
         if {[load_count $copy] + $more <= 8} { return $copy }
     }
-    if {[load_count $net] >= 8} { error "no room on $name for $more loads, nor for a buffer" }
     set function [string map {. _ \[ _ \] {}} [regsub {^u_datapath(\d)\.u_derotator\.derotated_} $name {d\1}]]_copy
-    gate sg13g2_buf_2 [centre [register $name]] $function [list A $net]
+    set full [expr {[load_count $net] >= 8}]
+    if {$full && ([llength [$net getBTerms]] || $more > 6)} { error "no room on $name for $more loads, nor for a buffer" }
+    set copy [gate sg13g2_buf_2 [centre [register $name]] $function [list A $net]]
+    if {$full} {
+        set buffer [lindex [lindex $::used end] 0]
+        lassign [centre [$::block findInst $buffer]] bx by
+        set nearest ""
+        set nearest_distance 1e9
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $buffer} continue
+            lassign [centre [$iterm getInst]] lx ly
+            set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
+            if {$distance < $nearest_distance} {
+                set nearest $iterm
+                set nearest_distance $distance
+            }
+        }
+        reconnect $nearest $copy
+        puts "a1: [[$nearest getInst] getName]/[[$nearest getMTerm] getName] moves from $name to spare $buffer"
+    }
+    return $copy
 }
 
 proc centre_of {names} {
