@@ -460,9 +460,11 @@ gates are no deeper than those of the carrier contexts.
 
 A gate that opens only on its condition is not enough where the data moves in
 every cycle. The lane entries, the packing nibbles, the waiting late symbol
-and the holding register keep their load condition as a multiplexer on the
-data as well, so that the flops' data pins stay still while the gate is shut
-(run r13 puts the cost of a moving data pin at 1.3 mW over these groups).
+and the holding register also AND their data with their load condition, so
+that the flops' data pins stay still while the gate is shut (run r13 puts
+the cost of a moving data pin at 1.3 mW over these groups). An AND is smaller
+than the hold multiplexer that 1.0 had, since the gate already holds the
+value.
 
 Floorplan
 =========
