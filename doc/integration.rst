@@ -210,6 +210,36 @@ In shift mode every port is a 50 MHz interface with 8.0 ns on each side.
 Every input is expected to be driven by a cell like ``sg13g2_buf_2`` and every
 output loaded with 20 fF.
 
+Clock latency
+-------------
+
+The chip's clock tree and its port timing rest on the block's mean clock
+arrival, so release 1.1 keeps that arrival within 0.1 ns of release 1.0's at
+every corner, although its trees now run through 157 clock gates.
+``make clock-latency`` measures the mean arrival of each clock at the
+block's registers (the clock pins of every flip-flop, those behind clock gates
+too, but not the SRAMs' or the gates' own) on the final layout, one corner a
+session, on the parasitics of that corner's RC, and compares it with release
+1.0's figures, which the same script measured on the 1.0 layout (runs r10 and
+r15):
+
+======== ====== ============ ============ ========
+clock    corner release 1.0  release 1.1  moved
+======== ====== ============ ============ ========
+clk_dmd  slow   1.248 ns     1.217 ns     -0.031
+clk_dmd  typ    0.773 ns     0.761 ns     -0.012
+clk_dmd  fast   0.511 ns     0.505 ns     -0.006
+pclk     slow   0.844 ns     0.779 ns     -0.065
+pclk     typ    0.530 ns     0.488 ns     -0.042
+pclk     fast   0.361 ns     0.325 ns     -0.036
+======== ====== ============ ============ ========
+
+The arrival is taken midway between the early and late edge with the
+constraints' derates, as sign-off takes it for the port budgets, on the route
+stage's extraction, which reads 0.015 to 0.024 ns below sign-off's own. The
+port budgets and the clock ports are unchanged, so no change to the chip's
+tree or budgets follows from release 1.1.
+
 Power
 -----
 
