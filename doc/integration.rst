@@ -68,41 +68,46 @@ RC corners
 Sign-off times the slow corner at max RC and the fast corner at min RC. It
 extracts the layout once at nominal and writes each corner's SPEF with the
 capacitance unit scaled, by 1.12 at the slow corner and 0.88 at the fast one,
-so ground and coupling capacitance move together and resistance stays
-nominal. Its timing checks note the two factors, and their slow and fast
-SPEFs differ from the typical one in the ``*C_UNIT`` line alone (a run of
+so ground and coupling capacitance move together and resistance stays nominal.
+Its timing checks note the two factors, and their slow and fast SPEFs differ
+from the typical one in the ``*C_UNIT`` line alone (a run of
 ``signoff run --only timing`` on the layout of run r07, which passed all 8
-checks with hold at +0.069 ns as in that run). We make
-the package's corner SPEFs from the final SPEF in the same way. The slow view
-is timed on ``tdmd_rcmax.spef``, the fast view on ``tdmd_rcmin.spef`` and the
-typical view on ``tdmd.spef``.
+checks with hold at +0.069 ns as in that run, and the whole sign-off of the
+release 1.1 layout, run r15). We make the package's corner SPEFs from the
+final SPEF in the same way. The slow view is timed on ``tdmd_rcmax.spef``, the
+fast view on ``tdmd_rcmin.spef`` and the typical view on ``tdmd.spef``.
 
 With the nominal SPEF at every corner, as the views were first made, the fast
 view's early arcs came out too late for the chip's hold checks.
 ``make handoff-rc-shift`` writes a second fast view on the nominal SPEF and
 compares the early arcs of the two, taking the first entry of each table
 (fastest clock edge, least load or input slew), and gives the least, median
-and greatest shift in ps. On the layout of run r10 it gave:
+and greatest shift in ps. On the release 1.1 layout (run r15) it gave the
+figures below, beside those of the release 1.0 layout (run r10):
 
-=============================== ====== ================ ================ ========== ====== =====
-early arcs of the fast view     tables nominal RC (ps)  min RC (ps)      shift min  median max
-=============================== ====== ================ ================ ========== ====== =====
-clock to output (rising_edge)   222    549.7 to 1,177.7 543.1 to 1,111.0 -66.7      -23.3  -6.2
-input hold (hold_rising)        206    -135.6 to 352.9  -129.0 to 345.2  -9.6       -1.3   +13.2
-=============================== ====== ================ ================ ========== ====== =====
+=============================== ======= ====== ================ ================ ========== ====== =====
+early arcs of the fast view     release tables nominal RC (ps)  min RC (ps)      shift min  median max
+=============================== ======= ====== ================ ================ ========== ====== =====
+clock to output (rising_edge)   1.1     222    509.1 to 1,078.5 501.7 to 1,028.2 -53.2      -16.1  -6.6
+clock to output (rising_edge)   1.0     222    549.7 to 1,177.7 543.1 to 1,111.0 -66.7      -23.3  -6.2
+input hold (hold_rising)        1.1     206    -199.2 to 353.9  -191.7 to 347.5  -13.9      -2.7   +21.6
+input hold (hold_rising)        1.0     206    -135.6 to 352.9  -129.0 to 345.2  -9.6       -1.3   +13.2
+=============================== ======= ====== ================ ================ ========== ====== =====
 
 Every clock-to-output arc comes earlier, most of all on the long output wires
-(``clk_dmd`` to ``soft1_combined``, 1,177.7 to 1,111.0 ps). The input hold
-constraints hardly move, because min RC speeds up both the data path from the
-input, which raises the requirement, and the clock tree to the capturing
-register, which lowers it. The largest move is ``scan_in[1]`` against
-``clk_dmd`` (160.1 to 173.3 ps).
+(``clk_dmd`` to ``scan_out[6]``, 1,003.2 to 950.0 ps). Release 1.0 moved most
+on ``soft1_combined`` (1,177.7 to 1,111.0 ps). The input hold constraints
+hardly move, because min RC speeds up both the data path from the input,
+which raises the requirement, and the clock tree to the capturing register,
+which lowers it. The largest move is ``scan_in[1]`` against ``clk_dmd`` in
+both releases (109.8 to 131.5 ps, and 160.1 to 173.3 ps in release 1.0).
 
 Note that the nominal SPEF is the route stage's own extraction, not the one
-sign-off makes afresh. In its timing run on the r07 layout, sign-off
-extracted 194.9 pF of net capacitance at nominal, where the route stage's
-SPEF holds 202.6 pF, 3.9% more. The fast view's early arcs can therefore still be a few ps later than
-sign-off's own fast corner would give.
+sign-off makes afresh. In the whole sign-off of run r15, sign-off extracted
+191.0 pF of net capacitance at nominal, where the route stage's SPEF holds
+198.9 pF, 4.1% more (194.9 and 202.6 pF on the r07 layout, 3.9%). The fast
+view's early arcs can therefore still be a few ps later than sign-off's own
+fast corner would give.
 
 The slow view at max RC
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,23 +116,31 @@ The slow view at max RC
 writes a second slow view on the nominal SPEF and compares the late arcs of
 the two, the clock-to-output arcs without an ``sdf_cond`` and the setup
 constraints of the inputs, again at the first entry of each table. On the
-release 1.0 layout (run r10) it gave:
+release 1.1 layout (run r15) it gave, beside release 1.0 (run r10):
 
-=============================== ====== ================ ================ ========== ====== ======
-late arcs of the slow view      tables nominal RC (ps)  max RC (ps)      shift min  median max
-=============================== ====== ================ ================ ========== ====== ======
-clock to output (rising_edge)   222    1,315.8 to       1,331.7 to       +15.9      +60.9  +162.9
-                                       2,869.1          3,032.0
-input setup (setup_rising)      210    -551.9 to        -569.6 to        -21.4      +3.4   +73.8
-                                       3,102.0          3,162.8
-=============================== ====== ================ ================ ========== ====== ======
+=============================== ======= ====== ================== ================== ========== ====== ======
+late arcs of the slow view      release tables nominal RC (ps)    max RC (ps)        shift min  median max
+=============================== ======= ====== ================== ================== ========== ====== ======
+clock to output (rising_edge)   1.1     222    1,235.0 to 2,848.2 1,253.0 to 2,914.8 +18.0      +61.3  +128.5
+clock to output (rising_edge)   1.0     222    1,315.8 to 2,869.1 1,331.7 to 3,032.0 +15.9      +60.9  +162.9
+input setup (setup_rising)      1.1     210    -536.9 to 3,606.9  -548.3 to 3,728.0  -30.8      +3.4   +126.1
+input setup (setup_rising)      1.0     210    -551.9 to 3,102.0  -569.6 to 3,162.8  -21.4      +3.4   +73.8
+=============================== ======= ====== ================== ================== ========== ====== ======
 
 Every clock-to-output arc comes later, again most of all on the long output
-wires (``clk_dmd`` to ``soft1_combined``, 2,869.1 to 3,032.0 ps). The setup
-constraints move less, for the same reason as the hold constraints at the
-fast corner. The largest move is ``soft1_ready`` against ``clk_dmd`` (1,121.0
-to 1,194.8 ps). The slow view moves about two and a half times as far as the
-fast one, because the slow cells drive the same added capacitance more weakly.
+wires (``clk_dmd`` to ``soft1_base1[1]``, 2,446.6 to 2,575.2 ps, where release
+1.0 moved most on ``soft1_combined``, 2,869.1 to 3,032.0 ps). Most setup
+constraints move little, for the same reason as the hold constraints at the
+fast corner. The APB inputs are the exception in release 1.1. They now have
+the longest setup constraints (``paddr[8]``, 3,606.9 ps) and the largest
+moves, up to ``paddr[4]`` against ``pclk`` (3,475.7 to 3,601.8 ps), where
+release 1.0's largest was ``soft1_ready`` against ``clk_dmd`` (1,121.0 to
+1,194.8 ps). Their paths run through 3.75 ns of logic, with single-strength
+cells driving up to 42 fF, into the transfer registers of the clock domain
+crossing. Those registers take their clock through a gate near the root of the
+``pclk`` tree, so max RC lengthens the data path far more than the capturing
+clock. The slow view's largest move is about two and a half times the fast
+view's, because the slow cells drive the same added capacitance more weakly.
 
 Spare-cell map
 --------------
@@ -254,33 +267,42 @@ workload, so that the chip can rely on it whatever the traffic. Every net
 toggles 0.5 times per ``clk_dmd`` period (8.51 ns) with a duty of 0.5, the
 clocks run at their own rates, and the supply is held at 1.20 V along every
 TopMetal1 pin at the typical corner. ``make ir`` gives on the routed block
-(run r10):
+of release 1.1 (run r15), beside release 1.0 (run r10):
 
-==== ========== ========= ===================================================
-rail worst drop of supply worst pin
-==== ========== ========= ===================================================
-VDD  1.24 mV    0.103%    Metal1, at the root buffer of a gated clock,
-                          (421, 53) um
-VSS  0.98 mV    0.082%    Metal1, at a register of datapath 0's estimator,
-                          (401, 495) um
-==== ========== ========= ===================================================
+==== ========== ========= ============================================= ===============
+rail worst drop of supply worst pin                                     release 1.0
+==== ========== ========= ============================================= ===============
+VDD  1.38 mV    0.115%    Metal1, at a leaf buffer of the ``clk_dmd``   1.24 mV, 0.103%
+                          tree beside two of its trunk buffers,
+                          (881, 317) um
+VSS  1.02 mV    0.085%    Metal1, at the root buffer of a gated clock   0.98 mV, 0.082%
+                          of datapath 0's estimator, (292, 435) um
+==== ========== ========= ============================================= ===============
 
-At that activity the block takes 78.8 mW, which is 66 mA on each rail. Even
-at 1.0, every net toggling in every cycle, the block stays at 0.163% on VDD
-and 0.128% on VSS (127.5 mW, run r10). We give the block 0.2%, above both,
-so the chip may use 2.8% (33.6 mV at 1.20 V) from its supply to any point of
-the block's TopMetal1 pins. Note that this includes the drop along each strap
-between the places where the chip's TopMetal2 lands on it, because the
-block's figure holds the whole strap at the supply.
+At that activity the block takes 79.7 mW, which is 66 mA on each rail (release
+1.0: 78.8 mW). Even at 1.0, every net toggling in every cycle, the block stays
+at 0.155% on VDD and 0.144% on VSS (128.0 mW, run r15), where release 1.0 had
+0.163% and 0.128% (127.5 mW, run r10). We give the block 0.2%, above all of
+these, so the chip may use 2.8% (33.6 mV at 1.20 V) from its supply to any
+point of the block's TopMetal1 pins. Note that this includes the drop along
+each strap between the places where the chip's TopMetal2 lands on it, because
+the block's figure holds the whole strap at the supply.
 
 A rate of 0.5 is random data on every bit in every cycle. The simulated
-workload of sign-off averages 0.19 toggles per period on the cell outputs
-outside the clock trees, and 1.0% of them toggle more often than 0.5
-(run r09). Sign-off's own figure (0.047% on VDD at 31.1 mW, run r10) is the
-drop of that workload and is no bound for other traffic. Run r09 explains
-why the flow's earlier figure at placement (2.07% at 119 mW) was so much
-higher: the timer's default activity, the flow's own layer resistances and
-the slow corner's supply.
+workload of sign-off averages 0.20 toggles per period on the cell outputs
+outside the clock trees, and 1.1% of them toggle more often than 0.5 (run
+r15). Release 1.0's workload is alike (0.19 and 1.0%, run r09). Sign-off's own
+figure (0.111% on VDD at 24.70 mW, run r15) is the drop of that workload and
+is no bound for other traffic. Release 1.0 had 0.047% at 31.12 mW (run r10).
+The drop rose although the power fell, because the worst pin now lies beside
+three buffers of the ``clk_dmd`` tree at about (875, 315) um, two
+``sg13g2_buf_16`` of its upper levels and the ``sg13g2_buf_8`` of the worst
+pin at 0.5 toggles. They sit ahead of every clock gate, so their current does
+not fall with the data activity, and the workload's drop there comes close to
+the figure at 0.5 toggles (1.33 against 1.38 mV). Run r09 explains why the
+flow's earlier figure at placement (2.07% at 119 mW) was so much higher: the
+timer's default activity, the flow's own layer resistances and the slow
+corner's supply.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -322,50 +344,61 @@ The router's grid network has Metal1 nodes only at the via stacks, so its
 Metal1 segments run 50.4 um from stack to stack and hold none of the cells'
 own supply fingers. ``make current-density-scaled`` therefore also scales
 the workload's currents, on sign-off's finer network, by the ratio of the
-two powers (78.75 over 31.12 mW, 2.53). This is an estimate, because the
-0.5 toggles spread the power differently, and the SRAMs alone take 24 mW
-there against 3 mW in the workload. Both solves are at the typical corner
-(1.20 V). The worst segment or via of each layer on the release 1.0 layout
-(run r10) is given with its current, its own limit and the share of that
-limit it uses, in mA:
+two powers (79.68 over 24.70 mW, 3.23, where release 1.0 had 78.75 over
+31.12 mW, 2.53). This is an estimate, because the 0.5 toggles spread the
+power differently, and the SRAMs alone take 24 mW there against 3 mW in the
+workload. Both solves are at the typical corner (1.20 V). The worst segment
+or via of each layer on the release 1.1 layout (run r15) is given with its
+current, its own limit and the share of that limit it uses, in mA:
 
 =========== =========== ================== ================== ==================
-layer       limit       workload, 31.1 mW  0.5 toggles,       0.5 toggles,
-                        (sign-off)         78.8 mW (router)   estimate
+layer       limit       workload, 24.7 mW  0.5 toggles,       0.5 toggles,
+                        (sign-off)         79.7 mW (router)   estimate
 =========== =========== ================== ================== ==================
-Metal1      1 mA/um     0.0298 of 0.26,    0.0239 of 0.44,    0.0755 of 0.26,
-                        11.5%              5.4%               29.0%
-Via1 to 4   0.4 mA/cut  0.0059 of 0.4,     0.0105 of 0.4,     0.0150 of 0.4,
-                        1.5%               2.6%               3.7%
-Metal4      2 mA/um     0.0336 of 5.62,    0.0236 of 5.62,    0.0851 of 5.62,
-                        0.6%               0.4%               1.5%
-Metal5      2 mA/um     0.0187 of 4.0,     0.0966 of 4.0,     0.0472 of 4.0,
-                        0.5%               2.4%               1.2%
-TopVia1     1.4 mA/cut  0.0184 of 1.4,     0.0691 of 1.4,     0.0466 of 1.4,
-                        1.3%               4.9%               3.3%
+Metal1      1 mA/um     0.0423 of 0.26,    0.0214 of 0.44,    0.1366 of 0.26,
+                        16.3%              4.9%               52.5%
+Via1 to 4   0.4 mA/cut  0.0081 of 0.4,     0.0102 of 0.4,     0.0263 of 0.4,
+                        2.0%               2.6%               6.6%
+Metal4      2 mA/um     0.0336 of 5.62,    0.0236 of 5.62,    0.1085 of 5.62,
+                        0.6%               0.4%               1.9%
+Metal5      2 mA/um     0.0187 of 4.0,     0.0966 of 4.0,     0.0602 of 4.0,
+                        0.5%               2.4%               1.5%
+TopVia1     1.4 mA/cut  0.0319 of 1.4,     0.0691 of 1.4,     0.1029 of 1.4,
+                        2.3%               4.9%               7.4%
 TopMetal1   15 mA/um    0                  0                  0
-one strap   15 mA/um    1.25 of 33, 3.8%   3.14 of 33, 9.5%   3.16 of 33, 9.6%
+one strap   15 mA/um    1.15 of 33, 3.5%   3.28 of 33, 9.9%   3.71 of 33, 11.3%
 =========== =========== ================== ================== ==================
 
-The worst Metal1 segment at the workload is a 0.26 um supply finger of a cell
-at (1093.4, 23.3) um, where the router's worst is a 0.44 um rail between two
-stacks. The worst vias of Via1 to Via4 are one stack of 5 cuts at each level.
-The worst Metal4 segment is on an SRAM's supply pin (2.81 um wide) and the
-worst Metal5 segment on a strap across the SRAMs (2 um wide). Every limit
-is more than three times the worst current.
+On release 1.0 (run r10) the worst shares were 11.5% at the workload and
+29.0% in the estimate, both on Metal1, and 9.5% at 0.5 toggles, on a strap.
+
+The worst Metal1 segment at the workload and in the estimate is a 0.26 um
+supply finger of a cell at (870.2, 317.6) um, beside the ``clk_dmd`` tree
+buffers of the worst drop, where the router's worst is a 0.44 um rail
+between two stacks. Release 1.0's worst finger was at (1093.4, 23.3) um. The
+worst vias of Via1 to Via4 are one stack of 5 cuts at each level, at (850.0,
+317.5) um in all three solves. The worst Metal4 segment is on an SRAM's
+supply pin (2.81 um wide) and the worst Metal5 segment on a strap across the
+SRAMs (2 um wide). Every limit is more than six times the worst current at
+the workload and ten times the router's worst at 0.5 toggles. In the
+estimate the finger uses 52.5% of its limit, because the estimate scales the
+current of the clock buffers beside it by 3.23 like every other, although
+they draw the same at any data activity. The finger's limit is still almost
+twice the estimate.
 
 No current flows along the TopMetal1 straps in either solve, because both
 hold every pin at the supply over its whole length. Where the chip's
 TopMetal2 lands sets that current. The strap row is the bound for it, the
 whole current that the vias draw from one strap, which a strap fed at a
-single point would carry. It is within a tenth of the 2.2 um strap's limit.
+single point would carry. It stays under an eighth of the 2.2 um strap's
+limit.
 
-The LEF standard reads a cut layer's value as mA per um2 of cut. Read so,
-the 0.19 um cuts of Via1 to Via4 would take 0.0144 mA each, and the worst
-via stack would stand at 41% at the workload and at 104% in the estimate at
-0.5 toggles. We follow the process specification, which gives the value per
-via. Not checked are the fast corner's higher supply, junctions above
-105 °C, peak and RMS currents, and the signal wires.
+The LEF standard reads a cut layer's value as mA per um2 of cut. Read so, the
+0.19 um cuts of Via1 to Via4 would take 0.0144 mA each, and the worst via
+stack would stand at 56% at the workload and at 182% in the estimate at 0.5
+toggles (41% and 104% in release 1.0). We follow the process specification,
+which gives the value per via. Not checked are the fast corner's higher
+supply, junctions above 105 °C, peak and RMS currents, and the signal wires.
 
 Metal density
 -------------
@@ -379,46 +412,50 @@ below is of the L. The windows are 800 by 800 um at a step of 400 um, laid
 from the lower left corner as the kit's deck lays them, and each is taken
 within the L. The last column is the fill that the chip must add over the
 block to reach the global minimum, in points of density and in area. On the
-release 1.0 layout (run r10):
+release 1.1 layout (run r15), with the density of release 1.0 (run r10)
+beside it:
 
-=========== ======= ============== ============= ==============================
-layer       density global rule    windows       fill over the block
-=========== ======= ============== ============= ==============================
-Metal1      30.1%   35 to 60%      27.6 to 36.7% at least 4.9 points
-                                                 (0.078 mm2)
-Metal2      19.6%   35 to 60%      9.4 to 35.2%  at least 15.4 points
-                                                 (0.248 mm2)
-Metal3      22.9%   35 to 60%      12.6 to 38.3% at least 12.1 points
-                                                 (0.195 mm2)
-Metal4      22.3%   35 to 60%      8.0 to 45.0%  at least 12.7 points
-                                                 (0.203 mm2)
-Metal5      11.2%   35 to 60%      6.0 to 18.5%  at least 23.8 points
-                                                 (0.383 mm2)
-TopMetal1   8.8%    25 to 70%      no rule       at least 16.2 points
-                                                 (0.261 mm2)
-TopMetal2   0%      25 to 70%      no rule       the chip's layer
-=========== ======= ============== ============= ==============================
+=========== ======= =========== ============== ============= ==============================
+layer       density release 1.0 global rule    windows       fill over the block
+=========== ======= =========== ============== ============= ==============================
+Metal1      30.1%   30.1%       35 to 60%      27.4 to 36.6% at least 4.9 points
+                                                             (0.079 mm2)
+Metal2      19.5%   19.6%       35 to 60%      9.2 to 35.1%  at least 15.5 points
+                                                             (0.250 mm2)
+Metal3      22.4%   22.9%       35 to 60%      12.1 to 38.3% at least 12.6 points
+                                                             (0.202 mm2)
+Metal4      22.3%   22.3%       35 to 60%      7.9 to 44.9%  at least 12.7 points
+                                                             (0.204 mm2)
+Metal5      11.6%   11.2%       35 to 60%      6.6 to 18.4%  at least 23.4 points
+                                                             (0.377 mm2)
+TopMetal1   8.8%    8.8%        25 to 70%      no rule       at least 16.2 points
+                                                             (0.261 mm2)
+TopMetal2   0%      0%          25 to 70%      no rule       the chip's layer
+=========== ======= =========== ============== ============= ==============================
 
-The global rules are M1.j and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, and
-TM2.c and TM2.d, and every window of Metal1 to Metal5 must lie between 25 and
-75% (MFil.h and MFil.k). For Metal2 to Metal5 the sparsest window is the one
-at the lower left corner, which is mostly logic, and it needs up to 19 points
-of fill (Metal5). No layer comes near its maximum, so the chip's fill has
-nothing to avoid over the block. The GDS holds no fill exclusion shapes
-(nofill or NoMetFiller).
+The global rules are M1.j and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, and TM2.c
+and TM2.d, and every window of Metal1 to Metal5 must lie between 25 and 75%
+(MFil.h and MFil.k). For Metal2 to Metal5 the sparsest window is the one at
+the lower left corner, which is mostly logic, and it needs up to 18.4 points
+of fill (Metal5, 19.0 in release 1.0). No layer comes near its maximum, so the
+chip's fill has nothing to avoid over the block. The GDS holds no fill
+exclusion shapes (nofill or NoMetFiller).
 
 ``make metal-density-kit`` runs the kit's own density check
 (``run_drc.py --density_only`` on four threads, about 15 minutes) and
 compares its area of each layer with ours. They agree to the hundredth of a
 um2. Its percentages are lower (Metal1 22.6%), because the GDS has no
 prBoundary shape, so the kit's check divides by the bounding box
-(2,141,812 um2) and counts the notch as empty in its windows. We also ran it
-once by hand on a copy of the GDS with the L drawn as prBoundary. It then
-divided by the L and gave our densities to the hundredth of a point, and for
-Metal2 to Metal5 the same range of window densities. It still listed eight
-Metal1 windows under MFil.h, although the densities it gives for them lie
-between 30.0 and 36.7%. The kit's check also found Activ at 32.9% of the L,
-under the minimum of 35% (AFil.g), which the chip's fill must make up too.
+(2,141,812 um2) and counts the notch as empty in its windows. This holds on
+both releases' layouts (run r15, and run r10 for release 1.0). On each we
+also ran it once by hand on a copy of the GDS with the L drawn as
+prBoundary. It then divided by the L and gave our densities to the
+hundredth of a point, and for Metal2 to Metal5 the same range of window
+densities. It still listed eight Metal1 windows under MFil.h, although the
+densities it gives for them lie between 30.2 and 36.6% (30.0 and 36.7% in
+release 1.0). The kit's check also found Activ at 32.9% of the L in both
+releases, under the minimum of 35% (AFil.g), which the chip's fill must
+make up too.
 
 ``make metal-density-bad`` shows the measurement failing on a copy of the GDS
 without Metal3 and on a copy of the DEF without its outline.
