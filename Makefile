@@ -208,7 +208,7 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 
 .PHONY: own-checks scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad check-targets check-targets-bad
 
-own-checks: scan-sim xcheck-sim check-targets
+own-checks: scan-sim xcheck-sim check-targets clock-latency
 
 scan-sim:
 	scripts/scan_shift_sim.py --simulator $(SIM) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_sim $(FINAL_NETLIST)

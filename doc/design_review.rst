@@ -191,7 +191,8 @@ findings.
        which load every cycle, stay on the free clock.
      - ``reset_dmd``, ``reset_apb``, ``rotation_config`` and
        ``frame_faults`` (STICKY clears, lock drops and reads) on the gated
-       RTL and on the netlists of sign-off
+       RTL and on the synthesized and final netlists (sign-off's bench and
+       gatesim checks, run r15)
    * - P2
      - An enable predicted from the slot rotation opens on an idle cycle at
        a gap, a dropped symbol or a restart after reset, and loses a nibble
@@ -203,6 +204,8 @@ findings.
        early frame start, and its valid bit, which a late frame start or a
        change of roles also clears, stays on the free clock.
      - ``frame_faults``, ``backpressure``, ``reset_dmd``, ``leads_short``
+       (run r15); run r14 found each gate open on exactly the share of
+       cycles that run r13 counted for its condition
    * - P3
      - A gate for each lane entry drives 21 flops, the LOCK copy group 32
        and the ``pclk`` transfer register 97, past the fanout limit of 8
@@ -210,8 +213,9 @@ findings.
      - serious
      - The limit of 8 holds on every clock net. The tree builder buffers
        each gate's output, and levels come from buffer spacing and size.
-     - sign-off's electrical check on the routed layout, and the clock
-       report's largest fanout on any clock net (``make clock-latency``)
+     - sign-off's electrical check on the routed layout (run r15), and the
+       clock report's largest fanout on any clock net, 8 for both clocks
+       (``make clock-latency``, runs r14 and r15)
    * - P4
      - Gating saves 3 to 4 mW by a clock-pin estimate of 2.5 uW a flop, and
        26.5 mW would be out of reach. The SRAMs are already deselected when
@@ -221,7 +225,8 @@ findings.
        1.0's own power gives a holding flop 4.8 uW at ``clk_dmd``, about
        twice the estimate, and the goal stays.
      - run r13 (release 1.0 power by group), the trial of the gated RTL
-       through placement and power (run r14)
+       through layout and power (run r14, 25.61 mW) and the signed-off
+       layout (run r15, 24.70 mW)
    * - P5
      - Fewer tree levels bring the mean clock arrival from 1.26 ns to about
        0.75 ns, so symbols arrive 0.5 ns late against their 3.4 ns budget at
@@ -230,4 +235,6 @@ findings.
      - Each clock's mean arrival at the registers stays within 0.1 ns of
        release 1.0's at every corner, or the change is stated as an
        interface change beside the views.
-     - ``make clock-latency`` against release 1.0's figures
+     - ``make clock-latency`` against release 1.0's figures: the first
+       gated tree moved +0.32 ns at the slow corner (run r14), the tree of
+       run r15 moves -0.031 ns

@@ -507,11 +507,11 @@ and the corner keeps a partial placement blockage that limits the cell density
 there, as the spread factor of *Congestion Mitigation During Placement*,
 section II, limits the circuits mapped to a region.
 
-.. image:: images/tdmd_placed_r10.png
+.. image:: images/tdmd_placed_r15.png
    :width: 560
-   :alt: placed tdmd (run r10)
+   :alt: placed tdmd (run r15)
 
-The picture shows the placement of run r10 (``make doc-pictures``):
+The picture shows the placement of run r15 (``make doc-pictures``):
 datapath 0's SRAM group along the top of the upper-left quarter, datapath 1's
 under the notch, the loops and control in the lower-left quarter, and the APB
 and scan pins on the left edge.
@@ -573,8 +573,24 @@ The skew of each tree is held to 0.20 ns at the slow corner. That figure is
 what the stage budget leaves for clock variation: of the 8.51 ns period,
 0.26 ns of uncertainty, about 0.42 ns of clock to output, 0.37 ns of
 scan-flop setup and 0.37 ns of derating leave 7.1 ns, of which the logic of a
-stage takes 6.9 ns. Insertion delay has no bound of its own and is reported
-with the skew for each clock and corner.
+stage takes 6.9 ns.
+
+The trees run through the clock gates. Before the trees are built, each gate
+moves to the centre of the registers that it clocks, so that the branch below
+it, which switches only when it opens, stays short. The tree builder then
+buffers every gate's output within the fanout limit and balances the
+registers behind gates against the free ones. A gate and the buffers below it
+are slower than a leaf buffer, and the builder balanced that by delaying
+every free register, so with its buffers 300 um apart the gated tree grew
+from 9 to 11 levels and its mean arrival by 0.32 ns at the slow corner (run
+r14). With buffers up to 500 um apart the trunk needs fewer levels, and the
+tree has 6 to 9.
+
+The chip's tree and port budgets rest on the mean clock arrival at the
+block's registers, so each clock's mean arrival at every corner is held
+within 0.1 ns of release 1.0's (``make clock-latency``, one of the own checks
+of ``make signoff``). Insertion delay has no other bound and is reported with
+the skew for each clock and corner.
 
 Reset trees
 -----------

@@ -23,6 +23,9 @@ r10   sign-off     +0.813    0        +0.078   none      0          30,731 458,7
 r11   sign-off     +0.754    0        +0.078   none      0          30,731 458,709 cells  A1 in two steps, r11_a1_steps
 r12   release      +0.754    0        +0.078   none      0          30,731 458,709 cells  A0, A1 --release, r12_release
 r13   power        -         -        -        -         -          -      -              1.0 by group, r13_power_analysis
+r14   power        +0.763    0        +0.067   none      0          -      -              gated trial, r14_gated_trial
+r15   sign-off     +0.864    0        +0.057   none      0          30,099 456,654 cells  A0 1.1 PASS, r15_a0_signoff
+r16   sign-off     +0.733    0        +0.057   none      0          30,099 456,654 cells  A1 1.1 PASS, r16_a1_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -31,4 +34,5 @@ flow's own timing for r06. Sign-off rows take the command's own figures, at the 
 for setup and the fast corner for hold, with cells counted as placed (fill
 aside). The IR row gives the larger rail's static drop of the routed A0 at 0.5
 toggles per ``clk_dmd`` period, the block's share of the 3%. The release row
-gives the lower slack of A0 and A1.
+gives the lower slack of A0 and A1. The power rows (r13, r14) give the flow's
+own slack of the layout whose power they measured, r14 on its 300 um tree.
