@@ -249,7 +249,8 @@ check-targets:
 	$(call run,FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
 	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/check_targets.log
 
-# The check must fail on a layout whose spare flops lost their names.
+# The check must fail on a layout whose spare flops lost their names, and on one where a flop behind the holding
+# register's clock gate is named as a spare.
 check-targets-bad:
 	mkdir -p $(CHECKS_DIR)/check_targets_bad
 	sed -e 's/spare_flop_/extra_flop_/g' $(FINAL_DEF) > $(CHECKS_DIR)/check_targets_bad/tdmd.def
@@ -257,6 +258,11 @@ check-targets-bad:
 	! FINAL_DEF=$(CHECKS_DIR)/check_targets_bad/tdmd.def SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl \
 	    > $(CHECKS_DIR)/check_targets_bad/check_targets.log 2>&1
 	grep -E '^FAIL +spare flop within 150 um' $(CHECKS_DIR)/check_targets_bad/check_targets.log
+	sed -e 's/u_cdc\.holding_lock/u_cdc.spare_holding_lock/g' $(FINAL_DEF) > $(CHECKS_DIR)/check_targets_bad/gated.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/check_targets_bad/gated.def
+	! FINAL_DEF=$(CHECKS_DIR)/check_targets_bad/gated.def SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl \
+	    > $(CHECKS_DIR)/check_targets_bad/gated.log 2>&1
+	grep -E '^FAIL +spare flops on free clock leaves .*spare_holding_lock.*sg13g2_slgcp_1' $(CHECKS_DIR)/check_targets_bad/gated.log
 
 # sign-off
 # A whole run takes tens of minutes and most of the machine, so runs queue on a lock, one at a time. The quick

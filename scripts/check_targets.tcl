@@ -44,6 +44,7 @@ set cell_area 0.0
 set spare_area 0.0
 set spares {}
 set spare_flops {}
+set spare_flop_cells {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -55,7 +56,10 @@ foreach inst [$block getInsts] {
     if {[regexp {(^|[./])spare} [$inst getName]] && ![string match sg13g2_tie* [$master getName]]} {
         set spare_area [expr {$spare_area + $area}]
         lappend spares [$inst getName]
-        if {$is_flop} { lappend spare_flops [center $inst] }
+        if {$is_flop} {
+            lappend spare_flops [center $inst]
+            lappend spare_flop_cells $inst
+        }
     } elseif {$is_flop} {
         lappend flops $inst
     }
@@ -98,6 +102,39 @@ if {[llength $spare_flops]} {
 } else {
     result 0 "spare flop within 150 um" "no spare flops among [llength $flops] flops"
 }
+
+# Spare flops on free clock leaves
+# A respin's flops must clock in every cycle, so no clock gate may stand between a spare flop and its clock
+# port. The walk goes up from each spare's clock pin through buffers and inverters to the port.
+set gated_spares {}
+set unclocked_spares {}
+foreach spare $spare_flop_cells {
+    set net [[$spare findITerm CLK] getNet]
+    set reached ""
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            set reached [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            set reached $master
+            break
+        }
+        set net [[lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+    }
+    if {$reached ni {clk_dmd pclk}} {
+        if {$reached eq ""} { lappend unclocked_spares [$spare getName] } else { lappend gated_spares "[$spare getName] ($reached)" }
+    }
+}
+result [expr {[llength $spare_flop_cells] && ![llength $gated_spares] && ![llength $unclocked_spares]}] "spare flops on free clock leaves" \
+    [format "%d spare flops, behind a gate or cell: %s, not traced to a clock port: %s" [llength $spare_flop_cells] \
+        [join $gated_spares] [join $unclocked_spares]]
 
 if {[file isfile $spare_map]} {
     set listed {}
