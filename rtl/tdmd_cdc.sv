@@ -225,7 +225,9 @@ module tdmd_cdc #(
   // configuration copies
   // The copies take the clock only with a transfer. The gate also opens
   // during reset, so that the copies see a clock edge while dmd_rst_n is low
-  // even when simulation starts without one.
+  // even when simulation starts without one. Each copy keeps take as its load
+  // condition too, so that the crossing's qualifier stays on the data path
+  // beside the gate; its else arm is reached only in scan shift.
   logic copy_enable;
   logic copy_clk;
   logic copy_lock_clk;
