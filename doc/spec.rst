@@ -643,8 +643,11 @@ provides for both.
   flags' edge detection, set, write-one-to-clear and read-back. The groups
   are placed after timing-driven placement, beside the registers that they
   serve, and the spare flops sit on the ``clk_dmd`` and ``pclk`` trees and on
-  the scan chains. The mix comes from a trial of A1 on the A0 layout (run
-  r06), which found the first, smaller groups short of NOR2 and AND2.
+  the scan chains. No clock gate stands between a spare flop and its clock
+  port, so that A1's flops clock in every cycle, and an own check of the
+  final layout walks each spare's clock up to the port to hold that. The mix
+  comes from a trial of A1 on the A0 layout (run r06), which found the
+  first, smaller groups short of NOR2 and AND2.
 * The overlay lock summary of each datapath is already synchronized into
   ``pclk`` and readable in STATUS, and the bits beside it are free for the
   flags.
