@@ -234,13 +234,15 @@ scan-sim-bad:
 xcheck-sim:
 	scripts/xcheck_sim.py --simulator $(SIM) --work $(CHECKS_DIR)/xcheck_sim $(XCHECK_DESIGN)
 
-# The check must fail on a copy of the RTL whose LOCK register has lost the reset of its lock_on field.
+# The check must fail on a copy of the RTL whose slot error bit, which only a reset or a clear sets to 0, has lost
+# its reset. (A register behind a clock gate makes no such case: its gate's output rises from unknown to high at
+# the start, which the simulator takes as an edge that loads a known value.)
 xcheck-sim-bad:
 	rm -rf $(CHECKS_DIR)/xcheck_bad
 	mkdir -p $(CHECKS_DIR)/xcheck_bad
 	cp -r rtl $(CHECKS_DIR)/xcheck_bad/rtl
-	sed -i "/^ *lock_on *<= 16'h0100;/d" $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_regs.sv
-	! cmp -s rtl/tdmd_regs.sv $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_regs.sv
+	sed -i "/^ *slot_error <= 1'b0;/d" $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_input.sv
+	! cmp -s rtl/tdmd_input.sv $(CHECKS_DIR)/xcheck_bad/rtl/tdmd_input.sv
 	! scripts/xcheck_sim.py --simulator $(SIM) --work $(CHECKS_DIR)/xcheck_bad/sim \
 	    $(addprefix $(CHECKS_DIR)/xcheck_bad/,$(RTL_FILES)) > $(CHECKS_DIR)/xcheck_bad/result.log
 	grep -E '^FAIL +prdata' $(CHECKS_DIR)/xcheck_bad/result.log
