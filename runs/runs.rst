@@ -26,6 +26,7 @@ r13   power        -         -        -        -         -          -      -    
 r14   power        +0.763    0        +0.067   none      0          -      -              gated trial, r14_gated_trial
 r15   sign-off     +0.864    0        +0.057   none      0          30,099 456,654 cells  A0 1.1 PASS, r15_a0_signoff
 r16   sign-off     +0.733    0        +0.057   none      0          30,099 456,654 cells  A1 1.1 PASS, r16_a1_signoff
+r17   release      +0.733    0        +0.057   none      0          30,099 456,654 cells  1.1 --release, r17_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
