@@ -53,5 +53,5 @@ limit of the check, that it cannot show a missing reset behind a clock gate,
 is listed in the README. The release run was then made again from the new
 commit.
 
-CI (``.ci/run`` with an empty HOME) passed on commit 76a90a5 in 4.3 minutes;
-the commits after it change a bad-input rule and documents.
+CI (``.ci/run`` with an empty HOME) passed on commit 76a90a5 in 4.3 minutes,
+and on f8f57ed, the commit that first recorded this run, in 4.1 minutes.
