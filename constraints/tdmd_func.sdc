@@ -1,7 +1,14 @@
 # tdmd constraints, mode func
 
 # clk_dmd
-create_clock -name clk_dmd -period 8.51 [get_ports clk_dmd]
+# The speed grade sets the period: 8.51 ns at 117.5 MHz, 7.407 ns at 135 MHz. Each sign-off level passes its
+# own as DMD_PERIOD, and the layout is closed at the faster one. Without it the standard grade stands.
+if {[info exists ::env(DMD_PERIOD)]} {
+    set dmd_period $::env(DMD_PERIOD)
+} else {
+    set dmd_period 8.51
+}
+create_clock -name clk_dmd -period $dmd_period [get_ports clk_dmd]
 
 # pclk
 create_clock -name pclk -period 20.0 [get_ports pclk]
@@ -61,7 +68,7 @@ set_max_delay 20.0 -to [get_ports scan_out*]
 # resets
 # rst_dmd_n is asynchronous and reaches only the first flop of its reset synchronizer, and the scan bypass, in func.
 # One clk_dmd period bounds the wire, and hold is meaningless for an input that has no clock.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_dmd_n]
+set_max_delay $dmd_period -ignore_clock_latency -from [get_ports rst_dmd_n]
 set_false_path -hold -from [get_ports rst_dmd_n]
 # presetn is asynchronous and reaches only the first flop of its reset synchronizer, and the scan bypass, in func.
 # One pclk period bounds the wire, and hold is meaningless for an input that has no clock.
@@ -71,7 +78,7 @@ set_false_path -hold -from [get_ports presetn]
 # clock crossings
 # Configuration crosses by a four-phase handshake, so the copies load a value that has been stable for several pclk cycles.
 # One clk_dmd period bounds the skew between the bits of a word, and hold is not a concern between unrelated clocks.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_dmd]
+set_max_delay $dmd_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_dmd]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_dmd]
 # Status crosses by a request and acknowledge snapshot or by two-flop synchronizers.
 # One pclk period bounds the skew between the bits of a word, and hold is not a concern between unrelated clocks.

@@ -1,0 +1,30 @@
+# tdmd A1 at 135 MHz: the same respin as tdmd_a1, with the functional clock and the bench's workload at 7.407 ns
+include = ["signoff/tdmd_135.limits.toml", "signoff/tdmd_common.toml"]
+name = "tdmd_a1_135"
+design = "design_135.json"
+
+# The copy sits two folders below the build folder, beside the respin's own synthesis and layout.
+[vars]
+synthesis = "../synth"
+layout = "../final"
+base = "../../final"
+
+[files]
+synth = "$synthesis/tdmd_synth.v"
+def = "$layout/tdmd.def"
+gds = "$layout/tdmd.gds"
+
+# A1 uses A0's spares only: no cell is added, moved or resized, and nothing below Metal1 changes.
+[frozen]
+start = "$base/tdmd.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "A1 is a metal-only respin of the signed-off A0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdmd_func.sdc"]
+vars = { DMD_PERIOD = "7.407" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdmd_shift.sdc"]
