@@ -1,8 +1,8 @@
 // Carrier estimator: amplitude, overlay offset, noise and lock of the four carriers.
 // We update A, N and lock while the symbol is in L3, so they change at the same
 // edge as the carrier's phase and a snapshot always sees one consistent state.
-// S follows a cycle later from the new A, still two cycles before the carrier's
-// next symbol can reach L2 and read it.
+// S follows a cycle later from the new A. The carrier's next symbol reads it in
+// L1, one cycle later still, into a register that L2 takes it from.
 
 module tdmd_estimator #(
     parameter int DEROT_WIDTH = 14
@@ -36,26 +36,34 @@ module tdmd_estimator #(
     logic                      lock [4];
 
     // Amplitude
-    logic [AMPLITUDE_BITS-1:0]      amplitude_now;
-    logic signed [AMPLITUDE_BITS:0] amplitude_step;
-    logic [AMPLITUDE_BITS-1:0]      amplitude_next;
+    // A first-order average, now + (in - now) / 64, taken as (63 now + in) / 64
+    // rounded down: one sum of three terms in place of a subtract and an add.
+    localparam int AMPLITUDE_SUM_BITS = AMPLITUDE_BITS + 7;
+
+    logic [AMPLITUDE_BITS-1:0]     amplitude_now;
+    logic [AMPLITUDE_SUM_BITS-1:0] amplitude_sum;
+    logic [AMPLITUDE_BITS-1:0]     amplitude_next;
 
     assign amplitude_now = amplitude[error_slot];
-    assign amplitude_step = $signed({1'b0, magnitude_sum, 8'd0}) - $signed({1'b0, amplitude_now});
-    assign amplitude_next = AMPLITUDE_BITS'(amplitude_now + AMPLITUDE_BITS'(amplitude_step >>> 6));
+    assign amplitude_sum = {1'b0, amplitude_now, 6'd0} - AMPLITUDE_SUM_BITS'(amplitude_now) + AMPLITUDE_SUM_BITS'({magnitude_sum, 8'd0});
+    assign amplitude_next = amplitude_sum[AMPLITUDE_BITS+5:6];
 
     // Noise
+    // The same average of 16 |error|, with |error| as (error ^ sign) + sign.
+    localparam int NOISE_SUM_BITS = NOISE_BITS + 7;
+
     logic                       error_negative;
-    logic [DEROT_WIDTH+1:0]     error_magnitude;
+    logic [DEROT_WIDTH+1:0]     error_flipped;
     logic [NOISE_BITS-1:0]      noise_now;
-    logic signed [NOISE_BITS:0] noise_step;
+    logic [NOISE_SUM_BITS-1:0]  noise_sum;
     logic [NOISE_BITS-1:0]      noise_next;
 
     assign error_negative = error[DEROT_WIDTH+1];
-    assign error_magnitude = error_negative ? (DEROT_WIDTH+2)'(-error) : error;
+    assign error_flipped = error ^ {(DEROT_WIDTH+2){error_negative}};
     assign noise_now = noise[error_slot];
-    assign noise_step = $signed({1'b0, error_magnitude, 4'd0}) - $signed({1'b0, noise_now});
-    assign noise_next = NOISE_BITS'(noise_now + NOISE_BITS'(noise_step >>> 6));
+    assign noise_sum = {1'b0, noise_now, 6'd0} - NOISE_SUM_BITS'(noise_now) + NOISE_SUM_BITS'({error_flipped, 4'd0})
+                     + NOISE_SUM_BITS'({error_negative, 4'd0});
+    assign noise_next = noise_sum[NOISE_BITS+5:6];
 
     // Lock
     logic [DEROT_WIDTH+1:0] level;

@@ -31,42 +31,74 @@ module tdmd_strip_loop #(
 );
 
     // Stage L2: decision and strip
-    logic                          sign_i;
-    logic                          sign_q;
-    logic signed [DEROT_WIDTH:0]   wide_i;
-    logic signed [DEROT_WIDTH:0]   wide_q;
-    logic [DEROT_WIDTH-1:0]        magnitude_i;
-    logic [DEROT_WIDTH-1:0]        magnitude_q;
-    logic signed [DEROT_WIDTH:0]   turned_q;
-    logic signed [DEROT_WIDTH:0]   turned_i;
-    logic [DEROT_WIDTH:0]          sum_next;
-    logic signed [DEROT_WIDTH:0]   imag_next;
+    // Each conditional negation is written as an inversion and a carry bit, so
+    // that every sum of L2 is one multi-operand add: synthesis then builds a
+    // carry-save tree and no incrementer stands in front of the adders.
+    localparam int WIDE = DEROT_WIDTH + 2;
+
+    logic            sign_i;
+    logic            sign_q;
+    logic            negate_i;
+    logic [WIDE-1:0] flipped_i;
+    logic [WIDE-1:0] flipped_q;
+    logic [WIDE-1:0] strip_q;
+    logic [WIDE-1:0] strip_i;
+    logic [WIDE-1:0] imag_wide;
+    logic [WIDE-1:0] sum_wide;
 
     assign sign_i = derotated_i[DEROT_WIDTH-1];
     assign sign_q = derotated_q[DEROT_WIDTH-1];
-    assign wide_i = (DEROT_WIDTH+1)'(derotated_i);
-    assign wide_q = (DEROT_WIDTH+1)'(derotated_q);
-    assign magnitude_i = sign_i ? DEROT_WIDTH'(-derotated_i) : derotated_i;
-    assign magnitude_q = sign_q ? DEROT_WIDTH'(-derotated_q) : derotated_q;
-    assign sum_next = magnitude_i + magnitude_q;
-    assign turned_q = sign_i ? -wide_q : wide_q;
-    assign turned_i = sign_q ? -wide_i : wide_i;
-    assign imag_next = turned_q - turned_i;
+    assign negate_i = ~sign_q;
+
+    // |i| + |q|, as (i ^ sign_i) + sign_i + (q ^ sign_q) + sign_q
+    assign flipped_i = WIDE'(derotated_i[DEROT_WIDTH-1:0] ^ {DEROT_WIDTH{sign_i}});
+    assign flipped_q = WIDE'(derotated_q[DEROT_WIDTH-1:0] ^ {DEROT_WIDTH{sign_q}});
+    assign sum_wide = flipped_i + flipped_q + WIDE'(sign_i) + WIDE'(sign_q);
+
+    // strip by the conjugate base decision: (sign_i ? -q : q) - (sign_q ? -i : i)
+    assign strip_q = WIDE'(derotated_q) ^ {WIDE{sign_i}};
+    assign strip_i = WIDE'(derotated_i) ^ {WIDE{negate_i}};
+    assign imag_wide = strip_q + strip_i + WIDE'(sign_i) + WIDE'(negate_i);
+
+    logic [DEROT_WIDTH:0]        sum_next;
+    logic signed [DEROT_WIDTH:0] imag_next;
+
+    assign sum_next = sum_wide[DEROT_WIDTH:0];
+    assign imag_next = imag_wide[DEROT_WIDTH:0];
 
     // Stage L2: phase error
     // We form zI - S and zI + S beside zI and let the overlay decision select,
     // which keeps L2 short. The error register needs that slack for the erasure
     // gate of the metal-only change, which goes on error_next as one AND per bit.
-    logic                          overlay_bit;
-    logic signed [DEROT_WIDTH+1:0] offset_wide;
-    logic signed [DEROT_WIDTH+1:0] error_minus;
-    logic signed [DEROT_WIDTH+1:0] error_plus;
-    logic signed [DEROT_WIDTH+1:0] error_next;
+    // Each of the two sums starts with a carry-save row written out by hand,
+    // and both are kept whole: left to itself, synthesis shares one carry
+    // network between them and puts the overlay decision in front of it.
+    logic            overlay_bit;
+    logic [WIDE-1:0] offset_wide;
+    logic [WIDE-1:0] offset_inverted;
+    logic [WIDE-1:0] plus_sum;
+    logic [WIDE-1:0] plus_carry;
+    logic [WIDE-1:0] minus_sum;
+    logic [WIDE-1:0] minus_carry;
+    (* keep *) logic [WIDE-1:0] error_minus;
+    (* keep *) logic [WIDE-1:0] error_plus;
+    logic [WIDE-1:0] error_next;
 
     assign overlay_bit = ~imag_next[DEROT_WIDTH];
-    assign offset_wide = $signed({1'b0, offset});
-    assign error_minus = turned_q - turned_i - offset_wide;
-    assign error_plus = turned_q - turned_i + offset_wide;
+    assign offset_wide = WIDE'(offset);
+    assign offset_inverted = ~offset_wide;
+
+    // zI + S: strip_q + strip_i + S + sign_i + negate_i
+    assign plus_sum = strip_q ^ strip_i ^ offset_wide;
+    assign plus_carry = {(strip_q[WIDE-2:0] & strip_i[WIDE-2:0]) | (strip_q[WIDE-2:0] & offset_wide[WIDE-2:0])
+                         | (strip_i[WIDE-2:0] & offset_wide[WIDE-2:0]), sign_i};
+    assign error_plus = plus_sum + plus_carry + WIDE'(negate_i);
+
+    // zI - S: strip_q + strip_i + ~S + sign_i + negate_i + 1, the last two as the two-bit {negate_i, sign_q}
+    assign minus_sum = strip_q ^ strip_i ^ offset_inverted;
+    assign minus_carry = {(strip_q[WIDE-2:0] & strip_i[WIDE-2:0]) | (strip_q[WIDE-2:0] & offset_inverted[WIDE-2:0])
+                          | (strip_i[WIDE-2:0] & offset_inverted[WIDE-2:0]), sign_i};
+    assign error_minus = minus_sum + minus_carry + WIDE'({negate_i, sign_q});
     assign error_next = overlay_bit ? error_minus : error_plus;
 
     // Error register
