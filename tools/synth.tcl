@@ -37,6 +37,7 @@ set parameters {}
 if {[llength $argv] > 2} { set parameters [list -parameter DEROT_WIDTH=[lindex $argv 2]] }
 read_rtl -top tdmd {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tdmd_func.sdc
+read_sdc constraints/tdmd_reserve.sdc
 
 # The RTL's own clock gates have a fixed enable in some places; keep them all.
 set_dont_touch [get_cells -hierarchical *u_cell*]
