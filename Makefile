@@ -10,6 +10,16 @@ include tb/bench.mk
 BUILD_DIR ?= build
 export BUILD_DIR
 
+# Both speed grades are signed off on one layout, which synthesis and the flow close at the faster grade's
+# clk_dmd period. Each sign-off level sets its own period in its configuration.
+DMD_PERIOD ?= 7.407
+export DMD_PERIOD
+
+# Synthesis builds for the standard grade's period, with A1's reserves, and timing repair in the layout takes the
+# paths that need it to 7.407 ns. Built for 7.407 ns throughout, the netlist took some 4,500 um2 more and the rows
+# went over 53% (run r19).
+SYNTH_PERIOD := 8.51
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
@@ -46,7 +56,7 @@ gds: $(FINAL_GDS)
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json
 	mkdir -p $(BUILD_DIR)/synth
 	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/synth/files.f
-	$(call run,$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(BUILD_DIR)/synth/files.f,$(BUILD_DIR)/synth/synth.log)
+	$(call run,DMD_PERIOD=$(SYNTH_PERIOD) $(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(BUILD_DIR)/synth/files.f,$(BUILD_DIR)/synth/synth.log)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call run,$(PNR) flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
@@ -54,7 +64,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_replace.tcl $(FLO
 $(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON)
 	$(call run,$(PNR) flow/pdn.tcl,$(BUILD_DIR)/pdn/pdn.log)
 
-$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
+$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/sram_ties.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
 	$(call run,$(PNR) flow/place.tcl,$(BUILD_DIR)/place/place.log)
 
 $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
@@ -310,7 +320,7 @@ A1_PATCHED := $(A1_SRC)/.patched
 A1_ERASURE_DIR := $(A1_DIR)/erasure
 A1_ERASURE_SRC := $(A1_ERASURE_DIR)/src
 A1_ERASURE_PATCHED := $(A1_ERASURE_SRC)/.patched
-A1_TREE := $(RTL_FILES) design.json Makefile $(wildcard model/*.py model/*.mk tb/* signoff/*.toml constraints/*.sdc tools/*)
+A1_TREE := $(RTL_FILES) design.json design_135.json Makefile $(wildcard model/*.py model/*.mk tb/* tests/*.sv signoff/*.toml constraints/*.sdc tools/*)
 A1_SYNTH := $(A1_DIR)/synth/tdmd_synth.v
 A1_DB := $(A1_DIR)/tdmd.odb
 A1_ERASURE_NETLIST := $(A1_DIR)/tdmd_erasure.v

@@ -2,6 +2,9 @@
 
 source flow/settings.tcl
 
+# Set once the reserves' constraints are read, which shorten the reserve paths in every report.
+set reserve_loaded 0
+
 # Commands and options of a particular tool come from the hook file that tools/ names; without one, none run.
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
 
@@ -27,6 +30,10 @@ proc load_stage_scenes {stage {tree_built 0}} {
     read_db $::build_dir/$stage/$::top.odb
     foreach {mode sdc} $::mode_sdcs {
         read_sdc -mode $mode $sdc
+        if {$mode eq "func"} {
+            read_sdc -mode $mode $::reserve_sdc
+            set ::reserve_loaded 1
+        }
         if {$tree_built} {
             set_mode $mode
             set_propagated_clock [all_clocks]
@@ -47,6 +54,7 @@ proc reread_constraints {} {
     foreach {mode sdc} $::mode_sdcs {
         set_mode $mode
         read_sdc $sdc
+        if {$mode eq "func"} { read_sdc $::reserve_sdc }
         set_propagated_clock [all_clocks]
     }
     set_mode [lindex $::mode_sdcs 0]
@@ -73,6 +81,8 @@ proc load_stage {stage} {
     read_libraries
     read_db $::build_dir/$stage/$::top.odb
     read_sdc $::func_sdc
+    read_sdc $::reserve_sdc
+    set ::reserve_loaded 1
     source $::platform_dir/setRC.tcl
     set_thread_count $::threads
 }

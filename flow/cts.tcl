@@ -40,10 +40,14 @@ foreach inst [$block getInsts] {
 close $gate_report
 detailed_placement
 
+# SRAM clock pins
+# The SRAMs take an early clock of their own (below), so their clock pins stay out of the tree builder's sinks.
+set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
+foreach sram $srams { [$sram findITerm A_CLK] disconnect }
+
 # trees
-# The SRAM clock pins are sinks of the clk_dmd tree, balanced by their own insertion delay against the registers.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    {*}[hook cts_options]
+    -root_buf $cts_root_buffer {*}[hook cts_options]
 
 # A clock with few registers can be left without a buffer; sign-off wants a tree on every clock.
 foreach clock {clk_dmd pclk} {
@@ -59,6 +63,111 @@ detailed_placement
 
 # port budgets now follow the tree
 reread_constraints
+estimate_parasitics -placement
+
+# early SRAM clock
+# The read path from an SRAM to the register beside it is longer than the period at the slow corner, while the
+# SRAM inputs have several ns to spare. Each datapath's four SRAMs therefore take their clock through a buffer
+# of their own from a net higher in the tree than the registers' leaves. We walk up the branch of the register
+# nearest the group, from its leaf towards the port, and take the first net that clocks the SRAMs at least the
+# planned offset ahead of the registers' mean arrival at the slow corner.
+set registers [lmap pin [all_registers -clock [get_clocks clk_dmd] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set pin
+}]
+set register_arrivals [lmap pin $registers { clock_pin_latency $pin func_slow clk_dmd }]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    list $x $y
+}
+
+# Nets from a register's clock pin up to the port, through buffers alone; empty where a gate stands on the way.
+proc clock_branch {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set drivers [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+        if {![llength $drivers]} break
+        set inst [[lindex $drivers 0] getInst]
+        set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} { return {} }
+        set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $nets
+}
+
+set sram_report [open $dir/sram_clock.rpt w]
+puts $sram_report [format "registers' mean arrival at the slow corner %.3f ns, planned SRAM offset %.3f ns" $register_mean $sram_clock_offset]
+puts $sram_report [format "%-16s %-34s %-14s %7s %10s %9s" group tap buffer loads arrival_ns offset_ns]
+foreach datapath {0 1} {
+    set group {}
+    foreach sram $srams {
+        if {![regexp {^u_sram(\d+)\.} [$sram getName] -> index]} { error "SRAM [$sram getName] is not named u_sramN" }
+        if {$index / 4 == $datapath} { lappend group $sram }
+    }
+    if {[llength $group] != 4} { error "SRAM group of datapath $datapath has [llength $group] SRAMs" }
+
+    # buffer at the centre of the group's clock pins
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sram $group {
+        lassign [pin_location [$sram findITerm A_CLK]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {round($sum_x / 4)}]
+    set centre_y [expr {round($sum_y / 4)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffer_cells 0]] sram_clock_buffer_$datapath]
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$datapath]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach sram $group { [$sram findITerm A_CLK] connect $net }
+    set buffer_input [$buffer findITerm A]
+
+    # taps, from the nearest register's leaf upwards
+    set nearest {}
+    foreach pin $registers {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [pin_location $iterm] x y
+        lappend nearest [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $iterm]
+    }
+    set branch {}
+    foreach entry [lsort -real -index 0 $nearest] {
+        set branch [clock_branch [lindex $entry 1]]
+        if {[llength $branch]} break
+    }
+    if {![llength $branch]} { error "no register near SRAM group $datapath is clocked through buffers alone" }
+    # On each tap the weaker buffer goes first, so the first pair that reaches the offset exceeds it least.
+    set chosen ""
+    foreach tap $branch {
+        set loads [llength [lmap term [$tap getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
+        if {$loads >= $cts_cluster_size} continue
+        $buffer_input connect $tap
+        foreach cell $sram_clock_buffer_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set arrival [tcl::mathfunc::max {*}[lmap sram $group { clock_pin_latency [get_pins [$sram getName]/A_CLK] func_slow clk_dmd }]]
+            set offset [expr {$register_mean - $arrival}]
+            puts $sram_report [format "%-16s %-34s %-14s %7d %10.3f %9.3f" datapath$datapath [$tap getName] $cell [expr {$loads + 1}] $arrival $offset]
+            set chosen [list [$tap getName] $cell]
+            if {$offset >= $sram_clock_offset} break
+        }
+        if {$offset >= $sram_clock_offset} break
+        $buffer_input disconnect
+    }
+    if {$chosen eq ""} { error "no tap with a free load on the branch of SRAM group $datapath" }
+    if {[$buffer_input getNet] eq "NULL"} { $buffer_input connect [$block findNet [lindex $chosen 0]] }
+    puts $sram_report "datapath$datapath takes [join $chosen {, }]"
+}
+close $sram_report
+detailed_placement
 estimate_parasitics -placement
 report_scene_slack $dir/slack_before_repair.rpt
 report_a1_reserve $dir/a1_reserve_before_repair.rpt

@@ -25,6 +25,7 @@ global_connect
 # buffer trees for the resets, then timing-driven placement from there
 estimate_parasitics -placement
 repair_design {*}[hook repair_design_options]
+source flow/sram_ties.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # reset trees

@@ -27,8 +27,10 @@ proc report_a1_reserve {file} {
     foreach {label side cells least} $targets {
         set worst 1e9
         set end ""
+        # Where the reserves' constraints are loaded, a path's slack is counted from its reserve.
+        set shift [expr {$::reserve_loaded ? $least : 0.0}]
         foreach path [find_timing_paths -path_delay max $side $cells -scenes func_slow -group_path_count 1] {
-            set slack [to_ns [$path slack]]
+            set slack [expr {[to_ns [$path slack]] + $shift}]
             if {$slack < $worst} { set worst $slack; set end [get_full_name [$path pin]] }
         }
         set verdict [expr {$worst >= $least ? "PASS" : "FAIL"}]

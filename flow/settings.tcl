@@ -21,6 +21,8 @@ set fast_libs [list \
     $pdk_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set func_sdc constraints/tdmd_func.sdc
 set mode_sdcs [list func $func_sdc shift constraints/tdmd_shift.sdc]
+# A1's reserves, which synthesis and repair build for and sign-off leaves out
+set reserve_sdc constraints/tdmd_reserve.sdc
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_* sg13g2_sdfbbp_* sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_* sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
@@ -147,6 +149,16 @@ set cts_cluster_size 8
 set cts_buffer_distance 500.0
 set cts_max_skew 0.15
 set cts_tiny_buffer sg13g2_buf_4
+# The tree builder's own pick for the root, a two-fold buffer, put 0.15 ns on every register's clock.
+set cts_root_buffer sg13g2_buf_8
+
+# clock trees: early SRAM clock
+# At 7.407 ns the read path from an SRAM to the register beside it is 0.24 ns short at the slow corner (run r18).
+# With 5% OCV on each side of the SRAMs' own branch and a margin, their clock leads the registers' mean arrival
+# by at least 0.4 ns there. A buffer drives each datapath's four clock pins, the weakest of these that reaches
+# the offset from its tap.
+set sram_clock_offset 0.40
+set sram_clock_buffer_cells {sg13g2_buf_8 sg13g2_buf_16}
 set clock_gate_cell sg13g2_slgcp_1
 
 # repair after the tree

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds each clock's mean arrival at every corner to the reference release's, and clock nets to the fanout limit."""
+"""Holds each clock's mean arrival at every corner to the reference release's, clock nets to the fanout limit, and the
+SRAM clock pins to their planned lead over the registers."""
 
 import argparse
 import sys
@@ -11,12 +12,16 @@ COUNTS = ("registers", "sram_clock_pins", "other_loads", "buffers", "inverters",
 TIMES = ("mean_arrival_ns", "insertion_min_ns", "insertion_max_ns", "skew_ns")
 NAMES = ("max_fanout_net",)
 FIGURES = COUNTS + TIMES + NAMES
+SRAM_FIGURES = ("sram_offset_min_ns", "sram_offset_max_ns")
 
 # The specification's bound on how far a clock's mean arrival may move from the reference release's, since the
 # chip's tree and port budgets rest on it.
 LATENCY_LIMIT_NS = 0.1
 # IHP's Liberty sets a default fanout limit of 8, and sign-off holds clock nets to it too.
 FANOUT_LIMIT = 8
+# The specification's lead of every SRAM clock pin over the registers' mean clk_dmd arrival, by corner, in ns
+# (Clocking, early SRAM clock).
+SRAM_OFFSET_NS = {"slow": (0.35, 0.60), "typ": (0.20, 0.40), "fast": (0.12, 0.30)}
 
 
 class Check:
@@ -35,7 +40,7 @@ class Check:
 def parse_value(figure, text):
     if figure in COUNTS:
         return int(text)
-    if figure in TIMES:
+    if figure in TIMES + SRAM_FIGURES:
         return float(text)
     return text
 
@@ -55,7 +60,7 @@ def read_figures(path, check, figures):
         fields = text.split()
         try:
             clock, corner, figure, value = fields
-            if clock not in CLOCKS or corner not in CORNERS or figure not in FIGURES:
+            if clock not in CLOCKS or corner not in CORNERS or figure not in FIGURES + SRAM_FIGURES:
                 raise ValueError
             value = parse_value(figure, value)
         except ValueError:
@@ -111,6 +116,18 @@ def main():
             net = current.get((clock, corner, "max_fanout_net"), "unnamed net")
             check.result(current[key] <= FANOUT_LIMIT, f"{clock} {corner} fanout",
                          f"largest {current[key]} on {net}, at most {FANOUT_LIMIT}")
+
+    # SRAM clock pins against the planned lead
+    for corner in CORNERS:
+        low, high = SRAM_OFFSET_NS[corner]
+        keys = [("clk_dmd", corner, figure) for figure in SRAM_FIGURES]
+        if any(key not in current for key in keys):
+            check.result(False, f"clk_dmd {corner} SRAM lead", "no figure")
+            continue
+        least, most = (current[key] for key in keys)
+        check.result(low <= least and most <= high, f"clk_dmd {corner} SRAM lead",
+                     f"{least:.3f} to {most:.3f} ns over {current[('clk_dmd', corner, 'sram_clock_pins')]} pins, "
+                     f"within {low:.2f} to {high:.2f} ns")
 
     # before and after, not judged
     print()

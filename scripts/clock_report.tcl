@@ -174,6 +174,21 @@ foreach clock $clocks {
         insertion_min_ns [format %.3f $earliest] \
         insertion_max_ns [format %.3f $latest] \
         skew_ns [format %.3f [expr {$latest - $earliest}]]]
+    # SRAM clock pins, which lead the registers by a planned offset
+    set offsets {}
+    foreach pin [get_pins -quiet */A_CLK] {
+        if {![is_macro [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[lmap item [get_property $pin clocks] { get_name $item }] ne [list $clock]} continue
+        lassign [rise_arrival $clock $pin] early late
+        set offset [expr {$average - ($early + $late) / 2.0}]
+        lappend offsets $offset
+        lappend notes [format "%s: %s leads the registers' mean arrival by %.3f ns" $clock [get_full_name $pin] $offset]
+    }
+    if {[llength $offsets] != $sram_pins} { error "$clock: $sram_pins SRAM clock pins on the tree, [llength $offsets] timed" }
+    if {[llength $offsets]} {
+        lappend figures sram_offset_min_ns [format %.3f [tcl::mathfunc::min {*}$offsets]] \
+            sram_offset_max_ns [format %.3f [tcl::mathfunc::max {*}$offsets]]
+    }
     foreach {figure value} $figures { lappend lines "$clock $corner $figure $value" }
     set gate_text [join [lmap {master count} $gate_masters { format "%d %s" $count $master }] ", "]
     lappend notes "$clock: clock gates [expr {$gate_text eq "" ? "none" : $gate_text}]"
@@ -196,7 +211,8 @@ set header [list \
     "insertion_min_ns and insertion_max_ns are the same arrival at the earliest and the latest register, and skew_ns is their difference" \
     "levels count the buffers, inverters and clock gates from the port to a register" \
     "max_fanout is the most loads on one clock net (the port's or a stage's output), antenna diodes aside" \
-    "other_loads are inputs on the clock nets that are neither registers, SRAMs nor tree stages"]
+    "other_loads are inputs on the clock nets that are neither registers, SRAMs nor tree stages" \
+    "sram_offset_min_ns and sram_offset_max_ns are the least and the most by which an SRAM clock pin leads the registers' mean arrival"]
 set report [open $report_file.part w]
 foreach line [concat $header $notes] { puts $report "# $line" }
 foreach line $lines { puts $report $line }
