@@ -141,9 +141,11 @@ equiv: $(PLACE_DB)
 	$(call run,$(EQUIV) $(BUILD_DIR)/place/tdmd.v $(BUILD_DIR)/synth/stages,$(BUILD_DIR)/place/equiv.log)
 	tail -1 $(BUILD_DIR)/place/equiv.log
 
-# constraints of every mode on the placed design, before routing
+# constraints of every mode on the placed design, before routing, at both grades
 early: $(PLACE_DB)
-	signoff run signoff/tdmd.toml --early $(BUILD_DIR)/place/tdmd.def
+	for level in $(A0_LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(BUILD_DIR)/place/tdmd.def --out $(BUILD_DIR)/signoff/$$level.early || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Power by kind, unit and register group (run r13: release 1.0 and the rates of its load conditions)
@@ -277,17 +279,22 @@ check-targets-bad:
 	grep -E '^FAIL +spare flops on free clock leaves .*spare_holding_lock.*sg13g2_slgcp_1' $(CHECKS_DIR)/check_targets_bad/gated.log
 
 # sign-off
-# A whole run takes tens of minutes and most of the machine, so runs queue on a lock, one at a time. The quick
-# run judges slack and electrical limits alone, in a few minutes, between layouts.
+# The quick run judges slack and electrical limits alone, at the fast grade, in a few minutes, between layouts.
 # The project's own checks run first; sign-off runs whatever they give, and either failing fails the target.
 # No recipe line that runs sign-off may call make, because make -n runs such lines.
-SIGNOFF_LOCK := $(BUILD_DIR)/signoff/.lock
+
+# Both grades are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the same way. Each
+# grade's two runs take a few tens of minutes and a share of the machine, and they run side by side.
+A0_LEVELS := tdmd tdmd_135
+A1_LEVELS := tdmd_a1 tdmd_a1_135
 
 signoff: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
-	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/tdmd > $(BUILD_DIR)/signoff/tdmd.log 2>&1; \
-	    status=$$?; tail -3 $(BUILD_DIR)/signoff/tdmd.log; exit $$status
+	for level in $(A0_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$$level > $(BUILD_DIR)/signoff/$$level.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    for level in $(A0_LEVELS); do tail -1 $(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 	$(MAKE) a1-reserve
 	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
 	$(MAKE) a1-own-checks
@@ -300,7 +307,7 @@ a1-reserve:
 
 signoff-quick: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff
-	flock $(SIGNOFF_LOCK) signoff run signoff/tdmd.toml --only slack,electrical --out $(BUILD_DIR)/signoff/quick > $(BUILD_DIR)/signoff/quick.log 2>&1; \
+	signoff run signoff/tdmd_135.toml --only slack,electrical --out $(BUILD_DIR)/signoff/quick > $(BUILD_DIR)/signoff/quick.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD_DIR)/signoff/quick.log; exit $$status
 
 # ---------------------------------------------------------------------------
@@ -328,7 +335,7 @@ A1_GDS := $(A1_DIR)/final/tdmd.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-.PHONY: a1 a1-src a1-equiv a1-equiv-bad a1-equiv-erasure a1-equiv-erasure-bad a1-xor a1-xor-bad a1-own-checks \
+.PHONY: a1 a1-src a1-early a1-equiv a1-equiv-bad a1-equiv-erasure a1-equiv-erasure-bad a1-xor a1-xor-bad a1-own-checks \
     a1-signoff a1-handoff
 
 a1: $(A1_GDS)
@@ -411,10 +418,18 @@ a1-handoff: $(A1_GDS)
 a1-own-checks: a1-xor a1-equiv-erasure a1-equiv
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
+# A1's constraints on its synthesized netlist, since CI places no respin
+a1-early: $(A1_SYNTH) $(A1_PATCHED)
+	cd $(A1_SRC) && for level in $(A1_LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(CURDIR)/$(A1_SYNTH) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level.early || exit 1; \
+	done
+
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff
-	cd $(A1_SRC) && flock $(CURDIR)/$(SIGNOFF_LOCK) signoff run signoff/tdmd_a1.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1 \
-	    > $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log 2>&1; status=$$?; tail -3 $(CURDIR)/$(BUILD_DIR)/signoff/tdmd_a1.log; exit $$status
+	cd $(A1_SRC) && for level in $(A1_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level > $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    for level in $(A1_LEVELS); do tail -1 $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off package for the chip: layout, abstract, timing views, netlist, parasitics and constraints
@@ -429,7 +444,9 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(corner).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+# The functional constraints go once for each grade, with its period written in; A1's reserves stay at home.
+HANDOFF_SDCS := tdmd_common.sdc tdmd_shift.sdc tdmd_func_117mhz.sdc tdmd_func_135mhz.sdc
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS))
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -480,6 +497,16 @@ $(HANDOFF_DIR)/tdmd.odb: $(HANDOFF_DB)
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+grade_sdc = sed -e '/^if {\[info exists ::env(DMD_PERIOD)\]} {$$/,/^}$$/c\set dmd_period $(1)' $(2) > $(3) && grep -q '^set dmd_period $(1)$$' $(3)
+
+$(HANDOFF_DIR)/tdmd_func_117mhz.sdc: constraints/tdmd_func.sdc
+	mkdir -p $(HANDOFF_DIR)
+	$(call grade_sdc,8.51,$<,$@)
+
+$(HANDOFF_DIR)/tdmd_func_135mhz.sdc: constraints/tdmd_func.sdc
+	mkdir -p $(HANDOFF_DIR)
+	$(call grade_sdc,7.407,$<,$@)
 
 $(HANDOFF_SPEF_slow): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
 	mkdir -p $(HANDOFF_DIR)

@@ -7,3 +7,4 @@ make synth floorplan pdn place
 make check-placed check-placed-bad
 make equiv
 make early
+make a1-early

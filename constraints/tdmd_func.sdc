@@ -1,9 +1,9 @@
 # tdmd constraints, mode func
 
 # clk_dmd
-# The speed grade sets the period: 8.51 ns at 117.5 MHz, 7.407 ns at 135 MHz. Each sign-off level passes its
-# own as DMD_PERIOD, and the layout is closed at the faster one. Without it the standard grade stands.
+# The speed grade sets the period: 8.51 ns at 117.5 MHz, 7.407 ns at 135 MHz.
 if {[info exists ::env(DMD_PERIOD)]} {
+    # Each sign-off level passes its grade's period, and the layout is closed at the faster one.
     set dmd_period $::env(DMD_PERIOD)
 } else {
     set dmd_period 8.51

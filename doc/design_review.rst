@@ -238,3 +238,81 @@ findings.
      - ``make clock-latency`` against release 1.0's figures: the first
        gated tree moved +0.32 ns at the slow corner (run r14), the tree of
        run r15 moves -0.031 ns
+
+Speed grade of 135 MHz
+======================
+
+The plan for the fast grade of release 1.2 had the same kind of reading
+before the RTL changed. Rows S1 to S5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - S1
+     - Release 1.1's read path has +0.864 ns at 8.51 ns, so -0.239 ns at
+       7.407 ns. The plan's 0.25 ns of room left out the 2:1 bank select and
+       most of the scan flop's setup, and an offset sized from it fails all
+       eight read registers.
+     - serious
+     - The early SRAM clock is sized from the measured path: 0.24 ns, 5% of
+       derating on each side of the SRAMs' branch and a margin, a lead of
+       0.35 to 0.60 ns at the slow corner, with a window at each corner.
+       Every SRAM input is timed by sign-off against the period less the
+       lead.
+     - run r18 (the read path by group at 7.407 ns), the clock report's lead
+       of every SRAM pin at three corners (``make clock-latency``), and
+       sign-off's timing of the SRAM inputs and read registers at every
+       corner (run r20)
+   * - S2
+     - A fast level that includes the standard limits keeps 26.5 mW and
+       binds nothing at 7.407 ns, and its bench takes ``+period_ns=8.51``
+       from the design file, so the power check's workload misses the SDC's
+       period.
+     - serious
+     - Both fast levels include the locked ``tdmd_135.limits.toml`` alone
+       and read ``design_135.json``, whose bench runs at 7.407 ns. The
+       functional SDC takes the period and the bounds that follow it from
+       ``DMD_PERIOD``.
+     - ``signoff run`` of ``tdmd_135`` and ``tdmd_a1_135``, with the power
+       check at 7.407 ns (runs r20 and r21)
+   * - S3
+     - Moving the offset add or the overlay select into L3 leaves part of
+       the error in the error register, which A1's AND zeroes while an
+       erased symbol still steps the PI filter. Registering pre-negated
+       values removes the bits that the erasure compare reads.
+     - serious
+     - The derotated register keeps the full-width I and Q and the error
+       register the complete error. The time comes from inside L2:
+       conditional negations as carry bits and a carry-save row for each of
+       zI - S and zI + S, both built whole. Both A1 patch sets were made
+       again on the new RTL.
+     - the A1 step proofs and the A1 trial on the new layout, and
+       ``make a1-reserve`` at 7.407 ns (runs r19 and r21)
+   * - S4
+     - Release 1.1 has 456,654 um2 of cells at 52.6% of the rows, so 53%
+       leaves about 3,500 um2, and faster logic with repair of every path
+       that loses 1.103 ns will not fit.
+     - serious
+     - The outline and the 53% stay. Synthesis builds for 8.51 ns and
+       repair takes the paths that need it; the early SRAM clock frees the
+       SRAM inputs' hold buffers; the constant SRAM pins share one tie cell
+       for eight pins, where repair gave each its own (891 cells, 0.7% of
+       the rows).
+     - the trials of run r19 (rows 53.4% with synthesis at 7.407 ns, 52.6%
+       at the end) and the project's utilization figure at sign-off (run
+       r20)
+   * - S5
+     - Release 1.1 moved the slow mean arrival by -0.031 ns (``clk_dmd``);
+       within 0.1 ns of 1.1, ``clk_dmd`` could land 0.131 ns from release
+       1.0's 1.248 ns, which the chip balanced against.
+     - serious
+     - Release 1.0's figures stay the reference of ``make clock-latency``.
+       The tree's root is an ``sg13g2_buf_8``, which took back the 0.15 ns
+       that the tree builder's own root put on every register.
+     - ``make clock-latency`` on the new layout (runs r19 and r20)

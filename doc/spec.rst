@@ -164,6 +164,13 @@ the sign bits of yI and yQ::
 S is the carrier's amplitude-scaled overlay offset, kept by the estimator. The
 register that holds e is the *error register*, the loop's error bus.
 
+At 7.407 ns L2 has about 5.2 ns of logic once A1's reserve of 0.6 ns is kept
+(see *Speed grades*). Each conditional negation is therefore an inversion and
+a carry bit (``-x = ~x + 1``), so that zR, zI and both candidate errors are
+single sums with no incrementer in front of them. zI - S and zI + S each start
+with a carry-save row of their three words, and both sums are built whole
+beside zI, so that o only selects between finished results.
+
 Stage L3: PI filter
 -------------------
 
@@ -194,7 +201,9 @@ updates them from its zR and e::
     lvl = N' >> 4
     lock' = (lvl < lock_on) ? 1 : (lvl > lock_off) ? 0 : lock
 
-The next symbol of the carrier uses S' in L2. offset_gain is 256 times the
+The RTL forms A' as ``(63 A + (zR << 8)) >> 6`` and N' as
+``(63 N + (|e| << 4)) >> 6``, which are the same integers as the lines above
+and need one carry chain each. The next symbol of the carrier uses S' in L2. offset_gain is 256 times the
 tangent of the overlay's phase offset (106 for 22.5 degrees). The overlay lock
 summary of a datapath is the AND of its four carriers' lock bits.
 
@@ -325,8 +334,8 @@ Clocks, resets and modes
 =========== ======== ======================== ==================================
 clock       port     period                   domain
 =========== ======== ======================== ==================================
-``clk_dmd`` clk_dmd  8.51 ns                  datapaths, SRAMs, configuration
-                                              copies
+``clk_dmd`` clk_dmd  8.51 ns, or 7.407 ns at   datapaths, SRAMs, configuration
+                     the fast grade           copies
 ``pclk``    pclk     20 ns, asynchronous      APB registers
 =========== ======== ======================== ==================================
 
@@ -564,16 +573,53 @@ Clock trees
 
 The ``clk_dmd`` pin sits on the notch's inner vertical edge just above the
 inner corner, where both datapaths' loops meet, so the tree's root is central
-to its heaviest loads. The SRAM clock pins are balanced against the registers
-that take their read data. IHP's Liberty limits every net, clock nets too, to
+to its heaviest loads. The root is an ``sg13g2_buf_8``; the tree builder's own
+choice of a two-fold buffer there put 0.15 ns on every register's clock. IHP's Liberty limits every net, clock nets too, to
 a fanout of 8, so the leaf clusters hold at most eight sinks. ``pclk`` comes in
 on the left edge beside the APB pins and clocks only control.
 
-The skew of each tree is held to 0.20 ns at the slow corner. That figure is
-what the stage budget leaves for clock variation: of the 8.51 ns period,
-0.26 ns of uncertainty, about 0.42 ns of clock to output, 0.37 ns of
-scan-flop setup and 0.37 ns of derating leave 7.1 ns, of which the logic of a
-stage takes 6.9 ns.
+The skew of each tree is held to 0.20 ns at the slow corner, over the
+registers. That figure is what the stage budget leaves for clock variation:
+of the 7.407 ns period of the fast grade, 0.26 ns of uncertainty, about
+0.42 ns of clock to output, 0.37 ns of scan-flop setup and 0.32 ns of
+derating leave 6.0 ns, of which the logic of a stage takes 5.8 ns.
+
+Early SRAM clock
+----------------
+
+An SRAM read takes 6.45 ns from the clock to the data out at the slow corner,
+6.77 ns with derating, and the 2:1 bank select and the read register's setup
+follow it. At 7.407 ns that path misses by 0.24 ns with the SRAMs clocked with
+the registers (run r18). The SRAM inputs have more than 4 ns to spare, so the
+SRAMs take their clock early. Each datapath's four SRAM clock pins hang on a
+buffer of their own (``sg13g2_buf_8``, or ``sg13g2_buf_16`` where that reaches
+the offset from a lower tap), which is fed from a net higher in the tree than
+the registers' leaves. The clock tree stage walks up the branch of the
+register nearest the group and takes the first net from which the SRAMs lead
+the registers' mean arrival by the planned offset. The SRAM pins are left out
+of the tree builder's sinks, and the tap must keep the fanout limit of 8.
+
+The offset is sized from the measured path: the 0.24 ns, 5% of derating on
+each side of the SRAMs' own branch (about 0.09 ns for the 0.9 ns from the
+tap) and a margin, 0.40 ns at the slow corner. The other corners scale with
+the tree's delay, which at release 1.0 was 0.62 and 0.41 times the slow one.
+Every SRAM clock pin must lead the registers' mean arrival by:
+
+========== ================= =====================================
+corner     lead              holds what
+========== ================= =====================================
+slow       0.35 to 0.60 ns   the read path at 7.407 ns
+typical    0.20 to 0.40 ns   the same, scaled
+fast       0.12 to 0.30 ns   the SRAM inputs' hold, scaled
+========== ================= =====================================
+
+``make clock-latency`` reads each SRAM pin's lead at every corner from the
+clock report and holds it to this table. Every SRAM input is timed by
+sign-off against the period less the lead, at every corner (``A_MEN`` and
+``A_WEN`` need 0.31 to 0.97 ns of setup, the address less). The lead also
+adds to the SRAM inputs' hold, so the hold buffers that release 1.1 put in
+front of them (about 170) are gone. The skew bound above counts the registers
+alone.
 
 The trees run through the clock gates. Before the trees are built, each gate
 moves to the centre of the registers that it clocks, so that the branch below
@@ -622,6 +668,34 @@ five buffers deep. Recovery and removal then have several nanoseconds to
 spare, and the tree's spread matters only against the domain's single release
 edge.
 
+Speed grades
+============
+
+The block is sold at two grades of ``clk_dmd`` from one layout: 117.5 MHz
+(8.51 ns), the standard grade, and 135 MHz (7.407 ns), the fast grade.
+Everything else is the same at both, ``pclk``, scan shift, the port budgets
+and the workload included. Sign-off judges four levels on the same GDS and
+netlist:
+
+=============== ====== ========= ================ =================================
+level           design period    power at the     configuration
+                                 workload
+=============== ====== ========= ================ =================================
+``tdmd``        A0     8.51 ns   at most 26.5 mW  ``signoff/tdmd.toml``
+``tdmd_135``    A0     7.407 ns  at most 30.4 mW  ``signoff/tdmd_135.toml``
+``tdmd_a1``     A1     8.51 ns   at most 26.5 mW  ``signoff/tdmd_a1.toml``
+``tdmd_a1_135`` A1     7.407 ns  at most 30.4 mW  ``signoff/tdmd_a1_135.toml``
+=============== ====== ========= ================ =================================
+
+The functional SDC takes the period from ``DMD_PERIOD``, which each level's
+configuration sets, and so do its bounds that follow the period (the reset
+input's and the ``pclk`` to ``clk_dmd`` crossing's maximum delays). The fast
+levels read ``design_135.json``, whose bench runs at 7.407 ns, so that the
+power check sees the workload at the SDC's period. The layout is closed at
+7.407 ns. Synthesis builds for 8.51 ns with A1's reserves, and timing repair
+takes the paths that need it to 7.407 ns: built for 7.407 ns throughout, the
+netlist took about 4,500 um2 more cells (run r19).
+
 Late changes and spares
 =======================
 
@@ -632,7 +706,12 @@ provides for both.
   per error bit, with the two magnitude compares beside L2, so it needs no
   flip-flop. A0 keeps 0.6 ns of setup slack at sign-off on paths into the
   error register and 0.3 ns on paths out of the derotated register, whose
-  outputs the compares will load.
+  outputs the compares will load, at both speed grades. Synthesis and timing
+  repair read these reserves as maximum delays of the period less the reserve
+  (``constraints/tdmd_reserve.sdc``), so that they build the paths for them.
+  Sign-off reads only the functional and shift constraints and times the
+  paths at the full period, and ``make a1-reserve`` reads the reserves from
+  its extraction at 7.407 ns.
 * Spare cells make up 2% of the standard-cell area, gates and scan flops, on a
   grid so that every flip-flop has a spare flop within 150 um. Beside each
   loop stand 58 spare gates by the derotated registers (16 NOR2, 12 NAND2,

@@ -2,8 +2,10 @@
 
 source flow/settings.tcl
 
-# Set once the reserves' constraints are read, which shorten the reserve paths in every report.
+# Set once the reserves' constraints are read, which shorten the reserve paths in every report. A1, which
+# spends the reserves, sets with_reserves to 0 before it loads its stage.
 set reserve_loaded 0
+if {![info exists with_reserves]} { set with_reserves 1 }
 
 # Commands and options of a particular tool come from the hook file that tools/ names; without one, none run.
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
@@ -30,7 +32,7 @@ proc load_stage_scenes {stage {tree_built 0}} {
     read_db $::build_dir/$stage/$::top.odb
     foreach {mode sdc} $::mode_sdcs {
         read_sdc -mode $mode $sdc
-        if {$mode eq "func"} {
+        if {$mode eq "func" && $::with_reserves} {
             read_sdc -mode $mode $::reserve_sdc
             set ::reserve_loaded 1
         }
@@ -54,7 +56,7 @@ proc reread_constraints {} {
     foreach {mode sdc} $::mode_sdcs {
         set_mode $mode
         read_sdc $sdc
-        if {$mode eq "func"} { read_sdc $::reserve_sdc }
+        if {$mode eq "func" && $::reserve_loaded} { read_sdc $::reserve_sdc }
         set_propagated_clock [all_clocks]
     }
     set_mode [lindex $::mode_sdcs 0]

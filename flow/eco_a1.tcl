@@ -4,6 +4,7 @@
 # registers that it serves, its inputs come off the spare ties, and only the nets whose pins changed are routed
 # again.
 
+set with_reserves 0
 source flow/common.tcl
 source flow/reports.tcl
 load_stage_scenes route 1
