@@ -291,9 +291,10 @@ A1_LEVELS := tdmd_a1 tdmd_a1_135
 signoff: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
-	for level in $(A0_LEVELS); do \
+	pids=; for level in $(A0_LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$$level > $(BUILD_DIR)/signoff/$$level.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	    for level in $(A0_LEVELS); do tail -1 $(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 	$(MAKE) a1-reserve
 	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
@@ -426,9 +427,10 @@ a1-early: $(A1_SYNTH) $(A1_PATCHED)
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff
-	cd $(A1_SRC) && for level in $(A1_LEVELS); do \
+	cd $(A1_SRC) && pids=; for level in $(A1_LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level > $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	    for level in $(A1_LEVELS); do tail -1 $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 
 # ---------------------------------------------------------------------------

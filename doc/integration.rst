@@ -39,7 +39,10 @@ file                                contents                                    
                                     typical 1.20 V 25 C
 ``tdmd_fast.lib``                   timing view at fast 1.32 V -40 C, SRAM fast  ``make handoff``, on ``tdmd_rcmin.spef``
                                     1.32 V -55 C
-``tdmd_func.sdc``                   func constraints                             the constraints, a copy
+``tdmd_func_117mhz.sdc``            func constraints of the standard grade,      the func constraints with the grade's
+                                    ``clk_dmd`` at 8.51 ns                       period written in
+``tdmd_func_135mhz.sdc``            func constraints of the fast grade,          the func constraints with the grade's
+                                    ``clk_dmd`` at 7.407 ns                      period written in
 ``tdmd_shift.sdc``                  shift constraints                            the constraints, a copy
 ``tdmd_common.sdc``                 margins, drivers and loads, which both       the constraints, a copy
                                     source

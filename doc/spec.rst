@@ -630,7 +630,11 @@ are slower than a leaf buffer, and the builder balanced that by delaying
 every free register, so with its buffers 300 um apart the gated tree grew
 from 9 to 11 levels and its mean arrival by 0.32 ns at the slow corner (run
 r14). With buffers up to 500 um apart the trunk needs fewer levels, and the
-tree has 6 to 9.
+tree has 6 to 9. Without the SRAMs among its sinks (see *Early SRAM clock*)
+the builder put its root at the centre of its loads, 0.38 mm from the pin,
+and at 500 um the mean arrival moved +0.124 ns and the skew reached 0.218 ns.
+At 700 um the trunk has one level less and both stay within their bounds
+(run r19).
 
 The chip's tree and port budgets rest on the mean clock arrival at the
 block's registers, so each clock's mean arrival at every corner is held

@@ -144,9 +144,11 @@ set reset_tree_slew 0.3
 # against the branches below the gates, and at 300 um the tree grew to 11 levels and 1.70 ns at the slow
 # corner, where release 1.0 had 9 levels and 1.36 ns (estimates after the tree stage). At 500 um it takes
 # 9 levels and 1.47 ns (run r14). The skew bound keeps the routed tree within the 0.2 ns that the layout
-# targets allow; at 0.25 it came out at 0.21 ns.
+# targets allow; at 0.25 it came out at 0.21 ns. On the layout of the fast grade, whose SRAMs are no sinks of the
+# tree, 500 um gave 0.218 ns of skew and moved the mean arrival +0.124 ns from release 1.0's at the slow corner,
+# and 700 um 0.157 ns and +0.026 ns (run r19).
 set cts_cluster_size 8
-set cts_buffer_distance 500.0
+set cts_buffer_distance 700.0
 set cts_max_skew 0.15
 set cts_tiny_buffer sg13g2_buf_4
 # The tree builder's own pick for the root, a two-fold buffer, put 0.15 ns on every register's clock.
