@@ -283,23 +283,25 @@ check-targets-bad:
 # The project's own checks run first; sign-off runs whatever they give, and either failing fails the target.
 # No recipe line that runs sign-off may call make, because make -n runs such lines.
 
-# Both grades are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the same way. Each
-# grade's two runs take a few tens of minutes and a share of the machine, and they run side by side.
+# Both grades are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the same way. Each run
+# takes a few tens of minutes and a share of the machine, and the four run side by side once A1 is built.
 A0_LEVELS := tdmd tdmd_135
 A1_LEVELS := tdmd_a1 tdmd_a1_135
+run_levels = pids=; for level in $(1); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level \
+	        > $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
-	pids=; for level in $(A0_LEVELS); do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$$level > $(BUILD_DIR)/signoff/$$level.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	    for level in $(A0_LEVELS); do tail -1 $(BUILD_DIR)/signoff/$$level.log; done; exit $$status
+	$(call run_levels,$(A0_LEVELS)); a0_pids=$$pids; cd $(A1_SRC) && $(call run_levels,$(A1_LEVELS)); cd $(CURDIR); \
+	    status=0; for pid in $$a0_pids $$pids; do wait $$pid || status=1; done; \
+	    for level in $(A0_LEVELS) $(A1_LEVELS); do tail -1 $(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 	$(MAKE) a1-reserve
 	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
 	$(MAKE) a1-own-checks
-	$(MAKE) a1-signoff
 
 # A1 reserves on the extraction of the last whole sign-off run
 a1-reserve:
@@ -427,10 +429,7 @@ a1-early: $(A1_SYNTH) $(A1_PATCHED)
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff
-	cd $(A1_SRC) && pids=; for level in $(A1_LEVELS); do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level > $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cd $(A1_SRC) && $(call run_levels,$(A1_LEVELS)); status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	    for level in $(A1_LEVELS); do tail -1 $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log; done; exit $$status
 
 # ---------------------------------------------------------------------------
