@@ -293,7 +293,7 @@ run_levels = pids=; for level in $(1); do \
 	    pids="$$pids $$!"; \
 	done
 
-signoff: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
+signoff: $(FINAL_GDS)
 	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
 	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
 	$(call run_levels,$(A0_LEVELS)); a0_pids=$$pids; cd $(A1_SRC) && $(call run_levels,$(A1_LEVELS)); cd $(CURDIR); \
@@ -343,6 +343,9 @@ LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED) $(A1_ERASURE_PATCHED)
+
+# Sign-off judges A1 beside A0, so A1 is built first.
+signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 
 # copy of the tree in $(1) with the patches $(2) applied in order
 define patched_copy
