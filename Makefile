@@ -644,8 +644,8 @@ $(CLOCK_DIR)/clock_fast.rpt: $(CLOCK_DIR)/tdmd_rcmin.spef $(CLOCK_INPUTS)
 clock-latency: $(CLOCK_REPORTS) scripts/clock_latency_check.py
 	$(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_REPORTS)
 
-# The check must fail on a reference whose typical clk_dmd arrival is moved by 0.15 ns, and on a fast report
-# that gives pclk a net of fanout 9.
+# The check must fail on a reference whose typical clk_dmd arrival is moved by 0.15 ns, on a fast report that
+# gives pclk a net of fanout 9, and on a slow report whose nearest SRAM clock pin leads by 0.20 ns.
 clock-latency-bad: $(CLOCK_REPORTS) scripts/clock_latency_check.py
 	mkdir -p $(CLOCK_DIR)/bad
 	awk '$$1 == "clk_dmd" && $$2 == "typ" && $$3 == "mean_arrival_ns" { $$4 = sprintf("%.3f", $$4 + 0.15) } 1' \
@@ -658,6 +658,12 @@ clock-latency-bad: $(CLOCK_REPORTS) scripts/clock_latency_check.py
 	! $(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_DIR)/clock_slow.rpt $(CLOCK_DIR)/clock_typ.rpt \
 	    $(CLOCK_DIR)/bad/clock_fast.rpt > $(CLOCK_DIR)/bad/fanout.log
 	grep -E '^FAIL +pclk fast fanout' $(CLOCK_DIR)/bad/fanout.log
+	sed -e 's/^clk_dmd slow sram_offset_min_ns .*$$/clk_dmd slow sram_offset_min_ns 0.200/' $(CLOCK_DIR)/clock_slow.rpt \
+	    > $(CLOCK_DIR)/bad/clock_slow.rpt
+	! cmp -s $(CLOCK_DIR)/clock_slow.rpt $(CLOCK_DIR)/bad/clock_slow.rpt
+	! $(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_DIR)/bad/clock_slow.rpt $(CLOCK_DIR)/clock_typ.rpt \
+	    $(CLOCK_DIR)/clock_fast.rpt > $(CLOCK_DIR)/bad/sram_lead.log
+	grep -E '^FAIL +clk_dmd slow SRAM lead' $(CLOCK_DIR)/bad/sram_lead.log
 
 # Release 1.0's figures, made once on its layout (make clock-reference BUILD_DIR=<1.0 build> CLOCK_DIR=<folder>).
 clock-reference: $(CLOCK_REPORTS)
@@ -671,7 +677,7 @@ clock-reference: $(CLOCK_REPORTS)
 # Current density of every grid segment and via against the technology LEF's limits, at the workload from
 # sign-off's ir currents (a whole run's or one of --only power,ir, named by EM_SIGNOFF_DIR) and at 0.5 toggles from
 # make ir. The scaled run puts the workload's currents at make ir's power, on sign-off's finer grid network.
-EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/tdmd
+EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/tdmd_135
 EM_DIR := $(BUILD_DIR)/em
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
