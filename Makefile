@@ -179,12 +179,16 @@ power-groups-bad:
 	! scripts/power_groups.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_BAD)/rates.tsv > $(POWER_BAD)/rates.log
 	grep -E '^FAIL +rates against the netlist run' $(POWER_BAD)/rates.log
 
-# The gated design's power beside release 1.0's, by kind, unit and register group. POWER_RELEASE_10 names a
-# built checkout of release 1.0 with its power run.
-POWER_RELEASE_10 ?= $(error POWER_RELEASE_10 must name a built checkout of release 1.0)
-POWER_RUN_10 ?= $(POWER_RELEASE_10)/build/signoff/power_ir
-POWER_NETLIST_10 ?= $(POWER_RELEASE_10)/build/final/tdmd.v
-POWER_COMPARE = scripts/power_groups.py $(POWER_RUN_10) $(POWER_NETLIST_10) $(POWER_RATES) --compare
+# This layout's power beside an earlier release's, by kind, unit and register group, at the standard grade.
+# POWER_REFERENCE names a built checkout of the earlier release with its power run (signoff run signoff/tdmd.toml
+# --only power,ir --out build/signoff/power_ir there).
+POWER_REFERENCE ?= $(error POWER_REFERENCE must name a built checkout of the release to compare with)
+POWER_REFERENCE_LABEL ?= 1.1
+POWER_LABEL ?= 1.2
+POWER_RUN_REFERENCE ?= $(POWER_REFERENCE)/build/signoff/power_ir
+POWER_NETLIST_REFERENCE ?= $(POWER_REFERENCE)/build/final/tdmd.v
+POWER_COMPARE = scripts/power_groups.py $(POWER_RUN_REFERENCE) $(POWER_NETLIST_REFERENCE) $(POWER_RATES) \
+    --labels $(POWER_REFERENCE_LABEL) $(POWER_LABEL) --compare
 COMPARE_BAD := $(BUILD_DIR)/power_compare_bad
 .PHONY: power-compare power-compare-bad
 
@@ -199,7 +203,7 @@ power-compare-bad:
 	awk -F '\t' -v OFS='\t' -v CONVFMT=%.17g 'index($$1, "u_datapath0.u_output.soft_word_q[0]$$") == 1 { $$3 *= 2; $$4 *= 2; $$5 *= 2; $$6 = $$3 + $$4 + $$5 } 1' $(POWER_RUN)/power/instances.tsv > $(COMPARE_BAD)/flop/power/instances.tsv
 	! cmp -s $(POWER_RUN)/power/instances.tsv $(COMPARE_BAD)/flop/power/instances.tsv
 	! $(POWER_COMPARE) $(COMPARE_BAD)/flop $(POWER_NETLIST) > $(COMPARE_BAD)/flop.log
-	grep -E '^FAIL +1\.1 flip-flops against sequential_power_mw: .*u_datapath0\.u_output\.soft_word_q\[0\]' $(COMPARE_BAD)/flop.log
+	grep -E '^FAIL +$(POWER_LABEL) flip-flops against sequential_power_mw: .*u_datapath0\.u_output\.soft_word_q\[0\]' $(COMPARE_BAD)/flop.log
 	ln -s $(abspath $(POWER_RUN))/power $(abspath $(POWER_RUN))/activity $(COMPARE_BAD)/workload/
 	sed -E 's/"workload_ns": [0-9][0-9.e+-]*/"workload_ns": 1000.0/' $(POWER_RUN)/report.json > $(COMPARE_BAD)/workload/report.json
 	! cmp -s $(POWER_RUN)/report.json $(COMPARE_BAD)/workload/report.json

@@ -982,12 +982,13 @@ def percent(before, after):
 
 
 def compare(args, rates):
-    """Release 1.1's power by kind, unit and register group beside release 1.0's."""
-    print(f"Inputs: release 1.0 {args.run}, {args.netlist}; release 1.1 {args.compare[0]}, {args.compare[1]}; "
+    """A later release's power by kind, unit and register group beside an earlier one's."""
+    old_label, new_label = args.labels
+    print(f"Inputs: release {old_label} {args.run}, {args.netlist}; release {new_label} {args.compare[0]}, {args.compare[1]}; "
           f"{args.rates}")
     before = Layout(args.run, args.netlist)
     after = Layout(*args.compare)
-    releases = (("1.0", before), ("1.1", after))
+    releases = ((old_label, before), (new_label, after))
     for label, layout in releases:
         print(f"Release {label}'s power run read {', '.join(layout.files) or 'no layout that it names'}")
 
@@ -1001,7 +1002,7 @@ def compare(args, rates):
         if unattributed > 0.001 * layout.total:
             fail(f"{label} {mw(unattributed)} mW not attributed to a unit")
     workloads = [layout.figures["workload_ns"] for _, layout in releases]
-    message = f"workload: {workloads[0]:.1f} ns in release 1.0's run, {workloads[1]:.1f} ns in release 1.1's"
+    message = f"workload: {workloads[0]:.1f} ns in release {old_label}'s run, {workloads[1]:.1f} ns in release {new_label}'s"
     if abs(workloads[1] - workloads[0]) > WORKLOAD_TOLERANCE * workloads[0]:
         fail(message)
     else:
@@ -1016,7 +1017,7 @@ def compare(args, rates):
     rows.append(["total", *counts, mw(before.total), mw(after.total), change(before.total, after.total),
                  percent(before.total, after.total)])
     print("\nPower by kind (mW)\n")
-    print(table(["kind", "cells 1.0", "cells 1.1", "1.0", "1.1", "change", "change (%)"], rows))
+    print(table(["kind", f"cells {old_label}", f"cells {new_label}", old_label, new_label, "change", "change (%)"], rows))
 
     # Clock tree
     parts = [clock_parts(layout) for _, layout in releases]
@@ -1026,8 +1027,8 @@ def compare(args, rates):
             old, new = parts[0][(clock, part)], parts[1][(clock, part)]
             rows.append([clock, part, old[0], new[0], mw(old[1]), mw(new[1]), change(old[1], new[1])])
     print("\nClock tree and gates by clock (mW)\n")
-    print(table(["clock", "part", "cells 1.0", "cells 1.1", "1.0", "1.1", "change"], rows))
-    for label, split in zip(("1.0", "1.1"), parts):
+    print(table(["clock", "part", f"cells {old_label}", f"cells {new_label}", old_label, new_label, "change"], rows))
+    for label, split in zip((old_label, new_label), parts):
         tree = [entry for (_, part), entry in split.items() if part != "clock gates"]
         behind = [entry for (_, part), entry in split.items() if part == "tree behind gates"]
         share = sum(entry[1] for entry in behind) / sum(entry[1] for entry in tree)
@@ -1037,17 +1038,17 @@ def compare(args, rates):
 
     # By unit
     rows = []
-    order = sorted(set(units["1.0"]) | set(units["1.1"]),
-                   key=lambda unit: (-sum(units["1.0"].get(unit, {}).values()),
-                                     -sum(units["1.1"].get(unit, {}).values())))
+    order = sorted(set(units[old_label]) | set(units[new_label]),
+                   key=lambda unit: (-sum(units[old_label].get(unit, {}).values()),
+                                     -sum(units[new_label].get(unit, {}).values())))
     clock = ("clock tree buffers and inverters", "clock gates")
     for unit in order:
-        old, new = units["1.0"].get(unit, {}), units["1.1"].get(unit, {})
+        old, new = units[old_label].get(unit, {}), units[new_label].get(unit, {})
         rows.append([unit, mw(old.get("flip-flops", 0.0)), mw(new.get("flip-flops", 0.0)),
                      mw(sum(old.get(kind, 0.0) for kind in clock)), mw(sum(new.get(kind, 0.0) for kind in clock)),
                      mw(sum(old.values())), mw(sum(new.values())), change(sum(old.values()), sum(new.values()))])
     print("\nPower by unit (mW); clock is the unit's share of the tree and its gates\n")
-    print(table(["unit", "flops 1.0", "flops 1.1", "clock 1.0", "clock 1.1", "total 1.0", "total 1.1", "change"], rows))
+    print(table(["unit", f"flops {old_label}", f"flops {new_label}", f"clock {old_label}", f"clock {new_label}", f"total {old_label}", f"total {new_label}", "change"], rows))
 
     # Register groups
     groups = compared_groups()
@@ -1058,8 +1059,8 @@ def compare(args, rates):
         rows.append([name, old["flops"], new["flops"], old["gates"], new["gates"], mw(old["power"]), mw(new["power"]),
                      change(old["power"], new["power"]), uw(each[0]), uw(each[1]), change(*each, 1e6, 2)])
     print("\nRegister groups: flip-flop power (mW) and power a flip-flop (uW)\n")
-    print(table(["group", "flops 1.0", "flops 1.1", "gates 1.0", "gates 1.1", "1.0", "1.1", "change", "each 1.0",
-                 "each 1.1", "change"], rows))
+    print(table(["group", f"flops {old_label}", f"flops {new_label}", f"gates {old_label}", f"gates {new_label}", old_label, new_label, "change", f"each {old_label}",
+                 f"each {new_label}", "change"], rows))
 
     rows = []
     for (name, old), (_, new) in zip(*figures):
@@ -1069,7 +1070,7 @@ def compare(args, rates):
     print("\nRegister groups with their clock (mW). Tree is the group's share of the tree cells above its flip-flops, "
           "each cell's power spread evenly over the clock pins below it, and behind is the part of it below the "
           "group's own gates.\n")
-    print(table(["group", "tree 1.0", "tree 1.1", "behind 1.1", "gates 1.0", "gates 1.1", "total 1.0", "total 1.1",
+    print(table(["group", f"tree {old_label}", f"tree {new_label}", f"behind {new_label}", f"gates {old_label}", f"gates {new_label}", f"total {old_label}", f"total {new_label}",
                  "change"], rows))
 
     rows = []
@@ -1079,20 +1080,20 @@ def compare(args, rates):
         counted = old["rate"] is not None
         rows.append([name, new["gates"], f"{old['rate']:.5f}" if counted else "-", f"{new['enable']:.5f}",
                      f"{new['enable'] - old['rate']:+.5f}" if counted else "-"])
-    print("\nEnable share of the gates in release 1.1's run, the share of clock cycles in which a group's gates pass "
+    print(f"\nEnable share of the gates in release {new_label}'s run, the share of clock cycles in which a group's gates pass "
           "the clock, beside the load condition's rate counted on release 1.0's RTL. A gate that also opens while "
           "the reset is held adds the reset's share of the cycles.\n")
-    print(table(["group", "gates", "rate 1.0", "share 1.1", "difference"], rows))
+    print(table(["group", "gates", "rate 1.0", f"share {new_label}", "difference"], rows))
 
     names = [{re.sub(r"\$.*", "", release10_name(flop)) for flop in layout.flops} for _, layout in releases]
-    for label, own, other in (("1.0", names[0], names[1]), ("1.1", names[1], names[0])):
+    for label, own, other in ((old_label, names[0], names[1]), (new_label, names[1], names[0])):
         only = sorted(own - other)
         listed = ", ".join(only[:12]) + (f" and {len(only) - 12} more" if len(only) > 12 else "")
         print(f"\nFlip-flops in release {label} only: {len(only)}" + (f" ({listed})" if only else ""))
 
     # Against the goal
-    print(f"\nGoal: release 1.1 draws {mw(after.total)} mW at the workload against {mw(before.total)} mW for release "
-          f"1.0, {change(before.total, after.total)} mW. The specification's goal is at most {GOAL_MW} mW.")
+    print(f"\nGoal: release {new_label} draws {mw(after.total)} mW at the workload against {mw(before.total)} mW for release "
+          f"{old_label}, {change(before.total, after.total)} mW. The specification's goal is at most {GOAL_MW} mW.")
 
 
 def main():
@@ -1102,6 +1103,8 @@ def main():
     parser.add_argument("rates", help="rate table of the load conditions")
     parser.add_argument("--compare", nargs=2, metavar=("RUN", "NETLIST"),
                         help="power run of the gated layout and its netlist, printed beside the first")
+    parser.add_argument("--labels", nargs=2, metavar=("FIRST", "SECOND"), default=("1.0", "1.1"),
+                        help="the releases of the two runs of --compare")
     args = parser.parse_args()
     rates = read_rates(args.rates)
     if args.compare:
