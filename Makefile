@@ -428,10 +428,11 @@ a1-handoff: $(A1_GDS)
 a1-own-checks: a1-xor a1-equiv-erasure a1-equiv
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
-# A1's constraints on its synthesized netlist, since CI places no respin
-a1-early: $(A1_SYNTH) $(A1_PATCHED)
+# A1's constraints on the respin's own layout. Its synthesized netlist will not serve, because the scan chains are
+# stitched after global placement and the scan ports' bounds would match no path there.
+a1-early: $(A1_DB) $(A1_PATCHED)
 	cd $(A1_SRC) && for level in $(A1_LEVELS); do \
-	    signoff run signoff/$$level.toml --early $(CURDIR)/$(A1_SYNTH) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level.early || exit 1; \
+	    signoff run signoff/$$level.toml --early $(CURDIR)/$(A1_DIR)/tdmd.def --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level.early || exit 1; \
 	done
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)

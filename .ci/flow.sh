@@ -1,5 +1,6 @@
 #!/bin/bash
-# CI flow part: synthesis through placement, the placed-design checks, equivalence and the early sign-off
+# CI flow part: synthesis through placement, the placed-design checks, equivalence and the early sign-off of A0,
+# then routing and A1's ECO for the early sign-off of A1
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
