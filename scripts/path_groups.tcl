@@ -1,12 +1,14 @@
 # Setup endpoints of clk_dmd by path group, on a sign-off run's layout and slow-corner parasitics
 # Run as: RUN=build/signoff/NAME DMD_PERIOD=7.407 openroad -exit scripts/path_groups.tcl
-# Every endpoint under its group's bound is listed; the bound is 0 but for A1's reserve groups.
+# Every endpoint under its group's bound is listed; the bound is 0 but for A1's reserve groups. MARGIN (ns) lists
+# the endpoints that far above the bound too, to show each group's nearest ones on a layout that passes.
 
 source flow/settings.tcl
 
 set run $::env(RUN)
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$run/path_groups.rpt"}]
 set corner slow_1p08V_125C
+set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.0}]
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $run/layout/final.odb
@@ -46,13 +48,13 @@ proc group_of {start end} {
 
 set stats [dict create]
 set lines {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.6] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {0.6 + $margin}]] {
     if {[get_name [get_property $path endpoint_clock]] ne "clk_dmd"} continue
     set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
     set slack [get_property $path slack]
     lassign [group_of $start $end] name bound
-    if {$slack >= $bound} continue
+    if {$slack >= $bound + $margin} continue
     if {![dict exists $stats $name]} { dict set stats $name [list 0 $slack $start $end] }
     lassign [dict get $stats $name] count worst worst_start worst_end
     incr count
@@ -62,7 +64,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 
 set out [open $report_file w]
-puts $out [format "clk_dmd at %s ns, setup at %s, endpoints under their group's bound" [get_property [get_clocks clk_dmd] period] $corner]
+puts $out [format "clk_dmd at %s ns, setup at %s, endpoints under their group's bound plus %.2f ns" [get_property [get_clocks clk_dmd] period] $corner $margin]
 puts $out [format "%-22s %6s %9s  %s" group count worst "worst path"]
 dict for {name entry} $stats {
     lassign $entry count worst start end
