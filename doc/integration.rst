@@ -193,7 +193,8 @@ Clocks and resets
 =============== ========================================================================
 port            what the chip provides
 =============== ========================================================================
-``clk_dmd``     8.51 ns, on the notch edge just above the inner corner
+``clk_dmd``     8.51 ns, or 7.407 ns at the fast grade, on the notch edge just above the
+                inner corner
 ``pclk``        20 ns, asynchronous to ``clk_dmd``, on the left edge by the APB pins
 ``rst_dmd_n``   asynchronous, low active, synchronized inside on ``clk_dmd``
 ``presetn``     asynchronous, low active, synchronized inside on ``pclk``
@@ -203,6 +204,35 @@ Both clocks must run while their resets are held, because each reset passes
 through a three-stage synchronizer on its own clock. The resets need no timing
 against either clock at the chip. The constraints bound each reset wire by one
 period of its clock.
+
+Speed grades
+------------
+
+The block comes at two grades of ``clk_dmd`` from the same GDS, netlist and
+views. The chip takes one grade's functional constraints, and the shift and
+common constraints are the same for both. The figures are sign-off's on the
+release 1.2 layout (runs r20 and r21).
+
+=============================== ============================== ==============================
+figure                          standard grade                 fast grade
+=============================== ============================== ==============================
+``clk_dmd`` period              8.51 ns (117.5 MHz)            7.407 ns (135 MHz)
+constraints                     ``tdmd_func_117mhz.sdc``       ``tdmd_func_135mhz.sdc``
+setup slack, slow corner        +1.334 ns (A0), +0.752 ns (A1) +0.231 ns (A0), +0.230 ns (A1)
+hold slack, fast corner         +0.079 ns                      +0.079 ns
+power at the workload           25.14 mW (A0), 25.13 mW (A1)   28.74 mW (A0), 28.73 mW (A1)
+mean ``clk_dmd`` arrival        1.274 / 0.792 / 0.523 ns       the same
+(slow / typical / fast)
+SRAM clock lead over it         0.417 to 0.426 ns slow,        the same
+                                0.255 to 0.268 typical,
+                                0.166 to 0.179 fast
+=============================== ============================== ==============================
+
+The setup slack of A1 at the standard grade is an APB read from ``paddr``
+to ``prdata`` on ``pclk``, and at the fast grade an SRAM read in both. Hold
+does not depend on the period. The SRAMs' clock pins lead the registers on
+purpose (the specification's *Early SRAM clock*); the chip sees no SRAM
+pin, and the port budgets count from the registers' mean arrival as before.
 
 Port budgets
 ------------
@@ -230,8 +260,10 @@ Clock latency
 -------------
 
 The chip's clock tree and its port timing rest on the block's mean clock
-arrival, so release 1.1 keeps that arrival within 0.1 ns of release 1.0's at
-every corner, although its trees now run through 157 clock gates.
+arrival, so every release keeps that arrival within 0.1 ns of release 1.0's
+at every corner. Release 1.1 ran the trees through 157 clock gates, and
+release 1.2 took the SRAMs out of the tree's sinks and closed it at
+7.407 ns.
 ``make clock-latency`` measures the mean arrival of each clock at the
 block's registers (the clock pins of every flip-flop, those behind clock gates
 too, but not the SRAMs' or the gates' own) on the final layout, one corner a
@@ -239,22 +271,24 @@ session, on the parasitics of that corner's RC, and compares it with release
 1.0's figures, which the same script measured on the 1.0 layout (runs r10 and
 r15):
 
-======== ====== ============ ============ ========
-clock    corner release 1.0  release 1.1  moved
-======== ====== ============ ============ ========
-clk_dmd  slow   1.248 ns     1.217 ns     -0.031
-clk_dmd  typ    0.773 ns     0.761 ns     -0.012
-clk_dmd  fast   0.511 ns     0.505 ns     -0.006
-pclk     slow   0.844 ns     0.779 ns     -0.065
-pclk     typ    0.530 ns     0.488 ns     -0.042
-pclk     fast   0.361 ns     0.325 ns     -0.036
-======== ====== ============ ============ ========
+======== ====== ============ ============ ============ ========
+clock    corner release 1.0  release 1.1  release 1.2  moved
+======== ====== ============ ============ ============ ========
+clk_dmd  slow   1.248 ns     1.217 ns     1.274 ns     +0.026
+clk_dmd  typ    0.773 ns     0.761 ns     0.792 ns     +0.019
+clk_dmd  fast   0.511 ns     0.505 ns     0.523 ns     +0.012
+pclk     slow   0.844 ns     0.779 ns     0.821 ns     -0.023
+pclk     typ    0.530 ns     0.488 ns     0.507 ns     -0.023
+pclk     fast   0.361 ns     0.325 ns     0.329 ns     -0.032
+======== ====== ============ ============ ============ ========
+
+The last column is release 1.2 against release 1.0 (run r20).
 
 The arrival is taken midway between the early and late edge with the
 constraints' derates, as sign-off takes it for the port budgets, on the route
 stage's extraction, which reads 0.015 to 0.024 ns below sign-off's own. The
 port budgets and the clock ports are unchanged, so no change to the chip's
-tree or budgets follows from release 1.1.
+tree or budgets follows from release 1.1 or 1.2.
 
 Power
 -----
@@ -306,6 +340,13 @@ the figure at 0.5 toggles (1.33 against 1.38 mV). Run r09 explains why the
 flow's earlier figure at placement (2.07% at 119 mW) was so much higher: the
 timer's default activity, the flow's own layer resistances and the slow
 corner's supply.
+
+At the fast grade the same 0.5 toggles come 7.407 ns apart. On the release
+1.2 layout (run r20) ``make ir`` gives 93.17 mW, 77.6 mA on each rail, and a
+worst drop of 1.62 mV (0.135%) on VDD, at a buffer at (5.8, 529.4) um by the
+left edge, and 1.41 mV (0.118%) on VSS, at a ``clk_dmd`` tree buffer at
+(45.1, 533.3) um. The 0.2% share holds at both grades. The figures above
+the fast grade's are release 1.1's.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -388,6 +429,15 @@ estimate the finger uses 52.5% of its limit, because the estimate scales the
 current of the clock buffers beside it by 3.23 like every other, although
 they draw the same at any data activity. The finger's limit is still almost
 twice the estimate.
+
+The release 1.2 layout was checked again at the fast grade (run r20). At
+the workload of sign-off's ``tdmd_135`` run (28.7 mW) the worst share is
+13.4%, a 0.26 um Metal1 finger at (295.9, 756.0) um, and the vias, Metal4,
+Metal5 and the straps stay under 3%, 0.7%, 0.6% and 4.3%. At 0.5 toggles
+7.407 ns apart (93.2 mW, ``make current-density-ir``) the worst share is
+11.8%, the current of one strap's vias, with Metal1 at 6.0% and Via1 to Via4
+at 3.8%. Every limit is more than seven times the worst current of either
+solve.
 
 No current flows along the TopMetal1 straps in either solve, because both
 hold every pin at the supply over its whole length. Where the chip's

@@ -331,13 +331,13 @@ overlay of the diversity buffer.
 Clocks, resets and modes
 ========================
 
-=========== ======== ======================== ==================================
-clock       port     period                   domain
-=========== ======== ======================== ==================================
-``clk_dmd`` clk_dmd  8.51 ns, or 7.407 ns at   datapaths, SRAMs, configuration
-                     the fast grade           copies
-``pclk``    pclk     20 ns, asynchronous      APB registers
-=========== ======== ======================== ==================================
+=========== ======== ========================== ==================================
+clock       port     period                     domain
+=========== ======== ========================== ==================================
+``clk_dmd`` clk_dmd  8.51 ns, or 7.407 ns at    datapaths, SRAMs, configuration
+                     the fast grade             copies
+``pclk``    pclk     20 ns, asynchronous        APB registers
+=========== ======== ========================== ==================================
 
 Resets
 ------

@@ -27,6 +27,11 @@ r14   power        +0.763    0        +0.067   none      0          -      -    
 r15   sign-off     +0.864    0        +0.057   none      0          30,099 456,654 cells  A0 1.1 PASS, r15_a0_signoff
 r16   sign-off     +0.733    0        +0.057   none      0          30,099 456,654 cells  A1 1.1 PASS, r16_a1_signoff
 r17   release      +0.733    0        +0.057   none      0          30,099 456,654 cells  1.1 --release, r17_release
+r18   timing 7.407 -0.239    -12.52   +0.057   -         -          -      456,654 cells  1.1 at 135 MHz, r18_fast_grade_timing
+r19   route 7.407  (flow)    0        (flow)   none      0          -      456,305 cells  trials, r19_fast_grade_trials
+                   +0.233             +0.083
+r20   sign-off     +0.231    0        +0.079   none      0          29,836 456,305 cells  A0 1.2 both grades, r20_a0_signoff
+r21   sign-off     +0.230    0        +0.079   none      0          29,836 456,305 cells  A1 1.2 both grades, r21_a1_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -37,3 +42,5 @@ aside). The IR row gives the larger rail's static drop of the routed A0 at 0.5
 toggles per ``clk_dmd`` period, the block's share of the 3%. The release row
 gives the lower slack of A0 and A1. The power rows (r13, r14) give the flow's
 own slack of the layout whose power they measured, r14 on its 300 um tree.
+From r18 on, slack is at 7.407 ns, the fast grade; the standard grade's
+figures of r20 and r21 are in their records.
