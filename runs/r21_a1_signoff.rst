@@ -31,7 +31,7 @@ power at the workload (mW)          24.68         25.13         28.73
 cell area (um2)                     456,654       456,305       456,305
 cells from synthesis                24,874        25,118        25,118
 wire length (um)                    1,336,410     1,367,700     1,367,700
-spares used                         144           142           142
+spares used                         144           143           143
 nets routed again                   304           300           300
 =================================== ============= ============= =============
 

@@ -32,6 +32,7 @@ r19   route 7.407  (flow)    0        (flow)   none      0          -      456,3
                    +0.233             +0.083
 r20   sign-off     +0.231    0        +0.079   none      0          29,836 456,305 cells  A0 1.2 both grades, r20_a0_signoff
 r21   sign-off     +0.230    0        +0.079   none      0          29,836 456,305 cells  A1 1.2 both grades, r21_a1_signoff
+r22   release      +0.230    0        +0.079   none      0          29,836 456,305 cells  1.2 --release, r22_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
