@@ -408,13 +408,13 @@ module tdmd_diversity #(
         assign sram_write_data[64*e +: 64] = {2{packing_q}};
 
         // Properties
-        // The reset only switches the properties off, so its synchronous use is waived.
+        // The reset, and a reset not yet known, only switch the properties off, so its synchronous use is waived.
         /* verilator lint_off SYNCASYNCNET */
-        one_symbol_a_cycle: assert property (@(posedge clk) disable iff (!rst_n) !(early_go && (late_go || wait_flush[e])));
-        full_count_at_equal_indexes: assert property (@(posedge clk) disable iff (!rst_n) !(aligned_q && full_q) || write_index_q == read_index_q);
-        record_age_matches_index: assert property (@(posedge clk) disable iff (!rst_n) !record_valid_q || write_index_q - record_index_q == record_age_q + 13'd1);
-        read_partner_from_sram: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && !realign) || read_index_q[12:3] != write_index_q[12:3] || full_q || write_index_q - read_index_q > 13'd8184);
-        record_partner_from_sram: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && realign) || record_index_q[12:3] != write_index_q[12:3] || record_age_q > 13'd8183);
+        one_symbol_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(early_go && (late_go || wait_flush[e])));
+        full_count_at_equal_indexes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(aligned_q && full_q) || write_index_q == read_index_q);
+        record_age_matches_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !record_valid_q || write_index_q - record_index_q == record_age_q + 13'd1);
+        read_partner_from_sram: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_request && !realign) || read_index_q[12:3] != write_index_q[12:3] || full_q || write_index_q - read_index_q > 13'd8184);
+        record_partner_from_sram: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_request && realign) || record_index_q[12:3] != write_index_q[12:3] || record_age_q > 13'd8183);
         /* verilator lint_on SYNCASYNCNET */
     end
 
@@ -506,9 +506,9 @@ module tdmd_diversity #(
 
     // Properties
     /* verilator lint_off SYNCASYNCNET */
-    one_late_symbol_a_cycle: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({late_now, wait_normal, flush_go}));
-    wait_register_free: assert property (@(posedge clk) disable iff (!rst_n) !wait_enter || !wait_valid_q || wait_leave);
-    no_write_under_read: assert property (@(posedge clk) disable iff (!rst_n) !(data_valid_q && data_q.combined && !data_q.bypass && sram_write[2*data_q.ensemble +: 2] != 2'b00));
+    one_late_symbol_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({late_now, wait_normal, flush_go}));
+    wait_register_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wait_enter || !wait_valid_q || wait_leave);
+    no_write_under_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_valid_q && data_q.combined && !data_q.bypass && sram_write[2*data_q.ensemble +: 2] != 2'b00));
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -204,17 +204,17 @@ module tdmd_output #(
     assign sym_ready = sym_ready_q;
 
     // Properties
-    // The reset only switches the properties off, so its synchronous use is waived.
+    // The reset, and a reset not yet known, only switch the properties off, so its synchronous use is waived.
     /* verilator lint_off SYNCASYNCNET */
     logic [INDEX_BITS-1:0] done_offset;
 
     assign done_offset = done_index - head;
 
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dm_valid && full));
-    credits_within_depth: assert property (@(posedge clk) disable iff (!rst_n) committed_q <= (INDEX_BITS + 1)'(DEPTH));
-    entries_within_credits: assert property (@(posedge clk) disable iff (!rst_n) occupancy <= committed_q);
-    completion_of_reserved_entry: assert property (@(posedge clk) disable iff (!rst_n) !done_valid || ((INDEX_BITS + 1)'(done_offset) < occupancy && !complete_q[done_index] && entry[done_index][13]));
-    completion_apart_from_reservation: assert property (@(posedge clk) disable iff (!rst_n) !(done_valid && dm_valid && done_index == word_index));
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dm_valid && full));
+    credits_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) committed_q <= (INDEX_BITS + 1)'(DEPTH));
+    entries_within_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= committed_q);
+    completion_of_reserved_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !done_valid || ((INDEX_BITS + 1)'(done_offset) < occupancy && !complete_q[done_index] && entry[done_index][13]));
+    completion_apart_from_reservation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done_valid && dm_valid && done_index == word_index));
 
     /* verilator lint_on SYNCASYNCNET */
 
