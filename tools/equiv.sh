@@ -1,5 +1,6 @@
 #!/bin/bash
 # Proves a netlist of the flow equal to the RTL, with scan held off: tools/equiv.sh NETLIST STAGES_DIR
+# DESIGN_FILE and SRAM_MASTER name the design; the standard block by default.
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -9,13 +10,13 @@ root=$(pwd)
 work=$(realpath -m "${BUILD_DIR:-build}")/equiv
 lib_dir=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$lib_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$lib_dir/sg13g2_sram/lib/${SRAM_MASTER:-RM_IHPSG13_1P_512x32_c2_bm_bist}_slow_1p08V_125C.lib
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
 # reference, without the scan outputs that the RTL ties low
-mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('${DESIGN_FILE:-design.json}'))['files']))")
 gatesyn ref --top tdmd --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out --threads 8 \
     --findings "$work/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 

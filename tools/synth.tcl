@@ -10,7 +10,9 @@ set_thread_count 8
 # libraries, macros last
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+# make names the design's SRAM master; the standard block's by default
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
+read_liberty $pdk/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Plain flops only, so that every register has a scan twin for the swap after the floorplan.

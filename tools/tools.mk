@@ -19,3 +19,6 @@ EQUIV := tools/equiv.sh
 
 # four-state simulation of a file list, for the scan shift and unknown-value checks
 SIM := tools/sim.sh
+
+# the locked bench's runs in four states, on the design file given
+BENCH_SIM := tools/bench_sim.sh
