@@ -2,6 +2,9 @@
 include = ["signoff/tdmd.limits.toml", "signoff/tdmd_common.toml"]
 design = "design.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [vars]
 synthesis = "build/synth"
 layout = "build/final"

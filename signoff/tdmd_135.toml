@@ -3,6 +3,9 @@ include = ["signoff/tdmd_135.limits.toml", "signoff/tdmd_common.toml"]
 name = "tdmd_135"
 design = "design_135.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [vars]
 synthesis = "build/synth"
 layout = "build/final"

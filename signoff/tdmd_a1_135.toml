@@ -3,6 +3,9 @@ include = ["signoff/tdmd_135.limits.toml", "signoff/tdmd_common.toml"]
 name = "tdmd_a1_135"
 design = "design_135.json"
 
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # The copy sits two folders below the build folder, beside the respin's own synthesis and layout.
 [vars]
 synthesis = "../synth"

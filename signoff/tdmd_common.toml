@@ -1,7 +1,4 @@
-# tdmd: the parts of the sign-off configuration that every level shares, A0 and A1 at both speed grades
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# tdmd: the parts of the sign-off configuration that every level shares, both designs, A0 and A1, at every grade
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

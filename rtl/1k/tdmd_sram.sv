@@ -1,0 +1,38 @@
+// 1024x32 single-port SRAM with the BIST port tied off
+
+module tdmd_sram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        scan_mode,
+  input  logic [9:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  // deselected in scan mode
+  logic select;
+
+  assign select = enable & ~scan_mode;
+
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (select),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'b0),
+    .A_BIST_DIN  (32'b0),
+    .A_BIST_BM   (32'b0)
+  );
+
+endmodule
