@@ -7,22 +7,41 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 
+# designs
+# The standard block builds in build/. The derivative with four 1024x32 SRAMs (make DESIGN=1k) builds in build/1k
+# from its own design file and flow settings, and is offered at the standard grade alone.
+DESIGN ?= standard
+ifeq ($(DESIGN),1k)
+DESIGN_FILE := design_1k.json
+FLOW_SETTINGS := flow/settings_1k.tcl
+SRAM_MASTER := RM_IHPSG13_1P_1024x32_c2_bm_bist
+BUILD_DIR ?= build/1k
+DMD_PERIOD := 8.51
+A0_LEVELS := tdmd_1k
+A1_LEVELS := tdmd_1k_a1
+else ifeq ($(DESIGN),standard)
+DESIGN_FILE := design.json
+FLOW_SETTINGS := flow/settings.tcl
+SRAM_MASTER := RM_IHPSG13_1P_512x32_c2_bm_bist
 BUILD_DIR ?= build
-export BUILD_DIR
-
 # Both speed grades are signed off on one layout, which synthesis and the flow close at the faster grade's
 # clk_dmd period. Each sign-off level sets its own period in its configuration.
-DMD_PERIOD ?= 7.407
-export DMD_PERIOD
+DMD_PERIOD := 7.407
+A0_LEVELS := tdmd tdmd_135
+A1_LEVELS := tdmd_a1 tdmd_a1_135
+else
+$(error DESIGN is standard or 1k)
+endif
+export BUILD_DIR DMD_PERIOD DESIGN_FILE FLOW_SETTINGS SRAM_MASTER
 
 # Synthesis builds for the standard grade's period, with A1's reserves, and timing repair in the layout takes the
 # paths that need it to 7.407 ns. Built for 7.407 ns throughout, the netlist took some 4,500 um2 more and the rows
 # went over 53% (run r19).
 SYNTH_PERIOD := 8.51
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS) flow/common.tcl flow/sram_roles.tcl $(PNR_HOOKS)
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/tdmd_synth.v
@@ -36,7 +55,7 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-quick a1-reserve
+.PHONY: all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-inputs signoff-quick a1-reserve
 
 # The hand-off packages read the final files, and A0's spare map names what A1 takes, so both packages are
 # made once the GDS stages of A0 and A1 have ended.
@@ -44,6 +63,9 @@ all: place check-placed gds picture ir
 	$(MAKE) a1
 	$(MAKE) handoff
 	$(MAKE) a1-handoff
+ifeq ($(DESIGN),standard)
+	$(DERIVATIVE_MAKE) all
+endif
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -53,7 +75,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 gds: $(FINAL_GDS)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(DESIGN_FILE)
 	mkdir -p $(BUILD_DIR)/synth
 	printf '%s\n' $(RTL_FILES) > $(BUILD_DIR)/synth/files.f
 	$(call run,DMD_PERIOD=$(SYNTH_PERIOD) $(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(BUILD_DIR)/synth/files.f,$(BUILD_DIR)/synth/synth.log)
@@ -263,6 +285,28 @@ xcheck-sim-bad:
 	    $(addprefix $(CHECKS_DIR)/xcheck_bad/,$(RTL_FILES)) > $(CHECKS_DIR)/xcheck_bad/result.log
 	grep -E '^FAIL +prdata' $(CHECKS_DIR)/xcheck_bad/result.log
 
+# The locked bench in the four-state simulator, which starts from unknown values, on each design.
+.PHONY: bench-sim bench-sim-1k bench-sim-bad
+DIVERSITY_FILE := $(filter %/tdmd_diversity.sv,$(RTL_FILES))
+
+bench-sim:
+	$(BENCH_SIM) design.json $(CHECKS_DIR)/bench_sim
+
+bench-sim-1k:
+	$(BENCH_SIM) design_1k.json $(CHECKS_DIR)/bench_sim_1k
+
+# The runs must fail on a copy of the RTL whose diversity assertions are switched off by the reset alone, which is
+# unknown at the first clk_dmd edges.
+bench-sim-bad:
+	rm -rf $(CHECKS_DIR)/bench_sim_bad
+	mkdir -p $(CHECKS_DIR)/bench_sim_bad
+	cp -r rtl $(CHECKS_DIR)/bench_sim_bad/rtl
+	sed -i "s/disable iff (rst_n !== 1'b1)/disable iff (!rst_n)/" $(CHECKS_DIR)/bench_sim_bad/$(DIVERSITY_FILE)
+	! cmp -s $(DIVERSITY_FILE) $(CHECKS_DIR)/bench_sim_bad/$(DIVERSITY_FILE)
+	! BENCH_RTL="$(addprefix $(CHECKS_DIR)/bench_sim_bad/,$(RTL_FILES))" \
+	    $(BENCH_SIM) $(DESIGN_FILE) $(CHECKS_DIR)/bench_sim_bad/runs reset_apb > $(CHECKS_DIR)/bench_sim_bad/result.log
+	grep -E '^test=reset_apb,seed=7 +FAIL' $(CHECKS_DIR)/bench_sim_bad/result.log
+
 check-targets:
 	$(call run,FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
 	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/check_targets.log
@@ -282,30 +326,87 @@ check-targets-bad:
 	    > $(CHECKS_DIR)/check_targets_bad/gated.log 2>&1
 	grep -E '^FAIL +spare flops on free clock leaves .*spare_holding_lock.*sg13g2_slgcp_1' $(CHECKS_DIR)/check_targets_bad/gated.log
 
+# ---------------------------------------------------------------------------
+# The standard block as released: its synthesized netlist by digest, and its GDS on every layer against a build of
+# release 1.2 (commit 498991c) named by IDENTITY_REFERENCE, a build folder of that checkout (run r23)
+# ---------------------------------------------------------------------------
+NETLIST_DIGEST := runs/standard_netlist.sha256
+IDENTITY_REFERENCE ?= $(error IDENTITY_REFERENCE must name the build folder of a checkout of commit 498991c)
+IDENTITY_DIR := $(BUILD_DIR)/identity
+XOR_EVERY_LAYER = $(PYTHON_EXE) scripts/xor_base_layers.py --every-layer
+
+.PHONY: netlist-digest identity identity-bad
+
+netlist-digest: $(SYNTH_NETLIST)
+	test "$(DESIGN)" = standard
+	grep -v '^#' $(NETLIST_DIGEST) | sed -e 's|  build/|  $(BUILD_DIR)/|' | sha256sum --check --strict
+
+identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
+	test "$(DESIGN)" = standard
+	mkdir -p $(IDENTITY_DIR)
+	sha256sum $(IDENTITY_REFERENCE)/synth/tdmd_synth.v $(SYNTH_NETLIST) | tee $(IDENTITY_DIR)/netlist.rpt
+	test "$$(cut -d' ' -f1 $(IDENTITY_DIR)/netlist.rpt | sort -u | wc -l)" = 1
+	$(XOR_EVERY_LAYER) $(IDENTITY_REFERENCE)/final/tdmd.gds $(FINAL_GDS) $(LAYER_MAP) $(LAYER_PROPERTIES) \
+	    $(IDENTITY_DIR)/xor.rpt > $(IDENTITY_DIR)/xor.log 2>&1 || { tail -5 $(IDENTITY_DIR)/xor.log; exit 1; }
+	head -1 $(IDENTITY_DIR)/xor.rpt; tail -1 $(IDENTITY_DIR)/xor.rpt
+
+# The digest must fail on a netlist with one cell resized, and the XOR on a GDS without one Metal4 shape.
+identity-bad: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
+	mkdir -p $(IDENTITY_DIR)/bad
+	sed -e '0,/sg13g2_inv_1 /s//sg13g2_inv_2 /' $(SYNTH_NETLIST) > $(IDENTITY_DIR)/bad/tdmd_synth.v
+	! cmp -s $(SYNTH_NETLIST) $(IDENTITY_DIR)/bad/tdmd_synth.v
+	! grep -v '^#' $(NETLIST_DIGEST) | sed -e 's|  build/synth/|  $(IDENTITY_DIR)/bad/|' | sha256sum --check --strict
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    shapes = layout.top_cell().shapes(layout.find_layer(50, 0)); shapes.erase(next(iter(shapes.each()))); \
+	    layout.write(sys.argv[2])" $(FINAL_GDS) $(IDENTITY_DIR)/bad/tdmd.gds
+	! $(XOR_EVERY_LAYER) $(FINAL_GDS) $(IDENTITY_DIR)/bad/tdmd.gds $(LAYER_MAP) $(LAYER_PROPERTIES) \
+	    $(IDENTITY_DIR)/bad/xor.rpt > $(IDENTITY_DIR)/bad/xor.log 2>&1
+	grep -E '^FAIL +Metal4.drawing +50/0 ' $(IDENTITY_DIR)/bad/xor.rpt
+
 # sign-off
 # The quick run judges slack and electrical limits alone, at the fast grade, in a few minutes, between layouts.
 # The project's own checks run first; sign-off runs whatever they give, and either failing fails the target.
 # No recipe line that runs sign-off may call make, because make -n runs such lines.
 
-# Both grades are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the same way. Each run
-# takes a few tens of minutes and a share of the machine, and the four run side by side once A1 is built.
-A0_LEVELS := tdmd tdmd_135
-A1_LEVELS := tdmd_a1 tdmd_a1_135
-run_levels = pids=; for level in $(1); do \
-	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level \
-	        > $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log 2>&1 & \
+# Both grades of the standard block are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the
+# same way. The standard block's make signs off the derivative too, whose two levels run beside the four. Each run
+# takes a few tens of minutes and a share of the machine, and all start once both A1s are built.
+SIGNOFF_DIR := $(CURDIR)/$(BUILD_DIR)/signoff
+# levels $(1) from the tree $(2), each into $(3)/LEVEL, in the background
+start_levels = for level in $(1); do \
+	    (cd $(2) && signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(3)/$$level > $(3)/$$level.log 2>&1) & \
 	    pids="$$pids $$!"; \
-	done
+	done;
+own_status = test "$$(cat $(1)/own_checks.status)" = 0 || { tail -5 $(1)/own_checks.log; exit 1; }
 
-signoff: $(FINAL_GDS)
-	mkdir -p $(BUILD_DIR)/signoff; $(MAKE) own-checks > $(BUILD_DIR)/signoff/own_checks.log 2>&1; \
-	    echo $$? > $(BUILD_DIR)/signoff/own_checks.status
-	$(call run_levels,$(A0_LEVELS)); a0_pids=$$pids; cd $(A1_SRC) && $(call run_levels,$(A1_LEVELS)); cd $(CURDIR); \
-	    status=0; for pid in $$a0_pids $$pids; do wait $$pid || status=1; done; \
-	    for level in $(A0_LEVELS) $(A1_LEVELS); do tail -1 $(BUILD_DIR)/signoff/$$level.log; done; exit $$status
+ifeq ($(DESIGN),standard)
+DERIVATIVE_DIR := $(BUILD_DIR)/1k
+DERIVATIVE_MAKE = $(MAKE) DESIGN=1k BUILD_DIR=$(DERIVATIVE_DIR)
+DERIVATIVE_SIGNOFF := $(CURDIR)/$(DERIVATIVE_DIR)/signoff
+SIGNOFF_DERIVATIVE := $(call start_levels,tdmd_1k,$(CURDIR),$(DERIVATIVE_SIGNOFF)) \
+    $(call start_levels,tdmd_1k_a1,$(CURDIR)/$(DERIVATIVE_DIR)/a1/src,$(DERIVATIVE_SIGNOFF))
+SIGNOFF_LOGS := $(foreach level,tdmd_1k tdmd_1k_a1,$(DERIVATIVE_SIGNOFF)/$(level).log)
+endif
+SIGNOFF_LOGS += $(foreach level,$(A0_LEVELS) $(A1_LEVELS),$(SIGNOFF_DIR)/$(level).log)
+
+signoff: signoff-inputs
+ifeq ($(DESIGN),standard)
+	$(DERIVATIVE_MAKE) signoff-inputs
+	mkdir -p $(DERIVATIVE_SIGNOFF); $(DERIVATIVE_MAKE) own-checks > $(DERIVATIVE_SIGNOFF)/own_checks.log 2>&1; \
+	    echo $$? > $(DERIVATIVE_SIGNOFF)/own_checks.status
+endif
+	mkdir -p $(SIGNOFF_DIR); $(MAKE) own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status
+	pids=; $(call start_levels,$(A0_LEVELS),$(CURDIR),$(SIGNOFF_DIR)) $(call start_levels,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)) \
+	    $(SIGNOFF_DERIVATIVE) status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    for log in $(SIGNOFF_LOGS); do tail -1 $$log; done; exit $$status
 	$(MAKE) a1-reserve
-	test "$$(cat $(BUILD_DIR)/signoff/own_checks.status)" = 0 || { tail -5 $(BUILD_DIR)/signoff/own_checks.log; exit 1; }
+	$(call own_status,$(SIGNOFF_DIR))
 	$(MAKE) a1-own-checks
+ifeq ($(DESIGN),standard)
+	$(DERIVATIVE_MAKE) a1-reserve
+	$(call own_status,$(DERIVATIVE_SIGNOFF))
+	$(DERIVATIVE_MAKE) a1-own-checks
+endif
 
 # A1 reserves on the extraction of the last whole sign-off run
 a1-reserve:
@@ -334,7 +435,7 @@ A1_PATCHED := $(A1_SRC)/.patched
 A1_ERASURE_DIR := $(A1_DIR)/erasure
 A1_ERASURE_SRC := $(A1_ERASURE_DIR)/src
 A1_ERASURE_PATCHED := $(A1_ERASURE_SRC)/.patched
-A1_TREE := $(RTL_FILES) design.json design_135.json Makefile $(wildcard model/*.py model/*.mk tb/* tests/*.sv signoff/*.toml constraints/*.sdc tools/*)
+A1_TREE := $(RTL_FILES) design.json design_135.json design_1k.json Makefile $(wildcard model/*.py model/*.mk tb/* tests/*.sv signoff/*.toml constraints/*.sdc tools/*)
 A1_SYNTH := $(A1_DIR)/synth/tdmd_synth.v
 A1_DB := $(A1_DIR)/tdmd.odb
 A1_ERASURE_NETLIST := $(A1_DIR)/tdmd_erasure.v
@@ -349,7 +450,7 @@ a1: $(A1_GDS)
 a1-src: $(A1_PATCHED) $(A1_ERASURE_PATCHED)
 
 # Sign-off judges A1 beside A0, so A1 is built first.
-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
+signoff-inputs: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 
 # copy of the tree in $(1) with the patches $(2) applied in order
 define patched_copy
@@ -437,8 +538,8 @@ a1-early: $(A1_DB) $(A1_PATCHED)
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff
-	cd $(A1_SRC) && $(call run_levels,$(A1_LEVELS)); status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	    for level in $(A1_LEVELS); do tail -1 $(CURDIR)/$(BUILD_DIR)/signoff/$$level.log; done; exit $$status
+	pids=; $(call start_levels,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)) status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    for level in $(A1_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.log; done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off package for the chip: layout, abstract, timing views, netlist, parasitics and constraints
@@ -685,7 +786,7 @@ clock-reference: $(CLOCK_REPORTS)
 EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/tdmd_135
 EM_DIR := $(BUILD_DIR)/em
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
 CHECK_CURRENT_DENSITY = python3 scripts/check_current_density.py --tech-lef $(TECH_LEF) --kit-lef $(KIT_TECH_LEF) \
     --def $(FINAL_DEF) --cell-lef $(CELL_LEF) --cell-lef $(SRAM_LEF)
 

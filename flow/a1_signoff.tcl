@@ -1,4 +1,4 @@
-# A1 reserves at 7.407 ns on the fast grade's extraction at the slow corner, after a whole sign-off run
+# A1 reserves on the slow-corner extraction of the design's tightest level, after a whole sign-off run
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -13,5 +13,5 @@ define_scene func_slow -mode func -liberty $slow_libs
 set_mode func
 set_propagated_clock [all_clocks]
 set_thread_count $threads
-read_spef $build_dir/signoff/tdmd_135/parasitics/slow_1p08V_125C.spef
+read_spef $build_dir/signoff/$reserve_level/parasitics/slow_1p08V_125C.spef
 if {[report_a1_reserve [stage_dir final]/a1_reserve_signoff.rpt]} { error "A1 reserve missed, see $build_dir/final/a1_reserve_signoff.rpt" }

@@ -67,7 +67,7 @@ estimate_parasitics -placement
 
 # early SRAM clock
 # The read path from an SRAM to the register beside it is longer than the period at the slow corner, while the
-# SRAM inputs have several ns to spare. Each datapath's four SRAMs therefore take their clock through a buffer
+# SRAM inputs have several ns to spare. Each datapath's SRAMs therefore take their clock through a buffer
 # of their own from a net higher in the tree than the registers' leaves. We walk up the branch of the register
 # nearest the group, from its leaf towards the port, and take the first net that clocks the SRAMs at least the
 # planned offset ahead of the registers' mean arrival at the slow corner.
@@ -104,13 +104,10 @@ proc clock_branch {iterm} {
 set sram_report [open $dir/sram_clock.rpt w]
 puts $sram_report [format "registers' mean arrival at the slow corner %.3f ns, planned SRAM offset %.3f ns" $register_mean $sram_clock_offset]
 puts $sram_report [format "%-16s %-34s %-14s %7s %10s %9s" group tap buffer loads arrival_ns offset_ns]
+source flow/sram_roles.tcl
 foreach datapath {0 1} {
-    set group {}
-    foreach sram $srams {
-        if {![regexp {^u_sram(\d+)\.} [$sram getName] -> index]} { error "SRAM [$sram getName] is not named u_sramN" }
-        if {$index / 4 == $datapath} { lappend group $sram }
-    }
-    if {[llength $group] != 4} { error "SRAM group of datapath $datapath has [llength $group] SRAMs" }
+    set group [lmap sram $srams { if {[dict get [sram_role $sram] datapath] == $datapath} { set sram } else continue }]
+    if {[llength $group] != [llength $srams] / 2} { error "SRAM group of datapath $datapath has [llength $group] of [llength $srams] SRAMs" }
 
     # buffer at the centre of the group's clock pins
     set sum_x 0.0
@@ -120,8 +117,8 @@ foreach datapath {0 1} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set centre_x [expr {round($sum_x / 4)}]
-    set centre_y [expr {round($sum_y / 4)}]
+    set centre_x [expr {round($sum_x / [llength $group])}]
+    set centre_y [expr {round($sum_y / [llength $group])}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffer_cells 0]] sram_clock_buffer_$datapath]
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED

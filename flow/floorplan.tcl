@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set needed_rows [expr {$cell_area * $growth_after_synthesis * 100.0 / $target_utilization}]
 set sram_keep_out [expr {$sram_count * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_pin_halo)}]
 set least_width [expr {2 * (2 * $sram_width + max($sram_top_gap, $sram_inner_gap) + 2 * $core_margin_x)}]
-set least_height [expr {2 * (2 * $sram_height + $sram_channel + 2 * $sram_pin_halo + $core_margin_y + $least_band_height)}]
+set least_height [expr {2 * ($sram_rows * ($sram_height + $sram_pin_halo) + ($sram_rows - 1) * $sram_channel + $core_margin_y + $least_band_height)}]
 set derived_width [expr {max($die_width, $least_width)}]
 set derived_height [expr {max($least_height, ($needed_rows + $sram_keep_out) / (0.75 * $derived_width))}]
 set report [open [stage_dir floorplan]/outline.rpt w]
@@ -80,15 +80,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # SRAM groups
-# Top rows sit flush with the top core edge (datapath 0) or under the notch (datapath 1), pins facing down
-# into the channel; inner rows are mirrored so that their pins face up.
+# Top rows sit flush with the top core edge (datapath 0) or under the notch (datapath 1), pins facing down;
+# where a datapath has a second row, it is mirrored below the channel so that its pins face up. Ensemble e takes
+# column e and bank b row b, as the diversity registers that drive each macro tell.
+source flow/sram_roles.tcl
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set name [$inst getName]
-    if {![regexp {u_sram(\d)} $name -> index]} { error "SRAM $name has no index in its name" }
-    set datapath [expr {$index / 4}]
-    set column [expr {($index / 2) % 2}]
-    set row [expr {$index % 2}]
+    set role [sram_role $inst]
+    set datapath [dict get $role datapath]
+    set column [dict get $role ensemble]
+    set row [dict get $role bank]
+    if {$row >= $sram_rows} { error "SRAM $name is bank $row, but a datapath has $sram_rows rows" }
     if {$datapath == 0} {
         set group_left $core_margin_x
         set group_top $core_top

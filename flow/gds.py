@@ -9,7 +9,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# the SRAM master of the design that make builds
+SRAM = os.environ.get("SRAM_MASTER", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
 
 def kit_files():

@@ -45,11 +45,14 @@ set outline_from_area 0
 set core_margin_x 4.8
 set core_margin_y 3.78
 set target_utilization 53.0
+# The rows end between 52% and 53% at sign-off, so that the outline is not larger than the logic needs.
+set least_utilization 52.0
 set growth_after_synthesis 1.12
 set least_band_height 60.0
 
 # floorplan: SRAM groups
 # Two rows per datapath face each other across the channel; ensemble e takes column e, bank b row b.
+set sram_rows 2
 set sram_channel 60.0
 set sram_top_gap 30.0
 set sram_inner_gap 30.0
@@ -127,6 +130,8 @@ set spare_control_flops 4
 # A1 reserves: setup slack at the slow corner into the error registers and out of the derotated ones
 set a1_error_reserve 0.6
 set a1_derotated_reserve 0.3
+# the sign-off level whose extraction the reserves are read on: the fast grade, at 7.407 ns
+set reserve_level tdmd_135
 
 # placement: reset trees
 # Leaves take seven loads, one under the fanout limit, so that a respin can reset a spare flop from the
@@ -157,7 +162,7 @@ set cts_root_buffer sg13g2_buf_8
 # clock trees: early SRAM clock
 # At 7.407 ns the read path from an SRAM to the register beside it is 0.24 ns short at the slow corner (run r18).
 # With 5% OCV on each side of the SRAMs' own branch and a margin, their clock leads the registers' mean arrival
-# by at least 0.4 ns there. A buffer drives each datapath's four clock pins, the weakest of these that reaches
+# by at least 0.4 ns there. A buffer drives each datapath's SRAM clock pins, the weakest of these that reaches
 # the offset from its tap.
 set sram_clock_offset 0.40
 set sram_clock_buffer_cells {sg13g2_buf_8 sg13g2_buf_16}
@@ -181,3 +186,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_seed 0
+
+# design
+# The derivative with four 1024x32 SRAMs changes some of these in a file of its own, which make names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne "flow/settings.tcl"} {
+    source $::env(FLOW_SETTINGS)
+}

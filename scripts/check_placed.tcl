@@ -103,15 +103,17 @@ foreach inst [$block getInsts] {
 result [expr {$in_halo == 0}] "SRAM halos hold no cell" "$in_halo cells"
 
 # SRAM groups
+# Each macro's datapath, ensemble and bank come from the diversity registers that drive it.
+source flow/sram_roles.tcl
 set core_top [$core yMax]
 set notch_core_y [expr {$height / 2 - [$core yMin]}]
 set srams [lsort -dictionary [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { $inst getName } else continue }]]
-result [expr {[llength $srams] == 8}] "eight SRAMs" "[llength $srams] found"
+result [expr {[llength $srams] == 2 * 2 * $sram_rows}] "SRAMs of $sram_master" "[llength $srams] found, [expr {2 * 2 * $sram_rows}] wanted"
 foreach name $srams {
     set inst [$block findInst $name]
-    regexp {u_sram(\d)} $name -> index
-    set datapath [expr {$index / 4}]
-    set bank [expr {$index % 2}]
+    set role [sram_role $inst]
+    set datapath [dict get $role datapath]
+    set bank [dict get $role bank]
     lassign [box_of $inst] x0 y0 x1 y1
     set orient [$inst getOrient]
     set quarter [expr {$datapath == 0 ? [list 0 [expr {$height / 2}] [expr {$width / 2}] $height] : [list [expr {$width / 2}] 0 $width [expr {$height / 2}]]}]
@@ -127,7 +129,7 @@ foreach name $srams {
         set expected_top [expr {$group_top - $sram_height - round($sram_channel * $dbu)}]
     }
     set ok [expr {$inside && $orient eq $expected_orient && abs($y1 - $expected_top) <= $dbu && [$inst isFixed]}]
-    result $ok "$name" "datapath $datapath bank $bank $orient at ([um $x0], [um $y0]), top [um $y1] (want $expected_orient, top [um $expected_top])"
+    result $ok "$name" "datapath $datapath ensemble [dict get $role ensemble] bank $bank $orient at ([um $x0], [um $y0]), top [um $y1] (want $expected_orient, top [um $expected_top])"
 }
 
 # pin sides
@@ -171,6 +173,16 @@ result [expr {$sym0_low > $sym1_high}] "sym0 above sym1" "lowest sym0 [um $sym0_
 lassign [pin_box [$block findBTerm clk_dmd]] x0 y0
 set clock_distance [expr {[um $y0] - [um $height] / 2}]
 result [expr {$clock_distance < 50}] "clk_dmd at the inner corner" "[format %.1f $clock_distance] um above it"
+set notch_top 0
+foreach bterm [$block getBTerms] {
+    if {[side $bterm] eq "notch"} { set notch_top [expr {max($notch_top, [lindex [pin_box $bterm] 3])}] }
+}
+set halo_bottom $height
+foreach name $srams {
+    lassign [box_of [$block findInst $name]] x0 y0 x1 y1
+    if {$y0 >= $height / 2} { set halo_bottom [expr {min($halo_bottom, $y0 - round($sram_pin_halo * $dbu))}] }
+}
+result [expr {$notch_top < $halo_bottom}] "notch pins below the SRAM halo" "top pin [um $notch_top], halo of datapath 0's SRAMs [um $halo_bottom]"
 
 # routing layers
 set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]

@@ -70,8 +70,8 @@ foreach row [$block getRows] {
     set rows_area [expr {$rows_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set utilization [expr {100.0 * $cell_area / $rows_area}]
-result [expr {$utilization <= $target_utilization}] "utilization" \
-    [format "%.1f%% (%.0f of %.0f um2 of rows, target %.1f%%)" $utilization $cell_area $rows_area $target_utilization]
+result [expr {$utilization >= $least_utilization && $utilization <= $target_utilization}] "utilization" \
+    [format "%.1f%% (%.0f of %.0f um2 of rows, %.1f%% to %.1f%%)" $utilization $cell_area $rows_area $least_utilization $target_utilization]
 
 # spare cells
 set spare_share [expr {100.0 * $spare_area / $cell_area}]

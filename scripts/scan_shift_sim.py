@@ -9,7 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# The design that make builds names its SRAM master and design file; the standard block by default.
+SRAM = os.environ.get("SRAM_MASTER", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 CHAINS = 8
 
 

@@ -10,7 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# The design that make builds names its SRAM master and design file; the standard block by default.
+SRAM = os.environ.get("SRAM_MASTER", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
 
 def main():
@@ -22,7 +23,7 @@ def main():
 
     design = [Path(name) for name in args.design]
     if not design:
-        design = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+        design = [ROOT / name for name in json.loads((ROOT / os.environ.get("DESIGN_FILE", "design.json")).read_text())["files"]]
     missing = [str(path) for path in design if not path.is_file()]
     if missing:
         sys.exit(f"FAIL  missing: {' '.join(missing)}")

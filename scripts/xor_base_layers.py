@@ -1,7 +1,7 @@
-"""XOR of two layouts on every layer below Metal1, as a metal-only respin needs it.
+"""XOR of two layouts on every layer below Metal1, as a metal-only respin needs it, or on every layer.
 
 Run with a Python that has the klayout module:
-    python scripts/xor_base_layers.py BASE.gds RESPIN.gds LAYER.map LAYERS.lyp REPORT
+    python scripts/xor_base_layers.py [--every-layer] BASE.gds RESPIN.gds LAYER.map LAYERS.lyp REPORT
 The layers from Metal1 up, with their vias, are taken from the layer map by name; every other layer that
 either layout holds is compared, and the layer properties give the names in the report. The report lists each layer and its differences, and the exit code is 1 when
 any layer differs or a layout can't be read.
@@ -49,10 +49,16 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 6:
+    arguments = sys.argv[1:]
+    every_layer = arguments[:1] == ["--every-layer"]
+    if every_layer:
+        arguments = arguments[1:]
+    if len(arguments) != 5:
         sys.exit(__doc__)
-    base_file, respin_file, map_file, properties_file, report_file = sys.argv[1:]
+    base_file, respin_file, map_file, properties_file, report_file = arguments
     metals = metal_layer_numbers(map_file)
+    if every_layer:
+        metals = set()
     names = layer_names(properties_file)
     base, base_top = read(base_file)
     respin, respin_top = read(respin_file)
@@ -98,7 +104,8 @@ def main():
                  "" if not moved else ", first " + " ".join(sorted(name for name, _ in moved)[:5])))
 
     with open(report_file, "w") as report:
-        report.write("XOR of %s against %s below Metal1, %d layers\n" % (respin_file, base_file, len(layers)))
+        report.write("XOR of %s against %s %s, %d layers\n" % (respin_file, base_file,
+                     "on every layer" if every_layer else "below Metal1", len(layers)))
         report.write("\n".join(lines) + "\n")
         report.write("%s: %d layers or checks differ\n" % ("FAIL" if failed else "PASS", failed))
     print("\n".join(lines))
