@@ -555,8 +555,8 @@ HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(corner).lib)
 # The functional constraints go once for each grade, with its period written in; A1's reserves stay at home.
-HANDOFF_SDCS := tdmd_common.sdc tdmd_shift.sdc tdmd_func_117mhz.sdc tdmd_func_135mhz.sdc
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS))
+HANDOFF_SDCS := $(addprefix $(HANDOFF_DIR)/,tdmd_shift.sdc tdmd_func_117mhz.sdc tdmd_func_135mhz.sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef)
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -590,11 +590,12 @@ endif
 CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(HANDOFF_FINAL)/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v \
     --spef $(HANDOFF_DIR)/tdmd.spef --spef-max $(HANDOFF_SPEF_slow) --spef-min $(HANDOFF_SPEF_fast) \
     --rc-max $(RC_MAX_SCALE) --rc-min $(RC_MIN_SCALE) --routed-def $(HANDOFF_DIR)/tdmd.def
-HANDOFF_CHECK_FILES := --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_OWN_CHECKS) $(HANDOFF_LIBS)
+HANDOFF_CHECK_FILES := --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_OWN_CHECKS) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
+    $(HANDOFF_LIBS)
 
 .PHONY: handoff handoff-check handoff-check-bad a1-handoff-check-bad handoff-rc-shift
 
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(HANDOFF_OWN)
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_OWN)
 
 $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef): $(HANDOFF_DIR)/%: $(HANDOFF_FINAL)/%
 	mkdir -p $(HANDOFF_DIR)
@@ -604,19 +605,21 @@ $(HANDOFF_DIR)/tdmd.odb: $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# The chip has neither the project's files nor the sign-off procedure, so each hand-off SDC has the common
+# constraints written in and the port budgets' reference pins resolved, as sign-off finds them on this layout
+# at the slow corner. Sign-off reads the constraints in openroad, so the pins are found there too.
+handoff_sdc = $(call run,DMD_PERIOD=$(2) SDC_SOURCE=$(1) SDC_OUTPUT=$@ SDC_DEF=$(HANDOFF_FINAL)/tdmd.def SDC_SPEF=$(HANDOFF_SPEF_slow) \
+    SDC_CORNER=slow SDC_THREADS=$(HANDOFF_THREADS) openroad -exit flow/handoff_sdc.tcl,$(HANDOFF_DIR)/views/$(notdir $(basename $@)).log)
+HANDOFF_SDC_INPUTS := $(HANDOFF_INPUTS) $(HANDOFF_SPEF_slow) constraints/tdmd_common.sdc flow/handoff_sdc.tcl $(FLOW_COMMON)
 
-grade_sdc = sed -e '/^if {\[info exists ::env(DMD_PERIOD)\]} {$$/,/^}$$/c\set dmd_period $(1)' $(2) > $(3) && grep -q '^set dmd_period $(1)$$' $(3)
+$(HANDOFF_DIR)/tdmd_func_117mhz.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,8.51)
 
-$(HANDOFF_DIR)/tdmd_func_117mhz.sdc: constraints/tdmd_func.sdc
-	mkdir -p $(HANDOFF_DIR)
-	$(call grade_sdc,8.51,$<,$@)
+$(HANDOFF_DIR)/tdmd_func_135mhz.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,7.407)
 
-$(HANDOFF_DIR)/tdmd_func_135mhz.sdc: constraints/tdmd_func.sdc
-	mkdir -p $(HANDOFF_DIR)
-	$(call grade_sdc,7.407,$<,$@)
+$(HANDOFF_DIR)/tdmd_shift.sdc: constraints/tdmd_shift.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,$(DMD_PERIOD))
 
 $(HANDOFF_SPEF_slow): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
 	mkdir -p $(HANDOFF_DIR)
@@ -665,9 +668,10 @@ $(HANDOFF_DIR)/tdmd_%.lib: $(HANDOFF_INPUTS) $$(HANDOFF_SPEF_$$*) $(HANDOFF_VIEW
 handoff-check: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	$(CHECK_HANDOFF) $(HANDOFF_CHECK_FILES)
 
-# The check must fail on a copy of the abstract with a Metal3 obstruction over the notch and on a GDS whose top
-# cell has another name. A0's must fail on a spare map with one row moved by a site, A1's on an XOR report whose
-# verdict line names a difference.
+# The check must fail on a copy of the abstract with a Metal3 obstruction over the notch, on a GDS whose top
+# cell has another name, on constraints that lack the max output delay of scan_out[7], and on the shift constraints
+# as the project keeps them, which source files that the package lacks. A0's must fail on a spare map with one
+# row moved by a site, A1's on an XOR report whose verdict line names a difference.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 check_bad = ! $(CHECK_HANDOFF) $(subst $(1),$(2),$(HANDOFF_CHECK_FILES)) > $(3)
 
@@ -698,6 +702,15 @@ handoff-check-bad: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	    layout.top_cell().name = 'tdmd_renamed'; layout.write(sys.argv[2])" $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_BAD)/tdmd.gds
 	$(call check_bad,$(HANDOFF_DIR)/tdmd.gds,$(HANDOFF_BAD)/tdmd.gds,$(HANDOFF_BAD)/check_gds.log)
 	grep -E '^FAIL +GDS top cell is tdmd, alone +tdmd_renamed$$' $(HANDOFF_BAD)/check_gds.log
+	sed -e '/^set_output_delay .* -max .*\[get_ports {scan_out\[7\]}\]$$/d' $(HANDOFF_DIR)/tdmd_func_117mhz.sdc \
+	    > $(HANDOFF_BAD)/tdmd_func_117mhz.sdc
+	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz.sdc $(HANDOFF_BAD)/tdmd_func_117mhz.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz.sdc,$(HANDOFF_BAD)/check_sdc.log)
+	grep -E '^FAIL +tdmd_func_117mhz.sdc: every output has max and min output delays +scan_out\[7\] max$$' $(HANDOFF_BAD)/check_sdc.log
+	cp constraints/tdmd_shift.sdc $(HANDOFF_BAD)/tdmd_shift.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_shift.sdc,$(HANDOFF_BAD)/tdmd_shift.sdc,$(HANDOFF_BAD)/check_source.log)
+	grep -E '^FAIL +tdmd_shift.sdc: read in a plain sta session, no error or warning +.*constraints/tdmd_common.sdc' \
+	    $(HANDOFF_BAD)/check_source.log
 	$(handoff_bad_own)
 
 a1-handoff-check-bad: $(A1_GDS)
@@ -718,6 +731,12 @@ CLOCK_DIR ?= $(BUILD_DIR)/clock
 CLOCK_SPEF ?= $(BUILD_DIR)/final/tdmd.spef
 CLOCK_THREADS ?= 4
 CLOCK_REFERENCE := runs/clock_reference_1.0.txt
+# The standard block's mean arrival stays within 0.1 ns of release 1.0's; the derivative's is its own.
+ifeq ($(DESIGN),1k)
+CLOCK_LATENCY_SOURCE := --own-latency
+else
+CLOCK_LATENCY_SOURCE := --reference $(CLOCK_REFERENCE)
+endif
 CLOCK_REPORTS := $(foreach corner,slow typ fast,$(CLOCK_DIR)/clock_$(corner).rpt)
 CLOCK_INPUTS := $(FINAL_DEF) scripts/clock_report.tcl flow/settings.tcl $(SDC_FILES)
 CLOCK_CHECK := python3 scripts/clock_latency_check.py
@@ -748,7 +767,7 @@ $(CLOCK_DIR)/clock_fast.rpt: $(CLOCK_DIR)/tdmd_rcmin.spef $(CLOCK_INPUTS)
 	$(call clock_report,fast,$(CLOCK_DIR)/tdmd_rcmin.spef)
 
 clock-latency: $(CLOCK_REPORTS) scripts/clock_latency_check.py
-	$(CLOCK_CHECK) --reference $(CLOCK_REFERENCE) $(CLOCK_REPORTS)
+	$(CLOCK_CHECK) $(CLOCK_LATENCY_SOURCE) $(CLOCK_REPORTS)
 
 # The check must fail on a reference whose typical clk_dmd arrival is moved by 0.15 ns, on a fast report that
 # gives pclk a net of fanout 9, and on a slow report whose nearest SRAM clock pin leads by 0.20 ns.

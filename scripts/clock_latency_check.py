@@ -75,19 +75,24 @@ def read_figures(path, check, figures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="figures of the reference release")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--reference", help="figures of the reference release")
+    source.add_argument("--own-latency", action="store_true",
+                        help="a design whose mean arrival is its own, stated and held to no reference")
     parser.add_argument("reports", nargs="+", help="clock reports of the layout, one for each corner")
     args = parser.parse_args()
 
     check = Check()
     reference = {}
     current = {}
-    read_figures(args.reference, check, reference)
+    if args.reference:
+        read_figures(args.reference, check, reference)
     for path in args.reports:
         read_figures(path, check, current)
 
     # every figure of every clock and corner, on both sides
-    for label, figures in (("reference", reference), ("report", current)):
+    sides = (("reference", reference), ("report", current)) if args.reference else (("report", current),)
+    for label, figures in sides:
         for clock in CLOCKS:
             for corner in CORNERS:
                 missing = [figure for figure in FIGURES if (clock, corner, figure) not in figures]
@@ -98,6 +103,10 @@ def main():
     for clock in CLOCKS:
         for corner in CORNERS:
             key = (clock, corner, "mean_arrival_ns")
+            if not args.reference:
+                if key in current:
+                    print(f"{'INFO':5s} {clock + ' ' + corner + ' mean arrival':28s} {current[key]:.3f} ns, the design's own")
+                continue
             if key not in reference or key not in current:
                 check.result(False, f"{clock} {corner} mean arrival", "no figure to compare")
                 continue

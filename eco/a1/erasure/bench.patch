@@ -25,6 +25,19 @@ diff --git a/design_135.json b/design_135.json
      ]
    },
    "spec": "doc/spec.rst",
+diff --git a/design_1k.json b/design_1k.json
+--- a/design_1k.json
++++ b/design_1k.json
+@@ -39,7 +39,8 @@
+       "+test=leads_short +valid_pct=85 +ready_pct=80 +slot0_pause=6 +seed=11",
+       "+test=leads_long",
+       "+test=frame_faults +seed=13",
+-      "+test=rotation_config +seed=17"
++      "+test=rotation_config +seed=17",
++      "+test=erasure +valid_pct=90 +seed=19"
+     ]
+   },
+   "spec": "doc/spec.rst",
 diff --git a/tb/README.rst b/tb/README.rst
 index cd0aeb0..60a63f3 100644
 --- a/tb/README.rst

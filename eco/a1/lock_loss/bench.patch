@@ -23,6 +23,18 @@ diff --git a/design_135.json b/design_135.json
      ]
    },
    "spec": "doc/spec.rst",
+diff --git a/design_1k.json b/design_1k.json
+--- a/design_1k.json
++++ b/design_1k.json
+@@ -40,7 +40,7 @@
+       "+test=leads_long",
+       "+test=frame_faults +seed=13",
+       "+test=rotation_config +seed=17",
+-      "+test=erasure +valid_pct=90 +seed=19"
++      "+test=lock_loss +poll_status=1 +valid_pct=90 +seed=19"
+     ]
+   },
+   "spec": "doc/spec.rst",
 diff --git a/tb/README.rst b/tb/README.rst
 index 60a63f3..2383802 100644
 --- a/tb/README.rst
