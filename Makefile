@@ -55,7 +55,7 @@ FINAL_GDS := $(BUILD_DIR)/final/tdmd.gds
 # Run a step with its log in the stage folder, and show the end of the log if it fails.
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; }
 
-.PHONY: all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-inputs signoff-quick a1-reserve
+.PHONY: trial all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-inputs signoff-quick a1-reserve
 
 # The hand-off packages read the final files, and A0's spare map names what A1 takes, so both packages are
 # made once the GDS stages of A0 and A1 have ended.
@@ -136,6 +136,15 @@ IR_DIR ?= $(BUILD_DIR)/ir
 ir: $(ROUTE_DB) flow/ir.tcl flow/settings.tcl
 	$(call run,IR_DIR=$(IR_DIR) $(PNR) flow/ir.tcl,$(IR_DIR)/ir.log)
 	cat $(IR_DIR)/ir.rpt
+
+# trial of a floorplan through placement: worst slack by path group with ideal clocks, the routing congestion over
+# the die and at the inner corner, and the placement's picture
+trial: $(PLACE_DB) $(BUILD_DIR)/place/tdmd.png scripts/path_groups.tcl scripts/corner_congestion.tcl
+	$(call run,PLACED_DEF=$(BUILD_DIR)/place/tdmd.def REPORT=$(BUILD_DIR)/place/path_groups.rpt MARGIN=0.5 $(VIEWER) scripts/path_groups.tcl,$(BUILD_DIR)/place/path_groups.log)
+	$(call run,PLACED_DEF=$(BUILD_DIR)/place/tdmd.def REPORT=$(BUILD_DIR)/place/corner_congestion.rpt \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/corner_congestion.tcl,$(BUILD_DIR)/place/corner_congestion.log)
+	cat $(BUILD_DIR)/place/utilization.rpt $(BUILD_DIR)/place/corner_congestion.rpt
+	sed -n '1,/^$$/p' $(BUILD_DIR)/place/path_groups.rpt
 
 # placed-design checks
 check-placed: $(PLACE_DB) scripts/check_placed.tcl

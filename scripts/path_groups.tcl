@@ -1,21 +1,34 @@
-# Setup endpoints of clk_dmd by path group, on a sign-off run's layout and slow-corner parasitics
+# Setup endpoints of clk_dmd by path group, on a sign-off run's layout and slow-corner parasitics, or on a placed
+# database with ideal clocks and placement parasitics
 # Run as: RUN=build/signoff/NAME DMD_PERIOD=7.407 openroad -exit scripts/path_groups.tcl
+#     or: PLACED_DEF=build/place/tdmd.def REPORT=FILE openroad -exit scripts/path_groups.tcl
 # Every endpoint under its group's bound is listed; the bound is 0 but for A1's reserve groups. MARGIN (ns) lists
 # the endpoints that far above the bound too, to show each group's nearest ones on a layout that passes.
 
 source flow/settings.tcl
 
-set run $::env(RUN)
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$run/path_groups.rpt"}]
 set corner slow_1p08V_125C
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.0}]
-
 foreach lib $slow_libs { read_liberty $lib }
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
-set ::clock_tree_built 1
-read_sdc $func_sdc
-foreach clock [all_clocks] { set_propagated_clock $clock }
+if {[info exists ::env(PLACED_DEF)]} {
+    set report_file $::env(REPORT)
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_def $::env(PLACED_DEF)
+    set ::clock_tree_built 0
+    read_sdc $func_sdc
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    set run $::env(RUN)
+    set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$run/path_groups.rpt"}]
+    read_db $run/layout/final.odb
+    read_spef $run/parasitics/$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    foreach clock [all_clocks] { set_propagated_clock $clock }
+}
 
 # groups, first match wins: name, pattern on the startpoint, pattern on the endpoint, bound in ns
 set groups {
