@@ -39,13 +39,12 @@ file                                contents                                    
                                     typical 1.20 V 25 C
 ``tdmd_fast.lib``                   timing view at fast 1.32 V -40 C, SRAM fast  ``make handoff``, on ``tdmd_rcmin.spef``
                                     1.32 V -55 C
-``tdmd_func_117mhz.sdc``            func constraints of the standard grade,      the func constraints with the grade's
-                                    ``clk_dmd`` at 8.51 ns                       period written in
-``tdmd_func_135mhz.sdc``            func constraints of the fast grade,          the func constraints with the grade's
-                                    ``clk_dmd`` at 7.407 ns                      period written in
-``tdmd_shift.sdc``                  shift constraints                            the constraints, a copy
-``tdmd_common.sdc``                 margins, drivers and loads, which both       the constraints, a copy
-                                    source
+``tdmd_func_117mhz.sdc``            func constraints of the standard grade,      ``make handoff``, the func constraints at
+                                    ``clk_dmd`` at 8.51 ns                       the grade's period on the final layout
+``tdmd_func_135mhz.sdc``            func constraints of the fast grade,          ``make handoff``, the func constraints at
+                                    ``clk_dmd`` at 7.407 ns                      the grade's period on the final layout
+``tdmd_shift.sdc``                  shift constraints                            ``make handoff``, the shift constraints on
+                                                                                 the final layout
 ``tdmd_spares.tsv`` (A0 only)       spare-cell map                               ``make handoff``, from the final DEF, the
                                                                                  placement stage's scan chain report and
                                                                                  A1's list of used spares (``make a1``)
@@ -64,6 +63,17 @@ clock-to-output. The views come from the func constraints with the drivers
 removed (``set_driving_cell`` names a cell of the slow library and would add
 its delay to every arc), on the routed database with the parasitics of the
 corner's RC.
+
+Each constraint file stands alone. The margins, drivers and loads are written
+into it and nothing is sourced, so a plain timing session reads it in the
+package folder after the netlist and the kit's Liberty (``read_verilog``,
+``link_design tdmd``, ``read_sdc``, then ``read_spef``). The clocks are
+propagated, and the port budgets refer to the register clock pin that
+sign-off takes at the slow corner as nearest the mean arrival (see *Port
+budgets*), so the slow corner's budgets are sign-off's own. Sign-off picks
+that register afresh at each corner. On the release 1.2 layout, with the
+route stage's extraction, the typical and fast corners' budgets lie up to
+5.3 ps (``clk_dmd``) and 10.2 ps (``pclk``) from its own.
 
 RC corners
 ----------
@@ -209,8 +219,8 @@ Speed grades
 ------------
 
 The block comes at two grades of ``clk_dmd`` from the same GDS, netlist and
-views. The chip takes one grade's functional constraints, and the shift and
-common constraints are the same for both. The figures are sign-off's on the
+views. The chip takes one grade's functional constraints, and the shift
+constraints are the same for both. The figures are sign-off's on the
 release 1.2 layout (runs r20 and r21).
 
 =============================== ============================== ==============================
