@@ -563,8 +563,14 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_LEF := $(HANDOFF_DIR)/tdmd.lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(corner).lib)
-# The functional constraints go once for each grade, with its period written in; A1's reserves stay at home.
-HANDOFF_SDCS := $(addprefix $(HANDOFF_DIR)/,tdmd_shift.sdc tdmd_func_117mhz.sdc tdmd_func_135mhz.sdc)
+# The constraints go once for each mode, functional grade and corner, with the period written in; A1's reserves
+# stay at home. The derivative is offered at the standard grade alone.
+ifeq ($(DESIGN),1k)
+HANDOFF_MODES := func_117mhz shift
+else
+HANDOFF_MODES := func_117mhz func_135mhz shift
+endif
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tdmd_$(mode)_$(corner).sdc))
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/tdmd.,gds def v spef)
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views/tdmd_func.sdc
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -615,20 +621,23 @@ $(HANDOFF_DIR)/tdmd.odb: $(HANDOFF_DB)
 	cp $< $@
 
 # The chip has neither the project's files nor the sign-off procedure, so each hand-off SDC has the common
-# constraints written in and the port budgets' reference pins resolved, as sign-off finds them on this layout
-# at the slow corner. Sign-off reads the constraints in openroad, so the pins are found there too.
-handoff_sdc = $(call run,DMD_PERIOD=$(2) SDC_SOURCE=$(1) SDC_OUTPUT=$@ SDC_DEF=$(HANDOFF_FINAL)/tdmd.def SDC_SPEF=$(HANDOFF_SPEF_slow) \
-    SDC_CORNER=slow SDC_THREADS=$(HANDOFF_THREADS) openroad -exit flow/handoff_sdc.tcl,$(HANDOFF_DIR)/views/$(notdir $(basename $@)).log)
-HANDOFF_SDC_INPUTS := $(HANDOFF_INPUTS) $(HANDOFF_SPEF_slow) constraints/tdmd_common.sdc flow/handoff_sdc.tcl $(FLOW_COMMON)
+# constraints written in and the port budgets' reference pins resolved, as sign-off finds them on this layout.
+# Sign-off reads the constraints one corner a session and takes the register nearest the mean at that corner, a
+# different one at each, so the package has one file for each corner. Sign-off reads the constraints in openroad,
+# so the pins are found there too, on each corner's parasitics.
+handoff_sdc = $(call run,DMD_PERIOD=$(2) SDC_SOURCE=$(1) SDC_OUTPUT=$@ SDC_DEF=$(HANDOFF_FINAL)/tdmd.def SDC_SPEF=$(HANDOFF_SPEF_$(3)) \
+    SDC_CORNER=$(3) SDC_THREADS=$(HANDOFF_THREADS) openroad -exit flow/handoff_sdc.tcl,$(HANDOFF_DIR)/views/$(notdir $(basename $@)).log)
+HANDOFF_SDC_INPUTS := $(HANDOFF_INPUTS) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) constraints/tdmd_common.sdc \
+    flow/handoff_sdc.tcl $(FLOW_COMMON)
 
-$(HANDOFF_DIR)/tdmd_func_117mhz.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
-	$(call handoff_sdc,$<,8.51)
+$(HANDOFF_DIR)/tdmd_func_117mhz_%.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,8.51,$*)
 
-$(HANDOFF_DIR)/tdmd_func_135mhz.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
-	$(call handoff_sdc,$<,7.407)
+$(HANDOFF_DIR)/tdmd_func_135mhz_%.sdc: constraints/tdmd_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,7.407,$*)
 
-$(HANDOFF_DIR)/tdmd_shift.sdc: constraints/tdmd_shift.sdc $(HANDOFF_SDC_INPUTS)
-	$(call handoff_sdc,$<,$(DMD_PERIOD))
+$(HANDOFF_DIR)/tdmd_shift_%.sdc: constraints/tdmd_shift.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$<,$(DMD_PERIOD),$*)
 
 $(HANDOFF_SPEF_slow): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
 	mkdir -p $(HANDOFF_DIR)
@@ -711,14 +720,14 @@ handoff-check-bad: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	    layout.top_cell().name = 'tdmd_renamed'; layout.write(sys.argv[2])" $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_BAD)/tdmd.gds
 	$(call check_bad,$(HANDOFF_DIR)/tdmd.gds,$(HANDOFF_BAD)/tdmd.gds,$(HANDOFF_BAD)/check_gds.log)
 	grep -E '^FAIL +GDS top cell is tdmd, alone +tdmd_renamed$$' $(HANDOFF_BAD)/check_gds.log
-	sed -e '/^set_output_delay .* -max .*\[get_ports {scan_out\[7\]}\]$$/d' $(HANDOFF_DIR)/tdmd_func_117mhz.sdc \
-	    > $(HANDOFF_BAD)/tdmd_func_117mhz.sdc
-	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz.sdc $(HANDOFF_BAD)/tdmd_func_117mhz.sdc
-	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz.sdc,$(HANDOFF_BAD)/check_sdc.log)
-	grep -E '^FAIL +tdmd_func_117mhz.sdc: every output has max and min output delays +scan_out\[7\] max$$' $(HANDOFF_BAD)/check_sdc.log
-	cp constraints/tdmd_shift.sdc $(HANDOFF_BAD)/tdmd_shift.sdc
-	$(call check_bad,$(HANDOFF_DIR)/tdmd_shift.sdc,$(HANDOFF_BAD)/tdmd_shift.sdc,$(HANDOFF_BAD)/check_source.log)
-	grep -E '^FAIL +tdmd_shift.sdc: read in a plain sta session, no error or warning +.*constraints/tdmd_common.sdc' \
+	sed -e '/^set_output_delay .* -max .*\[get_ports {scan_out\[7\]}\]$$/d' $(HANDOFF_DIR)/tdmd_func_117mhz_slow.sdc \
+	    > $(HANDOFF_BAD)/tdmd_func_117mhz_slow.sdc
+	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz_slow.sdc $(HANDOFF_BAD)/tdmd_func_117mhz_slow.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz_slow.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz_slow.sdc,$(HANDOFF_BAD)/check_sdc.log)
+	grep -E '^FAIL +tdmd_func_117mhz_slow.sdc: every output has max and min output delays +scan_out\[7\] max$$' $(HANDOFF_BAD)/check_sdc.log
+	cp constraints/tdmd_shift.sdc $(HANDOFF_BAD)/tdmd_shift_slow.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_shift_slow.sdc,$(HANDOFF_BAD)/tdmd_shift_slow.sdc,$(HANDOFF_BAD)/check_source.log)
+	grep -E '^FAIL +tdmd_shift_slow.sdc: read in a plain sta session, no error or warning +.*constraints/tdmd_common.sdc' \
 	    $(HANDOFF_BAD)/check_source.log
 	$(handoff_bad_own)
 
