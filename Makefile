@@ -107,7 +107,11 @@ $(BUILD_DIR)/%/tdmd.png: $(BUILD_DIR)/%/tdmd.odb flow/picture.tcl
 	$(call run,STAGE=$* $(VIEWER) flow/picture.tcl,$(BUILD_DIR)/$*/picture.log)
 
 # The inner corner, where both symbol buses turn beside the SRAM group of datapath 0
+ifeq ($(DESIGN),1k)
+CORNER_AREA := 640 375 1000 735
+else
 CORNER_AREA := 640 480 1000 840
+endif
 corner-picture: $(BUILD_DIR)/route/tdmd_corner.png
 
 $(BUILD_DIR)/route/tdmd_corner.png: $(ROUTE_DB) flow/picture.tcl

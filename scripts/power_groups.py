@@ -237,7 +237,7 @@ def unit_of(name):
     if parts[0].startswith("u_datapath") and len(parts) > 2 and parts[1].startswith("u_"):
         return f"{parts[0]}.{parts[1]}"
     if parts[0].startswith("u_sram"):
-        return "u_sram0 to u_sram7"
+        return "SRAMs"
     return parts[0]
 
 
