@@ -27,3 +27,17 @@ tdmd_135,setup_slack_ns,0.230668
 tdmd_135,synth_cells,25106
 tdmd_135,timed_endpoints,16933
 tdmd_135,wire_length_um,1.35625e+06
+tdmd_1k,bench_symbols_per_cycle,2
+tdmd_1k,cell_area_um2,447480
+tdmd_1k,core_area_um2,1.93167e+06
+tdmd_1k,die_area_um2,1.95557e+06
+tdmd_1k,excepted_endpoints,602
+tdmd_1k,exceptions,22
+tdmd_1k,hold_slack_ns,0.065763
+tdmd_1k,max_delays_ns,28.51
+tdmd_1k,period_ns,8.51
+tdmd_1k,power_mw,25.2872
+tdmd_1k,setup_slack_ns,0.632906
+tdmd_1k,synth_cells,24727
+tdmd_1k,timed_endpoints,16736
+tdmd_1k,wire_length_um,1.17729e+06
