@@ -824,7 +824,8 @@ clock-reference: $(CLOCK_REPORTS)
 # Current density of every grid segment and via against the technology LEF's limits, at the workload from
 # sign-off's ir currents (a whole run's or one of --only power,ir, named by EM_SIGNOFF_DIR) and at 0.5 toggles from
 # make ir. The scaled run puts the workload's currents at make ir's power, on sign-off's finer grid network.
-EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/tdmd_135
+# the level of the design with the most power: the fast grade, or the derivative's one level
+EM_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(lastword $(A0_LEVELS))
 EM_DIR := $(BUILD_DIR)/em
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
