@@ -316,3 +316,86 @@ before the RTL changed. Rows S1 to S5 are its findings.
        The tree's root is an ``sg13g2_buf_8``, which took back the 0.15 ns
        that the tree builder's own root put on every register.
      - ``make clock-latency`` on the new layout (runs r19 and r20)
+
+Derivative with four 1024x32 SRAMs
+==================================
+
+The plan for the derivative of release 1.3 had the same kind of reading
+before its RTL was written. Rows M1 to M4 are its findings. The reading did
+not check whether the chip's front end fits the smaller notch, which the
+integration notes leave to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - M1
+     - A configuration file in the design file and parameters on
+       ``tdmd_sram``, ``tdmd_diversity`` and ``tdmd`` change files that all
+       four standard levels read, and ``make signoff`` rebuilds them. An
+       equivalent netlist is not the same layout: in run r19 an RTL change
+       alone took the tree to 0.218 ns of skew and +0.124 ns of mean
+       arrival. The flow also breaks on the derivative: one SRAM master in
+       the settings, a height rule for two facing rows (1,633 um, a
+       2.87 mm2 box against the 2.01 mm2 goal), and a macro's datapath
+       taken from its index divided by four, which puts all four macros in
+       datapath 0 and leaves datapath 1 without an SRAM clock buffer.
+     - serious
+     - The derivative has its own design file with its own SRAM wrapper,
+       diversity unit, datapath and top under the same module names, and its
+       own flow settings and height rule. The floorplan, the early SRAM
+       clock and the placed-design check find each macro's datapath,
+       ensemble and bank from the diversity registers that drive it. The
+       standard block's synthesized netlist and GDS stay identical to
+       release 1.2's.
+     - run r23: the netlist's digest equal to release 1.2's and the XOR of
+       all 35 layers against a build of commit 498991c with no difference;
+       ``make netlist-digest`` in CI; the derivative's floorplan and SRAM
+       tap buffers for both datapaths (runs r24 and r25)
+   * - M2
+     - An idle macro costs 0.32 pJ (512x32) or 0.36 pJ (1024x32) a clock,
+       so four macros fewer save about 0.13 mW, not 0.2 to 0.6 mW. At 1.34
+       and 1.39 times the read and write energy the SRAMs take about
+       3.93 mW and the derivative lands near 26.0 mW, 0.5 mW under the goal.
+       The fallback, a separate kept word per ensemble, would cost about 172
+       scan flops, some 11,000 um2, more than the outline leaves.
+     - minor
+     - The plan quotes 26.0 mW. The fallback makes the read data register
+       itself the kept copy, loaded only on a read, with the word's address
+       and a valid bit (about 44 flip-flops), and invalidated by a write to
+       its word.
+     - sign-off's power check on the derivative: 25.287 mW at the workload
+       against 26.5 mW (run r25), so the fallback is not built; power by
+       kind beside release 1.2 in the record of run r25
+   * - M3
+     - At the 512x32's table point (6.45 ns) the 1024x32 reads in 7.32 ns,
+       7.69 ns derated, 0.91 to 0.93 ns more, not 0.88. At 8.51 ns the read
+       has about +0.19 ns without the early clock, about +0.1 ns after wire
+       and the SRAM branch's variation, and +0.35 to +0.45 ns with the
+       lead. At 7.407 ns it is about 0.55 ns short.
+     - minor
+     - The figures are restated. The tap is sized for 0.40 ns at the slow
+       corner, as in release 1.2, and held to the same window at every
+       corner. The derivative is offered at 117.5 MHz alone.
+     - run r24: the SRAM read the nearest group at placement, +0.288 ns
+       with ideal clocks; run r25: setup +0.633 ns slow and hold +0.066 ns
+       fast, the SRAM read +0.614 ns on sign-off's slow extraction, the
+       SRAM lead 0.442 to 0.457 ns slow, 0.278 to 0.283 ns
+       typical and 0.185 ns fast, each inside its window
+       (``make DESIGN=1k clock-latency``)
+   * - M4
+     - The locked local bench runner reads the standard design file and
+       compiles only the 512x32 model, so it cannot elaborate the
+       derivative, which needs the 1024x32 model.
+     - minor
+     - Sign-off's bench check runs the derivative's bench from its own
+       design file in CI, and the local runner for it,
+       ``tests/run_bench.sh``, stands outside the locked testbench.
+     - ``signoff run signoff/tdmd_1k.toml`` with the bench, mutants and
+       coverage in CI; run r25: the bench passes, 100% of lines and 99.1% of
+       branches, 29 of 30 and 20 of 20 mutants; ``make bench-sim-1k`` in CI

@@ -7,7 +7,10 @@ tdmd hand-off package
 chip's front end. ``make handoff`` writes A0's package below into
 ``build/handoff/`` from the routed database and the final files, and
 ``make handoff-check`` reads it back. ``make a1-handoff`` writes and checks
-the package of the respin A1 in ``build/a1/handoff/``.
+the package of the respin A1 in ``build/a1/handoff/``. The standard block's
+layout and figures are those of release 1.2, which release 1.3 leaves
+unchanged (run r23). The derivative with four 1024x32 SRAMs, on a smaller
+L, has packages of its own (see *The derivative with four 1024x32 SRAMs*).
 
 Integration
 ===========
@@ -39,12 +42,14 @@ file                                contents                                    
                                     typical 1.20 V 25 C
 ``tdmd_fast.lib``                   timing view at fast 1.32 V -40 C, SRAM fast  ``make handoff``, on ``tdmd_rcmin.spef``
                                     1.32 V -55 C
-``tdmd_func_117mhz.sdc``            func constraints of the standard grade,      ``make handoff``, the func constraints at
-                                    ``clk_dmd`` at 8.51 ns                       the grade's period on the final layout
-``tdmd_func_135mhz.sdc``            func constraints of the fast grade,          ``make handoff``, the func constraints at
-                                    ``clk_dmd`` at 7.407 ns                      the grade's period on the final layout
-``tdmd_shift.sdc``                  shift constraints                            ``make handoff``, the shift constraints on
-                                                                                 the final layout
+``tdmd_func_117mhz_CORNER.sdc``     func constraints of the standard grade,      ``make handoff``, the func constraints at
+                                    ``clk_dmd`` at 8.51 ns, one file for each    the grade's period on the final layout,
+                                    CORNER (``slow``, ``typ``, ``fast``)         resolved at that corner
+``tdmd_func_135mhz_CORNER.sdc``     func constraints of the fast grade,          the same, at 7.407 ns
+                                    ``clk_dmd`` at 7.407 ns, one file for each
+                                    corner (standard block only)
+``tdmd_shift_CORNER.sdc``           shift constraints, one file for each corner  ``make handoff``, the shift constraints on
+                                                                                 the final layout, resolved at that corner
 ``tdmd_spares.tsv`` (A0 only)       spare-cell map                               ``make handoff``, from the final DEF, the
                                                                                  placement stage's scan chain report and
                                                                                  A1's list of used spares (``make a1``)
@@ -64,16 +69,19 @@ removed (``set_driving_cell`` names a cell of the slow library and would add
 its delay to every arc), on the routed database with the parasitics of the
 corner's RC.
 
-Each constraint file stands alone. The margins, drivers and loads are written
-into it and nothing is sourced, so a plain timing session reads it in the
-package folder after the netlist and the kit's Liberty (``read_verilog``,
-``link_design tdmd``, ``read_sdc``, then ``read_spef``). The clocks are
-propagated, and the port budgets refer to the register clock pin that
-sign-off takes at the slow corner as nearest the mean arrival (see *Port
-budgets*), so the slow corner's budgets are sign-off's own. Sign-off picks
-that register afresh at each corner. On the release 1.2 layout, with the
-route stage's extraction, the typical and fast corners' budgets lie up to
-5.3 ps (``clk_dmd``) and 10.2 ps (``pclk``) from its own.
+Each constraint file stands alone and serves one mode, grade and corner.
+The common constraints (margins, drivers and loads) are written into it and
+nothing is sourced, so a plain timing session reads it in the package
+folder after the kit's Liberty and the netlist (``read_liberty``,
+``read_verilog``, ``link_design tdmd``, ``read_sdc``, then ``read_spef``).
+The package no longer holds ``tdmd_common.sdc``. The clocks are propagated,
+and the port budgets count from the clock pin of the register that sign-off
+takes as nearest the mean arrival (see *Port budgets*). Sign-off picks that
+register afresh at each corner, and on the release 1.2 layout, with the
+route stage's extraction, the registers of the three corners differ by up to
+5.3 ps on ``clk_dmd`` and 10.2 ps on ``pclk``. Each file therefore names the
+register that sign-off takes at its own corner, and the chip reads the file
+of the corner that it times.
 
 RC corners
 ----------
@@ -221,13 +229,14 @@ Speed grades
 The block comes at two grades of ``clk_dmd`` from the same GDS, netlist and
 views. The chip takes one grade's functional constraints, and the shift
 constraints are the same for both. The figures are sign-off's on the
-release 1.2 layout (runs r20 and r21).
+release 1.2 layout (runs r20 and r21). The derivative comes at the standard
+grade alone.
 
 =============================== ============================== ==============================
 figure                          standard grade                 fast grade
 =============================== ============================== ==============================
 ``clk_dmd`` period              8.51 ns (117.5 MHz)            7.407 ns (135 MHz)
-constraints                     ``tdmd_func_117mhz.sdc``       ``tdmd_func_135mhz.sdc``
+constraints                     ``tdmd_func_117mhz_*.sdc``     ``tdmd_func_135mhz_*.sdc``
 setup slack, slow corner        +1.334 ns (A0), +0.752 ns (A1) +0.231 ns (A0), +0.230 ns (A1)
 hold slack, fast corner         +0.079 ns                      +0.079 ns
 power at the workload           25.14 mW (A0), 25.13 mW (A1)   28.74 mW (A0), 28.73 mW (A1)
@@ -270,10 +279,11 @@ Clock latency
 -------------
 
 The chip's clock tree and its port timing rest on the block's mean clock
-arrival, so every release keeps that arrival within 0.1 ns of release 1.0's
-at every corner. Release 1.1 ran the trees through 157 clock gates, and
-release 1.2 took the SRAMs out of the tree's sinks and closed it at
-7.407 ns.
+arrival, so every release of the standard block keeps that arrival within
+0.1 ns of release 1.0's at every corner. Release 1.1 ran the trees through
+157 clock gates, and release 1.2 took the SRAMs out of the tree's sinks and
+closed it at 7.407 ns. The derivative's arrival is its own (see *The
+derivative with four 1024x32 SRAMs*).
 ``make clock-latency`` measures the mean arrival of each clock at the
 block's registers (the clock pins of every flip-flop, those behind clock gates
 too, but not the SRAMs' or the gates' own) on the final layout, one corner a
@@ -553,12 +563,155 @@ scan chain report, a position within that chain's length, and the report's
 first and last flops at the ends. The map's A1 column must name the same
 spares and functions as A1's list.
 
+Each constraint file is read by itself in ``sta``, started in the package
+folder with a bare environment, with the package's netlist, the max-RC SPEF
+and the slow Liberty of the cells and of the SRAM macro that the netlist
+holds. The check fails on any message while the file is read, on a file
+that reads anything outside the package, on an output without its maximum
+and minimum output delays, and on an input without its input delays whose
+paths are not all bounded. The typical and fast files are read in the same
+way at the slow corner, so the check finds errors and unconstrained ports in
+them but does not time their figures.
+
 ``make a1-handoff`` runs the same check on A1's package, without the database
 and the spare map, and with the XOR report, whose last line must be the pass
 verdict with no layer or check that differs.
 
 ``make handoff-check-bad`` puts a Metal3 obstruction into the notch of a copy
-of the abstract, renames the top cell of a copy of the GDS, and moves one
-spare gate of a copy of the map by a site, and the check must fail on each
-with a FAIL line naming it. ``make a1-handoff-check-bad`` does the first two
-on A1's package and turns the XOR report's verdict line into a difference.
+of the abstract, renames the top cell of a copy of the GDS, drops the
+maximum output delay of ``scan_out[7]`` from a copy of
+``tdmd_func_117mhz_slow.sdc``, puts the project's own shift constraints,
+which source ``constraints/tdmd_common.sdc``, in place of
+``tdmd_shift_slow.sdc``, and moves one spare gate of a copy of the map by a
+site. The check must fail on each with a FAIL line naming it.
+``make a1-handoff-check-bad`` does the same on A1's package, without the map,
+and turns the XOR report's verdict line into a difference.
+
+The derivative with four 1024x32 SRAMs
+======================================
+
+The derivative is a second hardened block for a chip with less room. It
+keeps its diversity buffer in four 1024x32 SRAMs in place of eight 512x32,
+on a smaller L. Its ports, registers, pin sides and order, port budgets,
+clocks, resets and scan are those of the standard block (*tdmd interface*
+holds for both), so every part of *Integration* holds for it except the
+figures that this section gives. It comes at the standard grade alone,
+``clk_dmd`` at 8.51 ns (117.5 MHz).
+
+Outline and notch
+-----------------
+
+============================= ================================================
+outline                       value
+============================= ================================================
+bounding box                  1,759.68 x 1,111.32 um, 1,955,567 um2
+notch (upper-right quarter)   879.84 x 555.66 um, x from 879.84 to 1,759.68 um
+                              and y from 555.66 to 1,111.32 um
+die area (the L)              1,466,676 um2
+============================= ================================================
+
+The outline is that of run r24 and of every later layout. The chip's front
+end must fit in the notch, which is 52.92 um lower than the standard block's
+(879.84 x 608.58 um). We did not check that fit, and the chip must check it
+against its front end's outline. The abstract is made as for the standard
+block: SIZE is the bounding box, OVERLAP the L, and nothing obstructs the
+notch (see *The notch*).
+
+Pins
+----
+
+The 51 pins of the notch's inner vertical edge (``clk_dmd``, then
+``sym1_*``, then ``sym0_*``) stand on Metal3 at x = 879.84 um, 1 um deep, at
+a pitch of 2.94 um from 2.94 um above the inner corner (y = 555.66 um). They
+end at 705.75 um, 55.3 um below the halo of datapath 0's SRAMs at 761.08 um
+(run r24). The APB, reset and scan pins on the left edge and the soft-bit
+pins on the bottom edge keep the standard block's layers, order, pitch and
+places, counted from the lower-left corner. VDD and VSS are TopMetal1 straps
+as in *Power*, over the derivative's L.
+
+SRAMs
+-----
+
+The four macros are RM_IHPSG13_1P_1024x32_c2_bm_bist, 416.64 x 336.46 um
+each, one for each ensemble. Datapath 0's two stand side by side along the
+top edge of the upper-left quarter, and datapath 1's under the notch at the
+right edge, both pairs with their pins facing down. The GDS merges their
+layouts in, and DRC and LVS take them as black boxes, as for the standard
+block. The timing views are made with the 1024x32 macro's Liberty at each
+corner, and the chip's timing session needs that Liberty beside the
+netlist, as the package check reads it.
+
+Timing and margins
+------------------
+
+=============================== ==============================================
+figure                          derivative
+=============================== ==============================================
+``clk_dmd`` period              8.51 ns (117.5 MHz)
+constraints                     ``tdmd_func_117mhz_*.sdc``,
+                                ``tdmd_shift_*.sdc``
+setup slack, slow corner        +0.633 ns (A0, run r25)
+hold slack, fast corner         +0.066 ns (A0, run r25)
+clock skew                      0.130 ns ``clk_dmd``, 0.032 ns ``pclk``
+                                (run r25)
+=============================== ==============================================
+
+The port budgets are those of *Port budgets*, counted from the derivative's
+own mean arrival below. A1's figures are in run r26's record.
+
+Clock latency and SRAM lead
+---------------------------
+
+The derivative goes into a new chip, so its mean clock arrival is its own
+and is not held to release 1.0's. The chip's tree and port timing must be
+balanced against these figures, which ``make DESIGN=1k clock-latency``
+measured in the same way as the standard block's (run r25):
+
+============================ ============ ============ ============
+figure                       slow         typical      fast
+============================ ============ ============ ============
+mean ``clk_dmd`` arrival     1.251 ns     0.778 ns     0.514 ns
+mean ``pclk`` arrival        0.819 ns     0.507 ns     0.330 ns
+SRAM clock lead over it      0.442 to     0.278 to     0.185 ns
+                             0.457 ns     0.283 ns
+lead window                  0.35 to      0.20 to      0.12 to
+                             0.60 ns      0.40 ns      0.30 ns
+============================ ============ ============ ============
+
+These happen to lie within 0.031 ns of release 1.0's figures at every
+corner, the largest difference being on ``pclk`` at the fast corner. As in
+the standard block, the SRAMs' clock pins lead the registers on purpose, and the chip sees
+no SRAM pin.
+
+Power and IR drop
+-----------------
+
+At the workload the derivative draws 25.287 mW at 8.51 ns (run r25), within
+the specification's 26.5 mW. Sign-off's static IR drop at the workload is
+0.060% of the supply (run r25). ``make DESIGN=1k ir`` at 0.5 toggles a cycle
+on every net, at 8.51 ns and the typical corner, gave 70.67 mW and a worst
+drop of 0.098% on VDD and 0.095% on VSS, so the derivative's share is the
+standard block's 0.2% per rail, and the chip may use 2.8%. The grid's worst
+current at the workload is 11.6% of its limit, on a Metal1 rail, and every
+via and strap stays under 4% (``make DESIGN=1k current-density``). The
+metal density of the derivative's GDS was not measured; the standard block's
+figures and the fill the chip must add (see *Metal density*) are those of a
+layout with the same grid and cells.
+
+Packages
+--------
+
+``make DESIGN=1k handoff`` writes A0's package into ``build/1k/handoff/``
+and ``make DESIGN=1k handoff-check`` reads it back.
+``make DESIGN=1k a1-handoff`` writes and checks A1's in
+``build/1k/a1/handoff/``. Each holds the files of *Package*, made by the
+same rules from the derivative's own flow, with the constraints of the
+standard grade and of shift alone:
+
+* ``tdmd_func_117mhz_slow.sdc``, ``tdmd_func_117mhz_typ.sdc`` and
+  ``tdmd_func_117mhz_fast.sdc``;
+* ``tdmd_shift_slow.sdc``, ``tdmd_shift_typ.sdc`` and
+  ``tdmd_shift_fast.sdc``.
+
+A0's spare map lists the derivative's 817 spare cells, 40 of them flops
+(run r25). A1's XOR report is against the derivative's A0.

@@ -5,6 +5,13 @@ tdmd interface
 This document gives what is seen at the ports and registers of ``tdmd``. The
 function behind them is in *tdmd: TDM demodulator specification*.
 
+It holds for both designs, the standard block with eight 512x32 SRAMs and the
+derivative with four 1024x32 SRAMs. Nothing seen at the ports and registers
+differs between them: the ports and their widths, the registers, their reset
+values and the ID word, the APB timing and the outcomes where requests meet
+are the same, and the locked testbench passes unchanged on both. The
+derivative is offered with ``clk_dmd`` at 8.51 ns alone.
+
 Ports
 =====
 

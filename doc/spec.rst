@@ -9,7 +9,10 @@ symbol into two QPSK base bits and one overlay bit, combines the overlay soft
 bits of the two satellites of each ensemble, and hands 5-bit LLRs to the FEC
 decoder. It is built in IHP SG13G2 at 117.5 MHz (8.51 ns) with eight
 RM_IHPSG13_1P_512x32_c2_bm_bist SRAMs and is laid out flat as one level named
-``tdmd``.
+``tdmd``. A derivative for a chip with less room keeps the diversity buffer
+in four 1024x32 SRAMs on a smaller outline. It is described in *Derivative
+with four 1024x32 SRAMs*, and everything outside that section holds for it
+unless the section says otherwise.
 
 Ports and registers are specified in the interface document (*tdmd interface*).
 This document gives the function, the arithmetic, the clocking and the floorplan.
@@ -698,7 +701,8 @@ levels read ``design_135.json``, whose bench runs at 7.407 ns, so that the
 power check sees the workload at the SDC's period. The layout is closed at
 7.407 ns. Synthesis builds for 8.51 ns with A1's reserves, and timing repair
 takes the paths that need it to 7.407 ns: built for 7.407 ns throughout, the
-netlist took about 4,500 um2 more cells (run r19).
+netlist took about 4,500 um2 more cells (run r19). The derivative is offered
+at the standard grade alone (see *Derivative with four 1024x32 SRAMs*).
 
 Late changes and spares
 =======================
@@ -833,3 +837,244 @@ clock gates of their own (see *Modes, scan and clock gating*) and change no
 port, register read or timing at the ports. The bench and its cases are
 those of release 1.0, unchanged, and A1's two patch sets apply to the gated
 RTL as they did to the frozen one.
+
+Release 1.3 changes no logic of the standard block. The assertions of the
+diversity and output units now stay off until the reset is known, because
+the four-state simulator failed them at the first two ``clk_dmd`` edges,
+before the reset synchronizer held a known value. The derivative's own four
+files stand beside the standard ones.
+
+Derivative with four 1024x32 SRAMs
+==================================
+
+The derivative is the same block for a chip with less room. Its diversity
+buffer sits in four RM_IHPSG13_1P_1024x32_c2_bm_bist SRAMs, one for each
+ensemble, in place of the eight 512x32 ones, and it is laid out on an
+outline of its own. It is offered at the standard grade alone, 117.5 MHz
+(8.51 ns). Nothing that is seen at the ports and registers differs from the
+standard block (*tdmd interface*).
+
+What stays the same
+-------------------
+
+The carriers and datapaths, the pipeline and its arithmetic, the diversity
+buffer's order of processing and alignment, the output, the clocks, resets,
+crossings and modes, the clock gating groups, the scan chains and the reset
+trees are those of the standard block. So are the spare rule and both A1
+changes, with A1's reserves of 0.6 ns into the error register and 0.3 ns out
+of the derotated register kept at 8.51 ns, the derivative's only period. The
+pins keep their sides and order, and ``pclk``, scan shift and the port
+budgets are unchanged. The memories, the read timing, the outline, the
+floorplan, the mean clock arrival and the power differ, as below.
+
+The derivative has its own design file, ``design_1k.json``. It lists its own
+versions of the four files that differ (the SRAM wrapper, the diversity unit,
+the datapath and the top, in ``rtl/1k``) under the same module names, so the
+top stays ``tdmd`` and the locked bench runs on it unchanged. Its flow
+settings (``flow/settings_1k.tcl``) give its macro, its outline and one row
+of SRAMs for each datapath. The floorplan, the early SRAM clock and the
+placed-design check find each macro's datapath, ensemble and bank from the
+diversity registers that drive its address and enable, not from its
+instance name, so they serve both designs.
+
+The standard block must stay exactly as released. Every file that its four
+levels read keeps its content, or changes only where its synthesized netlist
+and routed GDS stay identical to release 1.2's. An equivalent netlist would
+not be enough, because a change of the RTL alone can move the clock tree (in
+run r19 one took the skew to 0.218 ns and the mean arrival +0.124 ns). The
+netlist keeps release 1.2's digest and the GDS shows no difference on any
+layer against a build of commit 498991c (run r23), and CI checks the digest
+(``make netlist-digest``).
+
+Memories
+--------
+
+==================== ============================ ============================
+item                 standard block               derivative
+==================== ============================ ============================
+SRAMs                8 x 512x32                   4 x 1024x32
+macro size           416.64 x 191.34 um           416.64 x 336.46 um
+SRAM area            637,760 um2                  560,731 um2
+with halos           721,300 um2                  608,320 um2
+macro of ensemble e  ``u_sram(2e + bank)``        ``u_sram(e)``
+==================== ============================ ============================
+
+The halos are 5 um wide, and 10 um on the pin side, in both designs.
+
+Index i of an ensemble's buffer lives at word i[12:3], nibble i[2:0] (bits
+4n+3 to 4n), of the ensemble's own macro. There is no bank bit. The
+diversity unit already makes at most one SRAM access a cycle for an
+ensemble, because a late symbol is never processed in the same cycle as an
+early symbol of its ensemble and a full word is written in the cycle after
+the early symbol that completes it. Each ensemble therefore drives one
+enable, and no bank select stands in front of the read register, which
+takes the macro's output straight. The packing register, the partner's
+bypass and the rules for a read and a write that meet (see *Storage*) are
+unchanged.
+
+The wrapper ``tdmd_sram`` ties the BIST inputs low, the bit mask high and
+``A_DLY`` to 1 as before, and deselects the macro in scan mode. One tie cell
+serves up to eight neighbouring constant pins.
+
+Read timing
+-----------
+
+The 1024x32 macro reads more slowly. At the table point where the 512x32
+reads in 6.45 ns at the slow corner, it reads in 7.32 ns, or 7.69 ns with
+derating, 0.91 to 0.93 ns more. The plan estimated that at 8.51 ns, after
+0.26 ns of uncertainty and 0.37 ns of scan-flop setup, the read register
+would have about +0.19 ns with the macro clocked with the registers, and
+about +0.1 ns once wire and the variation of the SRAMs' own clock branch are
+counted. The early SRAM clock therefore stays (see *Early SRAM clock*), with
+its tap sized for 0.40 ns at the slow corner and held to the same window at
+every corner, which brings the read to about +0.35 to +0.45 ns (estimate).
+Every macro input is timed by sign-off against the period less the lead. On
+the routed layout the lead came out at 0.442 to 0.457 ns at the slow corner,
+and the read registers have +0.614 ns on sign-off's slow extraction, the
+least of the 128 read paths (run r25).
+
+At placement, with ideal clocks and so without the lead, the SRAM read was
+the nearest path group at +0.288 ns, with 128 endpoints within 0.5 ns, and
+every other group had more than 0.5 ns (run r24, ``make DESIGN=1k trial``).
+The routed layout has +0.633 ns of setup at the slow corner and +0.066 ns of
+hold at the fast corner (run r25).
+
+At 7.407 ns the read would be about 0.55 ns short even with the lead
+(estimate). A 135 MHz derivative would need a two-cycle read, and it is not
+offered.
+
+Outline
+-------
+
+Each quarter still holds two SRAMs side by side, so the width stays
+1,760 um. The height follows from the derivative's first synthesis in the
+same way as the standard block's (see *Outline from the measured area*),
+with one row of SRAMs for each datapath:
+
+============================================ ===============
+item                                         derivative
+============================================ ===============
+cells after synthesis, flops as scan flops   406,041 um2
+after 12% growth                             454,766 um2
+rows needed at 53%                           858,049 um2
+four SRAMs with halos                        608,320 um2
+height, (rows + SRAMs) / (0.75 x 1,760 um)   1,110.9 um
+============================================ ===============
+
+The cell area is that of the first synthesis (run r24).
+
+The height is set at 1,111.3 um and fixed since. On the site and row grid
+the bounding box is 1,759.68 x 1,111.32 um, 1,955,567 um2 against a limit
+of 2,010,000 um2, the notch 879.84 x 555.66 um and the L 1,466,676 um2. The
+free rows hold 851,696 um2, used at 47.6% after synthesis, 50.6% placed,
+52.4% after the clock trees and 52.5% routed (run r24), within the 52 to
+53% that the outline aims at. The plan's estimate was a box of about
+1.98 mm2, 1,130 um high.
+
+================================ ================== ==================
+figure                           standard, 1.2      derivative
+                                 (run r20)          (run r25)
+================================ ================== ==================
+cells from synthesis             25,106             24,727
+cell area                        456,305 um2        447,480 um2
+wire length                      1,356,250 um       1,177,300 um
+timed endpoints                  16,933             16,736
+================================ ================== ==================
+
+Floorplan
+---------
+
+A datapath's two SRAMs stand in one row, side by side 30 um apart with their
+pins down. Datapath 0's (``u_sram0`` and ``u_sram1``) are flush with the top
+edge of the upper-left quarter, and datapath 1's (``u_sram2`` and
+``u_sram3``) stand under the notch's lower edge against the right edge. The
+diversity logic of each pair sits below its pin edge, so the channel between
+two facing rows goes. The loops stay around the inner corner, fed from the
+symbol pins on the notch's inner vertical edge, and control and both output
+stages stay in the bottom-left corner by the APB and soft-bit pins. The
+congestion-driven placement and the partial blockage at the inner corner are
+those of the standard block.
+
+The 51 pins of the notch's inner edge keep their order, layer and pitch from
+2.94 um above the inner corner. They end at 705.75 um, 55.3 um below the
+halo of datapath 0's SRAMs at 761.08 um (run r24).
+
+A global route of the placement puts the inner corner, a window of 200 x
+400 um left of the notch corner, at a mean congestion of 61.2% and a 90th
+percentile of 80.0%, with 10 of its 1,458 routing cells at the map's cap of
+100% (run r24).
+
+.. image:: images/tdmd_1k_routed_r25.png
+   :width: 560
+   :alt: routed derivative with four 1024x32 SRAMs (run r25)
+
+The picture shows the routed derivative of run r25
+(``make DESIGN=1k doc-pictures``), with datapath 0's SRAMs along the top of
+the upper-left quarter and datapath 1's under the notch.
+
+Clocks
+------
+
+The trees are built as in the standard block (see *Clock trees*). Each
+datapath's two SRAM clock pins hang on an ``sg13g2_buf_8`` of their own, fed
+from a tap up the tree that the flow estimates at 0.445 ns (datapath 0) and
+0.446 ns (datapath 1) ahead of the registers' mean arrival (run r25). The
+lead is held to the window of *Early SRAM clock*, and the skew bound of
+0.20 ns over the registers holds, at 0.130 ns on ``clk_dmd`` and 0.032 ns on
+``pclk`` (run r25).
+
+The derivative goes into a new chip, so its mean clock arrival is its own
+and is not held to release 1.0's. ``make DESIGN=1k clock-latency`` holds it
+to the fanout limit and the SRAM lead window alone. The integration notes
+give the measured arrival and lead to the chip.
+
+Power
+-----
+
+Release 1.2's 3.06 mW of SRAM power at the workload is about 2.18 mW of
+reads, 0.62 mW of writes and 0.26 mW of idle clock edges. A 1024x32 read
+takes 1.34 times the energy and a write 1.39 times, and four idle macros
+cost about 0.13 mW less than eight, so the plan estimated the SRAMs at about
+3.93 mW and the derivative at about 26.0 mW. It draws 25.287 mW at the
+workload (run r25), within the limit of 26.5 mW, so the plan's fallback, a
+read data register kept as a copy of its word, is not built. Power by kind
+beside release 1.2's standard grade is given in run r25's record: the SRAMs
+take 3.83 mW, 0.76 mW more than the eight 512x32 ones, and the other logic
+0.52 mW less, since the derivative is repaired for 8.51 ns where the
+standard layout is repaired for 7.407 ns.
+
+The static IR drop at the workload is 0.060% of the supply (sign-off, run
+r25), and at 0.5 toggles a cycle on every net 0.098% on VDD and 0.095% on
+VSS (``make DESIGN=1k ir``), so the block's share stays 0.2% as for the
+standard block. The grid's worst current is 11.6% of its limit, on Metal1
+(``make DESIGN=1k current-density``).
+
+Levels and verification
+-----------------------
+
+=============== ====== ========= ================ ==================================
+level           design period    power at the     configuration
+                                 workload
+=============== ====== ========= ================ ==================================
+``tdmd_1k``     A0     8.51 ns   at most 26.5 mW  ``signoff/tdmd_1k.toml``
+``tdmd_1k_a1``  A1     8.51 ns   at most 26.5 mW  ``signoff/tdmd_1k_a1.toml``
+=============== ====== ========= ================ ==================================
+
+Both levels take the standard grade's limits with the derivative's bounding
+box of at most 2,010,000 um2 (``signoff/tdmd_1k.limits.toml``).
+``make signoff`` runs them beside the standard block's four.
+
+Sign-off's bench check runs the locked bench and its cases on the
+derivative's design file. The locked local runner builds the 512x32 model
+alone, so the derivative's local runs go through ``tests/run_bench.sh``,
+outside the locked testbench. On the derivative the bench covers 100% of
+lines and 99.1% of branches, and it catches 29 of 30 mutants drawn over all
+modules and 20 of 20 in control logic. The survivor is the standard block's, the clock
+of lane entry 8's finish gate inverted. The placed netlist is proved equal to
+the RTL (run r25).
+
+The spares follow the standard block's rule on the derivative's placement:
+817 cells of 9,575 um2 (2.14% of the cell area), 40 of them flops, with no
+flip-flop farther than 133.9 um from a spare flop (run r25). A1 is made from
+the same two patch sets by the same ECO, each step proved, with its XOR
+against the derivative's A0, and is signed off as ``tdmd_1k_a1`` (run r26).

@@ -1,0 +1,179 @@
+=====================
+tdmd release history
+=====================
+
+Each release of ``tdmd`` is one commit. A clean clone of it is built to GDS,
+with A1 and the hand-off packages, and signed off with ``--release`` in a
+run of its own, and the release stays buildable from that commit. The README
+gives the current release, 1.3, with the targets and results of both
+designs.
+
+======= ============= ============================================ ========== ===========
+release commit        adds                                         runs       release run
+======= ============= ============================================ ========== ===========
+1.0     2eb2148       the block at 117.5 MHz, A0 and the respin A1 r01 to r12 r12
+1.1     3e89b61       clock gating for power                       r13 to r17 r17
+1.2     498991c       the fast grade, 135 MHz on the same layout   r18 to r22 r22
+1.3     bcb445b       the derivative with four 1024x32 SRAMs       r23 to r27 r27
+======= ============= ============================================ ========== ===========
+
+Left unchecked
+==============
+
+These stay unchecked in the current release, on both designs unless an item
+says otherwise:
+
+* the inside of the SRAM macros, which DRC and LVS take as black boxes;
+* current density at the fast corner's supply, above 105 C, as peak or RMS
+  current, and in signal wires;
+* one mutant of the gating that no test can see from the ports: the clock of
+  lane entry 8's finish gate inverted, which loads that entry's overlay half
+  a cycle early and shows only in soft-bit fields while ``softK_valid`` is
+  low, which the specification leaves free. The lockstep testbench catches
+  the two ``config_take_q`` mutants, but it counts in the ordinary runs and
+  not at a release, where the locked bench alone binds;
+* two branches, the else arms of the ``clk_dmd`` copies' ``take``, which the
+  copies' gate leaves unreachable but in scan shift;
+* a missing reset on a register behind a clock gate, which the four-state
+  check after reset cannot show, because the simulator takes the gate
+  output's first rise from unknown as an edge that loads a known value. The
+  bench on the netlists from random starts, and the mutants' lost resets,
+  still reach such registers;
+* a set and a clear of a lock-loss flag in the same ``pclk`` cycle, which
+  the bench cannot time from the ports and only the model's self-test
+  covers. A flag set one cycle late is caught only through the committed
+  seed;
+* about 5% of the compare points of sign-off's own equivalence check (the
+  demapper's outputs), which it settles by random cycles. The project's own
+  proofs, of A0's placed netlist in CI and of both A1 steps, are complete;
+* A1's lock check, which has nothing to compare from its patched copy;
+* text labels in the XOR of every layer that shows the standard block
+  unchanged, which compares shapes alone;
+* the hand-off constraints of the typical and fast corners as timing
+  figures. The package check reads every constraint file with the slow
+  Liberty and the max-RC SPEF, so it reads those files for errors and
+  unconstrained ports at the slow corner only;
+* the port budgets' figures at the typical and fast corners. They were
+  compared at the slow corner alone, where on release 1.2's layout the
+  stand-alone files and the project's own constraints gave identical input
+  and output delay arrivals on 14 ports, to 6 digits, for both grades and
+  shift. The typical and fast files were not compared with sign-off's
+  figures;
+* the metal density of the derivative's GDS, which was measured on the
+  standard block alone (its IR drop at 0.5 toggles a cycle and its grid's
+  current density were measured, run r25).
+
+Release 1.2 also listed the exit code of the four-state simulator, in which
+the RTL's assertions in the diversity unit failed at the first two
+``clk_dmd`` edges, before the reset was known. Release 1.3 fixes it: the
+assertions of the diversity and output units stay off until the reset is
+known, and every run of the locked bench exits 0 in that simulator on both
+designs (``make bench-sim`` and ``make bench-sim-1k``).
+
+Release 1.2
+===========
+
+Release 1.2 is commit 498991c. It adds the fast grade to the block on
+release 1.1's outline, pins and rows, so that one layout is signed off at
+8.51 ns and at 7.407 ns. Each changed step was judged first on run r18
+(release 1.1 timed at 7.407 ns) and run r19 (the tree at two buffer
+distances). Runs r20 (A0) and r21 (A1) are the whole sign-off of the four
+levels on one GDS and netlist of each, and run r22 rebuilt the commit from a
+clean clone and gave SIGNOFF PASS for all four with ``--release``, its
+figures equal to those of runs r20 and r21. The README's targets table keeps
+release 1.2's figures for the standard block, which release 1.3 leaves
+unchanged.
+
+Power at the workload, by kind, at the standard grade beside release 1.1
+(sign-off's power check, typical corner, the bench's workload run;
+``make power-compare``, runs r17 and r20):
+
+================================ ========= ========= ====== ====== ====== ==========
+kind                             cells 1.1 cells 1.2 1.1    1.2    change change (%)
+================================ ========= ========= ====== ====== ====== ==========
+flip-flops                       3252      3252      9.297  9.379  +0.083 +0.9
+clock tree buffers and inverters 719       704       3.850  3.902  +0.052 +1.3
+clock gates                      157       157       0.410  0.414  +0.004 +1.0
+other logic                      63497     63195     8.076  8.378  +0.302 +3.7
+SRAMs                            8         8         3.064  3.064  -0.000 -0.0
+total                            67633     67316     24.697 25.137 +0.440 +1.8
+================================ ========= ========= ====== ====== ====== ==========
+
+At the fast grade the same workload draws 28.74 mW, within the goal of
+30.4 mW (the standard grade's 26.5 mW scaled with the clock).
+
+What changed:
+
+* RTL: L2 of the carrier loop writes each conditional negation as an
+  inversion and a carry bit and builds zI - S and zI + S whole beside zI,
+  each from a carry-save row, so that the overlay decision only selects
+  between finished sums. The amplitude and noise averages are one
+  three-term sum each. The function at the ports is unchanged, and the
+  derotated and error registers keep what A1's two hooks need.
+* Flow: synthesis builds for 8.51 ns with A1's reserves given as maximum
+  delays, and timing repair takes the paths that need it to 7.407 ns. The
+  constant SRAM pins share one tie cell for eight pins, where repair had
+  given each its own (891 cells, 0.7% of the rows).
+* Clock tree: each datapath's four SRAMs take their clock through a buffer of
+  their own from a tap up the tree, 0.42 ns ahead of the registers' mean
+  arrival at the slow corner, which gives the SRAM read its time and frees
+  the hold buffers at the SRAM inputs. The root is an ``sg13g2_buf_8`` and
+  the buffers stand up to 700 um apart.
+* Hand-off: one functional constraint set per grade.
+* Sign-off: four levels, ``tdmd`` and ``tdmd_a1`` at 8.51 ns with the
+  standard limits and ``tdmd_135`` and ``tdmd_a1_135`` at 7.407 ns with the
+  fast grade's. A lockstep testbench beside the locked one catches a
+  configuration change that reaches one datapath a cycle late.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3e89b61. Runs r13 and r14 found where release 1.0's
+power went and tried the gated RTL through layout, and runs r15 (A0) and r16
+(A1) signed it off. Run r17 rebuilt the commit from a clean clone and gave
+SIGNOFF PASS for both with ``--release``, its figures equal to those of runs
+r15 and r16.
+
+Power at the workload, by kind (sign-off's power check, typical corner, the
+bench's workload run; ``make power-compare``, runs r13 and r15):
+
+================================ ============ ============ ======
+kind                             1.0 (mW)     1.1 (mW)     change
+================================ ============ ============ ======
+flip-flops                       14.56        9.30         -5.26
+clock tree buffers               5.32         3.85         -1.47
+clock gates                      0.13         0.41         +0.28
+other logic                      8.05         8.08         +0.03
+SRAMs                            3.06         3.06         0.00
+total                            31.12        24.70        -6.42
+================================ ============ ============ ======
+
+What changed:
+
+* RTL: every register group that holds its value in most cycles takes its
+  clock through a gate opened by its own load condition, 157 gates in all
+  where 1.0 had 33. A datapath's configuration stage is gated by ``take``
+  registered beside it, and fields whose data moves every cycle AND their
+  data with the same condition. The specification lists every group and its
+  condition.
+* Clock tree: built through the gates, each gate moved to the centre of the
+  registers it clocks, with buffers up to 500 um apart. The mean arrival of
+  each clock at the registers stays within 0.1 ns of 1.0's at every corner
+  (``make clock-latency``), so the chip's tree and port budgets stand.
+* Hand-off views: the same files, made from the new layout, with the
+  abstract's outline and pins of 1.0. The integration notes gained the
+  grid's current density, each metal layer's density against the kit's
+  rules, and the slow view's move to max RC.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 2eb2148. The RTL was frozen at commit 951a388, and runs
+r01 to r11 took the block from its first synthesis through the outline
+trials, the first sign-offs, the A1 trials, the IR analysis, the reset trees
+and A1 in two proved steps. Run r12 rebuilt the commit from a clean clone and
+gave SIGNOFF PASS for A0 and A1 with ``--release``, at 31.1 mW, setup
++0.813 ns and hold +0.078 ns. A checkout of it was built again to GDS and
+measured for runs r13 to r15, where its layout is release 1.1's reference
+for power and clock latency. Its mean clock arrivals stay the reference of
+the standard block's clock latency.
