@@ -382,8 +382,8 @@ identity-bad: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
 # No recipe line that runs sign-off may call make, because make -n runs such lines.
 
 # Both grades of the standard block are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the
-# same way. The standard block's make signs off the derivative too, whose two levels run beside the four. Each run
-# takes a few tens of minutes and a share of the machine, and all start once both A1s are built.
+# same way. The standard block's make signs off the derivative too, whose two levels run once the four have ended:
+# all six side by side ran out of memory on a machine of 48 GB (run r27). Each run takes a few tens of minutes.
 SIGNOFF_DIR := $(CURDIR)/$(BUILD_DIR)/signoff
 # levels $(1) from the tree $(2), each into $(3)/LEVEL, in the background
 start_levels = for level in $(1); do \
@@ -410,7 +410,8 @@ ifeq ($(DESIGN),standard)
 endif
 	mkdir -p $(SIGNOFF_DIR); $(MAKE) own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status
 	pids=; $(call start_levels,$(A0_LEVELS),$(CURDIR),$(SIGNOFF_DIR)) $(call start_levels,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)) \
-	    $(SIGNOFF_DERIVATIVE) status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    pids=; $(SIGNOFF_DERIVATIVE) for pid in $$pids; do wait $$pid || status=1; done; \
 	    for log in $(SIGNOFF_LOGS); do tail -1 $$log; done; exit $$status
 	$(MAKE) a1-reserve
 	$(call own_status,$(SIGNOFF_DIR))
