@@ -14,7 +14,7 @@ release commit        adds                                         runs       re
 1.0     2eb2148       the block at 117.5 MHz, A0 and the respin A1 r01 to r12 r12
 1.1     3e89b61       clock gating for power                       r13 to r17 r17
 1.2     498991c       the fast grade, 135 MHz on the same layout   r18 to r22 r22
-1.3     bcb445b       the derivative with four 1024x32 SRAMs       r23 to r27 r27
+1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
 ======= ============= ============================================ ========== ===========
 
 Left unchecked

@@ -33,6 +33,11 @@ r19   route 7.407  (flow)    0        (flow)   none      0          -      456,3
 r20   sign-off     +0.231    0        +0.079   none      0          29,836 456,305 cells  A0 1.2 both grades, r20_a0_signoff
 r21   sign-off     +0.230    0        +0.079   none      0          29,836 456,305 cells  A1 1.2 both grades, r21_a1_signoff
 r22   release      +0.230    0        +0.079   none      0          29,836 456,305 cells  1.2 --release, r22_release
+r23   identity     -         -        -        -         -          -      -              1.2 unchanged, r23_standard_identity
+r24   placement    +0.288    0        -        none      -          27,801 430,936 cells  derivative trial, r24_derivative_trial
+r25   sign-off     +0.633    0        +0.066   none      0          28,655 447,480 cells  derivative A0 PASS, r25_derivative_signoff
+r26   sign-off     +0.633    0        +0.066   none      0          28,655 447,480 cells  derivative A1 PASS, r26_derivative_a1_signoff
+r27   release      +0.230    0        +0.066   none      0          -      -              1.3 --release, r27_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -44,4 +49,7 @@ toggles per ``clk_dmd`` period, the block's share of the 3%. The release row
 gives the lower slack of A0 and A1. The power rows (r13, r14) give the flow's
 own slack of the layout whose power they measured, r14 on its 300 um tree.
 From r18 on, slack is at 7.407 ns, the fast grade; the standard grade's
-figures of r20 and r21 are in their records.
+figures of r20 and r21 are in their records. Rows r24 to r26 are the
+derivative with four 1024x32 SRAMs at 8.51 ns, its only grade, r24 with
+ideal clocks at placement. The release row r27 gives the lowest slack and
+hold over all six levels.
