@@ -693,10 +693,22 @@ on every net, at 8.51 ns and the typical corner, gave 70.67 mW and a worst
 drop of 0.098% on VDD and 0.095% on VSS, so the derivative's share is the
 standard block's 0.2% per rail, and the chip may use 2.8%. The grid's worst
 current at the workload is 11.6% of its limit, on a Metal1 rail, and every
-via and strap stays under 4% (``make DESIGN=1k current-density``). The
-metal density of the derivative's GDS was not measured; the standard block's
-figures and the fill the chip must add (see *Metal density*) are those of a
-layout with the same grid and cells.
+via and strap stays under 4% (``make DESIGN=1k current-density``).
+
+The derivative has no metal fill of its own either. Over its L of
+1,466,676 um2 (``make DESIGN=1k metal-density``, on the layout of runs r25 and r27):
+
+========== ======== ================ =====================================
+layer      density  windows          fill the chip must add, global rule
+========== ======== ================ =====================================
+Metal1     30.44%   28.0 to 35.8%    4.6 points (0.067 mm2)
+Metal2     19.07%   9.1 to 36.3%     15.9 points (0.234 mm2)
+Metal3     22.10%   12.1 to 39.6%    12.9 points (0.189 mm2)
+Metal4     21.68%   7.9 to 45.8%     13.3 points (0.195 mm2)
+Metal5     10.85%   6.3 to 18.3%     24.2 points (0.354 mm2)
+TopMetal1  8.75%    -                16.3 points (0.238 mm2)
+TopMetal2  0.00%    -                25.0 points (0.367 mm2), the chip's
+========== ======== ================ =====================================
 
 Packages
 --------

@@ -59,9 +59,6 @@ says otherwise:
   and output delay arrivals on 14 ports, to 6 digits, for both grades and
   shift. The typical and fast files were not compared with sign-off's
   figures;
-* the metal density of the derivative's GDS, which was measured on the
-  standard block alone (its IR drop at 0.5 toggles a cycle and its grid's
-  current density were measured, run r25).
 
 Release 1.2 also listed the exit code of the four-state simulator, in which
 the RTL's assertions in the diversity unit failed at the first two

@@ -101,4 +101,5 @@ packages were read back by ``make DESIGN=1k handoff-check`` and
    :width: 480
    :alt: routed derivative (run r25)
 
-Not measured on the derivative: the metal density of its GDS.
+The metal density of the derivative's GDS was measured after this run, on
+the same layout, in the session of run r27 (the integration notes give it).
