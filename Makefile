@@ -489,7 +489,7 @@ $(A1_SYNTH): $(A1_PATCHED)
 	$(MAKE) -C $(A1_SRC) BUILD_DIR=$(CURDIR)/$(A1_DIR) synth
 
 # The ECO writes the netlist of its erasure step on the way.
-$(A1_DB) $(A1_ERASURE_NETLIST) &: $(ROUTE_DB) flow/eco_a1.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(A1_DB) $(A1_ERASURE_NETLIST) &: $(ROUTE_DB) flow/eco_a1.tcl flow/eco_spares.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
 	$(call run,$(PNR) flow/eco_a1.tcl,$(A1_DIR)/eco.log)
 	cat $(A1_DIR)/route_summary.rpt $(A1_DIR)/slack.rpt
 

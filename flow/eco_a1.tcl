@@ -13,81 +13,8 @@ set dbu [$block getDefUnits]
 set dir [stage_dir a1]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-# registers by their RTL name, without the database's escapes, and spares by kind
-# A scan flop is known by its scan data pin; the clock gates have a scan enable too.
-set registers {}
-set free {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match spare_gate_* $name]} {
-        dict lappend free [[$inst getMaster] getName] $inst
-    } elseif {[$inst findITerm SCD] ne "NULL"} {
-        dict set registers [string map {\\ {}} [lindex [split $name \$] 0]] $inst
-    }
-}
-
-proc register {name} {
-    if {![dict exists $::registers $name]} { error "no register $name" }
-    dict get $::registers $name
-}
-
-proc load_count {net} {
-    expr {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] \
-        + [llength [$net getBTerms]]}
-}
-
-# A register's value on a net that can take the given number of new loads within the fanout limit of eight:
-# its Q, else a repair buffer behind Q with room, else a spare buffer hung on Q as one load. Where Q already
-# drives eight, the spare buffer takes the load nearest to it off Q as well, so that Q keeps eight.
-proc q_net {name {more 1}} {
-    set net [[[register $name] findITerm Q] getNet]
-    if {[load_count $net] + $more <= 8} { return $net }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-        set copy [[$inst findITerm X] getNet]
-        if {[load_count $copy] + $more <= 8} { return $copy }
-    }
-    set function [string map {. _ \[ _ \] {}} [regsub {^u_datapath(\d)\.u_derotator\.derotated_} $name {d\1}]]_copy
-    set full [expr {[load_count $net] >= 8}]
-    if {$full && ([llength [$net getBTerms]] || $more > 6)} { error "no room on $name for $more loads, nor for a buffer" }
-    set copy [gate sg13g2_buf_2 [centre [register $name]] $function [list A $net]]
-    if {$full} {
-        set buffer [lindex [lindex $::used end] 0]
-        lassign [centre [$::block findInst $buffer]] bx by
-        set nearest ""
-        set nearest_distance 1e9
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $buffer} continue
-            lassign [centre [$iterm getInst]] lx ly
-            set distance [expr {abs($lx - $bx) + abs($ly - $by)}]
-            if {$distance < $nearest_distance} {
-                set nearest $iterm
-                set nearest_distance $distance
-            }
-        }
-        reconnect $nearest $copy
-        puts "a1: [[$nearest getInst] getName]/[[$nearest getMTerm] getName] moves from $name to spare $buffer"
-    }
-    return $copy
-}
-
-proc centre_of {names} {
-    set x 0.0
-    set y 0.0
-    foreach name $names {
-        lassign [centre [register $name]] cx cy
-        set x [expr {$x + $cx}]
-        set y [expr {$y + $cy}]
-    }
-    list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
-}
+set eco_tag a1
+source flow/eco_spares.tcl
 
 # An input port's net as the logic sees it, after its input buffer.
 proc port_net {name} {
@@ -107,51 +34,6 @@ proc output_source {name} {
     set net [[$::block findBTerm $name] getNet]
     set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
     [$driver getInst] findITerm A
-}
-
-set touched {}
-set used {}
-set net_count 0
-
-proc reconnect {iterm net} {
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        lappend ::touched $old
-        $old setDoNotTouch 0
-        $iterm disconnect
-    }
-    # The reset trees are kept from repairs by dont_touch, which also bars a new load; the flag goes back on.
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm connect $net
-    $net setDoNotTouch $kept
-    lappend ::touched $net
-}
-
-# Take the nearest free spare of a kind, wire its inputs and give its output a net; pins not named keep their tie.
-proc gate {cell anchor function pins {output ""}} {
-    lassign $anchor x y
-    set best ""
-    set best_distance 1e9
-    foreach inst [expr {[dict exists $::free $cell] ? [dict get $::free $cell] : {}}] {
-        lassign [centre $inst] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "no free spare $cell left for $function" }
-    dict set ::free $cell [lsearch -all -inline -not -exact [dict get $::free $cell] $best]
-    $best setDoNotTouch 0
-    foreach {pin net} $pins { reconnect [$best findITerm $pin] $net }
-    if {$output eq ""} { set output [odb::dbNet_create $::block a1_[incr ::net_count]_$function] }
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm connect $output }
-    }
-    lappend ::touched $output
-    lappend ::used [list [$best getName] $cell $function {*}[centre $best] $best_distance]
-    return $output
 }
 
 # A spare flop keeps its clock and scan pins; its data and reset come off the ties.
@@ -335,14 +217,7 @@ puts $summary "router violations        $drc_violations"
 puts $summary "antenna violations       $antenna_violations"
 close $summary
 
-# the spares that A1 takes
-set map [open $dir/spares_used.tsv w]
-puts $map "instance\tcell\tfunction\tx_um\ty_um\tdistance_um"
-foreach entry $used {
-    lassign $entry name cell function x y distance
-    puts $map [format "%s\t%s\t%s\t%.2f\t%.2f\t%.1f" $name $cell $function $x $y $distance]
-}
-close $map
+write_spares_used $dir/spares_used.tsv
 puts [format "a1: %d spares used, %d nets routed again" [llength $used] [llength $touched]]
 
 save_stage a1
