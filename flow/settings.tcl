@@ -192,3 +192,7 @@ set route_seed 0
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne "flow/settings.tcl"} {
     source $::env(FLOW_SETTINGS)
 }
+
+# respin A2: the overlay gate's nets are routed on Metal2 and Metal3 alone, since every metal or via layer that
+# changes from A1 is another mask to buy; pins are reached through Metal1 as the router needs
+set a2_signal_layers Metal2-Metal3
