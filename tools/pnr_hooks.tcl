@@ -20,3 +20,8 @@ proc hook_repair_design_options {} {
 proc hook_congestion {report_file} {
     check_routability -report_file $report_file
 }
+
+# opens, dead ends and rings of the routed wiring, as a count
+proc hook_wiring_faults {} {
+    check_wiring
+}
