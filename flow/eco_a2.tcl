@@ -199,14 +199,22 @@ write_verilog $dir/${top}_dm_slot.v
 foreach {pin net} $restore { rewire $pin $net }
 
 # route the touched nets again
+# Nets that were there before keep their wires. The router joins their new pins and takes off what led to pins
+# that left them, so their wiring on Metal4 and Metal5 stays as in A1, and each of those layers is one mask fewer
+# to buy. With the wires destroyed, as in A1's ECO, Metal4, Via3, Via4 and Metal5 all changed (run r28).
 set touched [lsort -unique $touched]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 detailed_route -output_drc $dir/drc.rpt -or_seed $route_seed -verbose 1
 set antenna_violations [check_antennas -report_file $dir/antenna.rpt]
 global_connect
+
+# opens and dead ends of the kept and new wiring, where the tool has a command for it
+set wiring_faults [hook wiring_faults]
+if {$wiring_faults eq ""} {
+    set wiring_faults "not checked, no command for it"
+} elseif {$wiring_faults > 0} {
+    error "$wiring_faults wiring faults after the change"
+}
 
 set drc_file [open $dir/drc.rpt]
 set drc_violations [regexp -all -line {^violation type} [read $drc_file]]
@@ -215,6 +223,7 @@ set summary [open $dir/route_summary.rpt w]
 puts $summary "nets routed again        [llength $touched]"
 puts $summary "router violations        $drc_violations"
 puts $summary "antenna violations       $antenna_violations"
+puts $summary "wiring faults            $wiring_faults"
 close $summary
 set listing [open $dir/nets_routed.txt w]
 foreach net $touched { puts $listing [$net getName] }
