@@ -57,12 +57,14 @@ run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; 
 
 .PHONY: trial all synth floorplan pdn place cts route gds picture corner-picture doc-pictures ir check-placed check-placed-bad check-spares check-spares-bad early equiv signoff signoff-inputs signoff-quick a1-reserve
 
-# The hand-off packages read the final files, and A0's spare map names what A1 takes, so both packages are
-# made once the GDS stages of A0 and A1 have ended.
+# The hand-off packages read the final files, and A0's spare map names what A1 takes, so the packages are made
+# once the GDS stages of A0 and both respins have ended.
 all: place check-placed gds picture ir
 	$(MAKE) a1
+	$(MAKE) a2
 	$(MAKE) handoff
 	$(MAKE) a1-handoff
+	$(MAKE) a2-handoff
 ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) all
 endif
@@ -381,26 +383,34 @@ identity-bad: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
 # The project's own checks run first; sign-off runs whatever they give, and either failing fails the target.
 # No recipe line that runs sign-off may call make, because make -n runs such lines.
 
-# Both grades of the standard block are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and A1 the
-# same way. The standard block's make signs off the derivative too, whose two levels run once the four have ended:
-# all six side by side ran out of memory on a machine of 48 GB (run r27). Each run takes a few tens of minutes.
+# Both grades of the standard block are judged on one layout: tdmd at 8.51 ns and tdmd_135 at 7.407 ns, and each
+# respin the same way. The standard block's make signs off the derivative too. At most four levels run side by
+# side, each starting as one ends: six at once ran out of memory on a machine of 48 GB (run r27), four did not.
+# Each level takes a few tens of minutes.
 SIGNOFF_DIR := $(CURDIR)/$(BUILD_DIR)/signoff
-# levels $(1) from the tree $(2), each into $(3)/LEVEL, in the background
-start_levels = for level in $(1); do \
-	    (cd $(2) && signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(3)/$$level > $(3)/$$level.log 2>&1) & \
-	    pids="$$pids $$!"; \
-	done;
+SIGNOFF_JOBS ?= 4
+# LEVEL:TREE:FOLDER for the levels $(1), run from the tree $(2) into $(3)
+signoff_runs = $(foreach level,$(1),$(level):$(2):$(3))
+SIGNOFF_RUNS = $(call signoff_runs,$(A0_LEVELS),$(CURDIR),$(SIGNOFF_DIR)) \
+    $(call signoff_runs,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR))
+SIGNOFF_LATER = $(call signoff_runs,$(A2_LEVELS),$(CURDIR)/$(A2_SRC),$(SIGNOFF_DIR))
+# sign-off of the runs $(1), at most SIGNOFF_JOBS at a time, and the verdict line of each
+run_levels = printf '%s\n' $(1) | tr ':' ' ' | xargs -P $(SIGNOFF_JOBS) -L 1 sh -c \
+    'cd "$$1" && signoff run signoff/$$0.toml $(SIGNOFF_FLAGS) --out "$$2/$$0" > "$$2/$$0.log" 2>&1'; status=$$?; \
+    for run in $(1); do level=$${run%%:*}; tail -1 $${run\#\#*:}/$$level.log; done; exit $$status
 own_status = test "$$(cat $(1)/own_checks.status)" = 0 || { tail -5 $(1)/own_checks.log; exit 1; }
 
+# The derivative's A0 goes between the standard respins, so that no more than two of its larger levels overlap.
 ifeq ($(DESIGN),standard)
 DERIVATIVE_DIR := $(BUILD_DIR)/1k
 DERIVATIVE_MAKE = $(MAKE) DESIGN=1k BUILD_DIR=$(DERIVATIVE_DIR)
 DERIVATIVE_SIGNOFF := $(CURDIR)/$(DERIVATIVE_DIR)/signoff
-SIGNOFF_DERIVATIVE := $(call start_levels,tdmd_1k,$(CURDIR),$(DERIVATIVE_SIGNOFF)) \
-    $(call start_levels,tdmd_1k_a1,$(CURDIR)/$(DERIVATIVE_DIR)/a1/src,$(DERIVATIVE_SIGNOFF))
-SIGNOFF_LOGS := $(foreach level,tdmd_1k tdmd_1k_a1,$(DERIVATIVE_SIGNOFF)/$(level).log)
+SIGNOFF_RUNS += $(call signoff_runs,tdmd_1k,$(CURDIR),$(DERIVATIVE_SIGNOFF)) $(SIGNOFF_LATER) \
+    $(call signoff_runs,tdmd_1k_a1,$(CURDIR)/$(DERIVATIVE_DIR)/a1/src,$(DERIVATIVE_SIGNOFF)) \
+    $(call signoff_runs,tdmd_1k_a2,$(CURDIR)/$(DERIVATIVE_DIR)/a2/src,$(DERIVATIVE_SIGNOFF))
+else
+SIGNOFF_RUNS += $(SIGNOFF_LATER)
 endif
-SIGNOFF_LOGS += $(foreach level,$(A0_LEVELS) $(A1_LEVELS),$(SIGNOFF_DIR)/$(level).log)
 
 signoff: signoff-inputs
 ifeq ($(DESIGN),standard)
@@ -409,17 +419,16 @@ ifeq ($(DESIGN),standard)
 	    echo $$? > $(DERIVATIVE_SIGNOFF)/own_checks.status
 endif
 	mkdir -p $(SIGNOFF_DIR); $(MAKE) own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status
-	pids=; $(call start_levels,$(A0_LEVELS),$(CURDIR),$(SIGNOFF_DIR)) $(call start_levels,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)) \
-	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	    pids=; $(SIGNOFF_DERIVATIVE) for pid in $$pids; do wait $$pid || status=1; done; \
-	    for log in $(SIGNOFF_LOGS); do tail -1 $$log; done; exit $$status
+	$(call run_levels,$(SIGNOFF_RUNS))
 	$(MAKE) a1-reserve
 	$(call own_status,$(SIGNOFF_DIR))
 	$(MAKE) a1-own-checks
+	$(MAKE) a2-own-checks
 ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) a1-reserve
 	$(call own_status,$(DERIVATIVE_SIGNOFF))
 	$(DERIVATIVE_MAKE) a1-own-checks
+	$(DERIVATIVE_MAKE) a2-own-checks
 endif
 
 # A1 reserves on the extraction of the last whole sign-off run
@@ -457,14 +466,12 @@ A1_GDS := $(A1_DIR)/final/tdmd.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 LAYER_PROPERTIES := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-.PHONY: a1 a1-src a1-early a1-equiv a1-equiv-bad a1-equiv-erasure a1-equiv-erasure-bad a1-xor a1-xor-bad a1-own-checks \
+.PHONY: a1 a1-spare-use a1-src a1-early a1-equiv a1-equiv-bad a1-equiv-erasure a1-equiv-erasure-bad a1-xor a1-xor-bad a1-own-checks \
     a1-signoff a1-handoff
 
 a1: $(A1_GDS)
 a1-src: $(A1_PATCHED) $(A1_ERASURE_PATCHED)
 
-# Sign-off judges A1 beside A0, so A1 is built first.
-signoff-inputs: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 
 # copy of the tree in $(1) with the patches $(2) applied in order
 define patched_copy
@@ -540,8 +547,14 @@ a1-xor-bad: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 a1-handoff: $(A1_GDS)
 	$(MAKE) handoff handoff-check HANDOFF_RELEASE=a1 HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
 
-a1-own-checks: a1-xor a1-equiv-erasure a1-equiv
+a1-spare-use: $(A1_DB) scripts/spare_use.py
+	python3 scripts/spare_use.py $(BUILD_DIR)/route/tdmd.v $(A1_DIR)/tdmd.v $(A1_DIR)/spares_used.tsv > $(A1_DIR)/spare_use.rpt \
+	    || { tail -5 $(A1_DIR)/spare_use.rpt; exit 1; }
+	tail -1 $(A1_DIR)/spare_use.rpt
+
+a1-own-checks: a1-xor a1-labels a1-equiv-erasure a1-equiv a1-spare-use
 	$(MAKE) scan-sim FINAL_NETLIST=$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
+	$(MAKE) xcheck-sim XCHECK_DESIGN=$(CURDIR)/$(A1_DIR)/final/tdmd.v CHECKS_DIR=$(A1_DIR)/checks
 
 # A1's constraints on the respin's own layout. Its synthesized netlist will not serve, because the scan chains are
 # stitched after global placement and the scan ports' bounds would match no path there.
@@ -552,8 +565,135 @@ a1-early: $(A1_DB) $(A1_PATCHED)
 
 a1-signoff: $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED)
 	mkdir -p $(BUILD_DIR)/signoff
-	pids=; $(call start_levels,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)) status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	    for level in $(A1_LEVELS); do tail -1 $(SIGNOFF_DIR)/$$level.log; done; exit $$status
+	$(call run_levels,$(call signoff_runs,$(A1_LEVELS),$(CURDIR)/$(A1_SRC),$(SIGNOFF_DIR)))
+
+# ---------------------------------------------------------------------------
+# A2: the second metal-only respin, an ECO on A1's routed database
+# ---------------------------------------------------------------------------
+
+# A2's patches apply after A1's six to a copy of the tree in build/a2/src, from which A2's synthesis, proofs and
+# sign-off take their sources. The ECO takes A1's routed database and the spares that A1 left.
+A2_DIR := $(BUILD_DIR)/a2
+A2_SRC := $(A2_DIR)/src
+A2_PATCHES := $(A1_PATCHES) $(addprefix eco/a2/,rtl.patch model.patch bench.patch)
+A2_PATCHED := $(A2_SRC)/.patched
+A2_SYNTH := $(A2_DIR)/synth/tdmd_synth.v
+A2_DB := $(A2_DIR)/tdmd.odb
+A2_GDS := $(A2_DIR)/final/tdmd.gds
+A2_LEVELS := $(patsubst %_a1,%_a2,$(patsubst %_a1_135,%_a2_135,$(A1_LEVELS)))
+
+.PHONY: a2 a2-src a2-equiv a2-equiv-a1 a2-equiv-dm-slot a2-xor a2-layers a2-spare-use a2-spare-use-bad a2-own-checks \
+    a2-early a2-signoff a2-handoff
+
+a2: $(A2_GDS)
+a2-src: $(A2_PATCHED)
+
+# Sign-off judges the respins beside A0, so they are built first.
+signoff-inputs: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED) $(A2_GDS) $(A2_SYNTH) $(A2_PATCHED)
+
+$(A2_PATCHED): $(A2_PATCHES) $(wildcard eco/a2/signoff.csv) $(A1_TREE)
+	$(call patched_copy,$(A2_SRC),$(A2_PATCHES))
+	if [ -f eco/a2/signoff.csv ]; then cp eco/a2/signoff.csv $(A2_SRC)/runs/signoff.csv; fi
+	$(MAKE) -C $(A2_SRC) model
+	touch $@
+
+$(A2_SYNTH): $(A2_PATCHED)
+	$(MAKE) -C $(A2_SRC) BUILD_DIR=$(CURDIR)/$(A2_DIR) synth
+
+$(A2_DB): $(A1_DB) flow/eco_a2.tcl flow/eco_spares.tcl flow/reports.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run,$(PNR) flow/eco_a2.tcl,$(A2_DIR)/eco.log)
+	cat $(A2_DIR)/route_summary.rpt $(A2_DIR)/paths.rpt $(A2_DIR)/slack.rpt
+
+$(A2_GDS): $(A2_DB) flow/gds.py
+	mkdir -p $(A2_DIR)/final
+	cp $(A2_DIR)/tdmd.def $(A2_DIR)/tdmd.v $(A2_DIR)/tdmd.spef $(A2_DIR)/final/
+	$(call run,$(PYTHON_EXE) flow/gds.py $(A2_DIR)/final/tdmd.def $@,$(A2_DIR)/final/gds.log)
+
+# A2's netlist against the RTL with all three changes, against A1's RTL, which it must not match, and a copy of
+# A2 that selects the lock bit by dm_slot against A2's RTL, which must not match either.
+a2-equiv: $(A2_DB) $(A2_PATCHED)
+	cd $(A2_SRC) && BUILD_DIR=$(CURDIR)/$(A2_DIR) $(CURDIR)/$(EQUIV) $(CURDIR)/$(A2_DIR)/tdmd.v $(CURDIR)/$(BUILD_DIR)/synth/stages \
+	    > $(CURDIR)/$(A2_DIR)/equiv.log 2>&1 || { tail -5 $(CURDIR)/$(A2_DIR)/equiv.log; exit 1; }
+	tail -1 $(A2_DIR)/equiv.log
+
+a2-equiv-a1: $(A2_DB) $(A1_PATCHED)
+	cd $(A1_SRC) && ! BUILD_DIR=$(CURDIR)/$(A2_DIR)/equiv_a1 $(CURDIR)/$(EQUIV) $(CURDIR)/$(A2_DIR)/tdmd.v \
+	    $(CURDIR)/$(BUILD_DIR)/synth/stages > $(CURDIR)/$(A2_DIR)/equiv_a1.log 2>&1
+	grep -E '^EQUIVALENCE FAIL' $(A2_DIR)/equiv_a1.log
+
+a2-equiv-dm-slot: $(A2_DB) $(A2_PATCHED)
+	cd $(A2_SRC) && ! BUILD_DIR=$(CURDIR)/$(A2_DIR)/equiv_dm_slot $(CURDIR)/$(EQUIV) $(CURDIR)/$(A2_DIR)/tdmd_dm_slot.v \
+	    $(CURDIR)/$(BUILD_DIR)/synth/stages > $(CURDIR)/$(A2_DIR)/equiv_dm_slot.log 2>&1
+	grep -E '^EQUIVALENCE FAIL' $(A2_DIR)/equiv_dm_slot.log
+
+# every layer below Metal1 against A0
+a2-xor: $(A2_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
+	$(PYTHON_EXE) scripts/xor_base_layers.py $(FINAL_GDS) $(A2_GDS) $(LAYER_MAP) $(LAYER_PROPERTIES) $(A2_DIR)/xor.rpt > $(A2_DIR)/xor.log 2>&1 \
+	    || { tail -5 $(A2_DIR)/xor.log; exit 1; }
+	tail -1 $(A2_DIR)/xor.rpt
+
+# The layers that A2 changes from A1, each a mask: the XOR of every layer must have compared all of them.
+a2-layers: $(A2_GDS) $(A1_GDS) scripts/xor_base_layers.py
+	$(XOR_EVERY_LAYER) $(A1_GDS) $(A2_GDS) $(LAYER_MAP) $(LAYER_PROPERTIES) $(A2_DIR)/layers_a1.rpt > $(A2_DIR)/layers_a1.log 2>&1; \
+	    test "$$(sed -n '1s/.*, \([0-9]*\) layers$$/\1/p' $(A2_DIR)/layers_a1.rpt)" = "$$(grep -cE '^(PASS|FAIL) +[^ ]+ +[0-9]+/[0-9]+ ' $(A2_DIR)/layers_a1.rpt)" \
+	    && tail -1 $(A2_DIR)/layers_a1.rpt | grep -qE '^(PASS|FAIL): ' || { tail -5 $(A2_DIR)/layers_a1.log; exit 1; }
+	echo "layers that differ from A1: $$(awk '$$1 == "FAIL" && $$3 ~ /\// { printf "%s ", $$2 }' $(A2_DIR)/layers_a1.rpt)"
+
+# Only spares change their use: every other cell keeps its master, and the spares that take a function are the
+# ones that the ECO lists.
+a2-spare-use: $(A2_DB) scripts/spare_use.py
+	python3 scripts/spare_use.py $(A1_DIR)/tdmd.v $(A2_DIR)/tdmd.v $(A2_DIR)/spares_used.tsv > $(A2_DIR)/spare_use.rpt \
+	    || { tail -5 $(A2_DIR)/spare_use.rpt; exit 1; }
+	tail -3 $(A2_DIR)/spare_use.rpt
+
+# The check must fail on a spare list with one entry dropped.
+a2-spare-use-bad: $(A2_DB) scripts/spare_use.py
+	mkdir -p $(A2_DIR)/spare_use_bad
+	sed -e '3d' $(A2_DIR)/spares_used.tsv > $(A2_DIR)/spare_use_bad/spares_used.tsv
+	! python3 scripts/spare_use.py $(A1_DIR)/tdmd.v $(A2_DIR)/tdmd.v $(A2_DIR)/spare_use_bad/spares_used.tsv \
+	    > $(A2_DIR)/spare_use_bad/spare_use.rpt
+	grep -E '^FAIL' $(A2_DIR)/spare_use_bad/spare_use.rpt
+
+# Every text label in the top cell of a respin must match A0's: string, layer, place, orientation and size.
+COMPARE_LABELS := $(PYTHON_EXE) scripts/compare_labels.py --layers $(LAYER_PROPERTIES)
+
+.PHONY: a1-labels a2-labels a1-labels-bad a2-labels-bad
+
+a1-labels a2-labels: %-labels: $(BUILD_DIR)/%/final/tdmd.gds $(FINAL_GDS) scripts/compare_labels.py
+	$(COMPARE_LABELS) $(FINAL_GDS) $< > $(BUILD_DIR)/$*/labels.rpt || { tail -5 $(BUILD_DIR)/$*/labels.rpt; exit 1; }
+	tail -1 $(BUILD_DIR)/$*/labels.rpt
+
+# The comparison must fail on a copy of the respin with the label of scan_out[7] moved by one database unit, and on
+# one with that label renamed.
+label_copy = $(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+    label = next(s for s in layout.top_cell().shapes(layout.find_layer(30, 25)).each() if s.text_string == 'scan_out[7]'); \
+    label.transform(db.Trans(1, 0)) if sys.argv[3] == 'move' else setattr(label, 'text_string', sys.argv[3]); \
+    layout.write(sys.argv[2])"
+
+a1-labels-bad a2-labels-bad: %-labels-bad: $(BUILD_DIR)/%/final/tdmd.gds $(FINAL_GDS) scripts/compare_labels.py
+	mkdir -p $(BUILD_DIR)/$*/labels_bad
+	$(label_copy) $< $(BUILD_DIR)/$*/labels_bad/moved.gds move
+	! $(COMPARE_LABELS) $(FINAL_GDS) $(BUILD_DIR)/$*/labels_bad/moved.gds > $(BUILD_DIR)/$*/labels_bad/moved.rpt
+	grep -E '^FAIL scan_out\[7\] on Metal3\.text 30/25: \(.*\) um.* -> \(.*\) um' $(BUILD_DIR)/$*/labels_bad/moved.rpt
+	$(label_copy) $< $(BUILD_DIR)/$*/labels_bad/renamed.gds 'scan_out[8]'
+	! $(COMPARE_LABELS) $(FINAL_GDS) $(BUILD_DIR)/$*/labels_bad/renamed.gds > $(BUILD_DIR)/$*/labels_bad/renamed.rpt
+	grep -E '^FAIL scan_out\[8\] on Metal3\.text 30/25: only in the respin' $(BUILD_DIR)/$*/labels_bad/renamed.rpt
+
+a2-own-checks: a2-xor a2-layers a2-equiv a2-equiv-a1 a2-equiv-dm-slot a2-spare-use a2-labels
+	$(MAKE) scan-sim FINAL_NETLIST=$(A2_DIR)/final/tdmd.v CHECKS_DIR=$(A2_DIR)/checks
+	$(MAKE) xcheck-sim XCHECK_DESIGN=$(CURDIR)/$(A2_DIR)/final/tdmd.v CHECKS_DIR=$(A2_DIR)/checks
+
+a2-early: $(A2_DB) $(A2_PATCHED)
+	cd $(A2_SRC) && for level in $(A2_LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(CURDIR)/$(A2_DIR)/tdmd.def --out $(CURDIR)/$(BUILD_DIR)/signoff/$$level.early || exit 1; \
+	done
+
+a2-handoff: $(A2_GDS)
+	$(MAKE) handoff handoff-check HANDOFF_RELEASE=a2 HANDOFF_DIR=$(A2_DIR)/handoff HANDOFF_FINAL=$(A2_DIR)/final HANDOFF_DB=$(A2_DB)
+
+a2-signoff: $(A2_GDS) $(A2_SYNTH) $(A2_PATCHED)
+	mkdir -p $(BUILD_DIR)/signoff
+	$(call run_levels,$(call signoff_runs,$(A2_LEVELS),$(CURDIR)/$(A2_SRC),$(SIGNOFF_DIR)))
 
 # ---------------------------------------------------------------------------
 # Hand-off package for the chip: layout, abstract, timing views, netlist, parasitics and constraints
@@ -593,12 +733,14 @@ HANDOFF_SPEF_typ := $(HANDOFF_DIR)/tdmd.spef
 HANDOFF_SPEF_fast := $(HANDOFF_DIR)/tdmd_rcmin.spef
 HANDOFF_SPEFS := $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast)
 
-# A0's package holds the routed database and the spare map, and A1's the XOR against A0.
+# A0's package holds the routed database and the spare map, and a respin's the XOR against A0 and the spares
+# that the respin takes.
 SPARES_USED := $(A1_DIR)/spares_used.tsv
 HANDOFF_DB_SUMMARY := $(HANDOFF_DIR)/views/database.txt
-ifeq ($(HANDOFF_RELEASE),a1)
-HANDOFF_OWN := $(HANDOFF_DIR)/xor.rpt
-HANDOFF_OWN_CHECKS := --xor $(HANDOFF_DIR)/xor.rpt
+ifneq ($(filter $(HANDOFF_RELEASE),a1 a2),)
+RESPIN_DIR := $(BUILD_DIR)/$(HANDOFF_RELEASE)
+HANDOFF_OWN := $(HANDOFF_DIR)/xor.rpt $(HANDOFF_DIR)/tdmd_spares_used.tsv
+HANDOFF_OWN_CHECKS := --xor $(HANDOFF_DIR)/xor.rpt --spares-list $(HANDOFF_DIR)/tdmd_spares_used.tsv
 HANDOFF_CHECK_READS :=
 else
 HANDOFF_OWN := $(HANDOFF_DIR)/tdmd.odb $(HANDOFF_DIR)/tdmd_spares.tsv
@@ -607,13 +749,18 @@ HANDOFF_OWN_CHECKS := --database $(HANDOFF_DB_SUMMARY) --spares $(HANDOFF_DIR)/t
     --spares-used $(SPARES_USED)
 endif
 
+# Each hand-off SDC is held to sign-off's reading of its mode at the file's own corner: the project's constraints
+# with the period of the file's grade, read on the package's netlist and parasitics.
+HANDOFF_SIGNOFF_MODES := --mode func_117mhz=constraints/tdmd_func.sdc:8.51 --mode func_135mhz=constraints/tdmd_func.sdc:7.407 \
+    --mode shift=constraints/tdmd_shift.sdc
 CHECK_HANDOFF := $(PYTHON_EXE) scripts/check_handoff --def $(HANDOFF_FINAL)/tdmd.def --netlist $(HANDOFF_DIR)/tdmd.v \
     --spef $(HANDOFF_DIR)/tdmd.spef --spef-max $(HANDOFF_SPEF_slow) --spef-min $(HANDOFF_SPEF_fast) \
-    --rc-max $(RC_MAX_SCALE) --rc-min $(RC_MIN_SCALE) --routed-def $(HANDOFF_DIR)/tdmd.def
+    --rc-max $(RC_MAX_SCALE) --rc-min $(RC_MIN_SCALE) --routed-def $(HANDOFF_DIR)/tdmd.def \
+    --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) $(HANDOFF_SIGNOFF_MODES)
 HANDOFF_CHECK_FILES := --lef $(HANDOFF_LEF) --gds $(HANDOFF_DIR)/tdmd.gds $(HANDOFF_OWN_CHECKS) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
     $(HANDOFF_LIBS)
 
-.PHONY: handoff handoff-check handoff-check-bad a1-handoff-check-bad handoff-rc-shift
+.PHONY: handoff handoff-check handoff-check-bad a1-handoff-check-bad a2-handoff-check-bad handoff-rc-shift
 
 handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_SPEFS) $(HANDOFF_OWN)
 
@@ -662,7 +809,14 @@ $(HANDOFF_DIR)/tdmd_spares.tsv: $(HANDOFF_FINAL)/tdmd.def $(SCAN_CHAINS) $(SPARE
 $(A1_DIR)/xor.rpt: $(A1_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
 	$(MAKE) a1-xor
 
-$(HANDOFF_DIR)/xor.rpt: $(A1_DIR)/xor.rpt
+$(A2_DIR)/xor.rpt: $(A2_GDS) $(FINAL_GDS) scripts/xor_base_layers.py
+	$(MAKE) a2-xor
+
+$(HANDOFF_DIR)/xor.rpt: $(RESPIN_DIR)/xor.rpt
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/tdmd_spares_used.tsv: $(RESPIN_DIR)/spares_used.tsv
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -692,13 +846,15 @@ handoff-check: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	$(CHECK_HANDOFF) $(HANDOFF_CHECK_FILES)
 
 # The check must fail on a copy of the abstract with a Metal3 obstruction over the notch, on a GDS whose top
-# cell has another name, on constraints that lack the max output delay of scan_out[7], and on the shift constraints
-# as the project keeps them, which source files that the package lacks. A0's must fail on a spare map with one
-# row moved by a site, A1's on an XOR report whose verdict line names a difference.
+# cell has another name, on constraints that lack the max output delay of scan_out[7], on the shift constraints
+# as the project keeps them, which source files that the package lacks, on the slow func file in the typical one's
+# place, whose registers are another corner's, and on a fast func file with the symbol inputs' max delay 3 ps
+# longer. A0's must fail on a spare map with one
+# row moved by a site, a respin's on an XOR report whose verdict line names a difference.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 check_bad = ! $(CHECK_HANDOFF) $(subst $(1),$(2),$(HANDOFF_CHECK_FILES)) > $(3)
 
-ifeq ($(HANDOFF_RELEASE),a1)
+ifneq ($(filter $(HANDOFF_RELEASE),a1 a2),)
 define handoff_bad_own
 	sed -e '$$s/^PASS: 0 layers/FAIL: 1 layers/' $(HANDOFF_DIR)/xor.rpt > $(HANDOFF_BAD)/xor.rpt
 	! cmp -s $(HANDOFF_DIR)/xor.rpt $(HANDOFF_BAD)/xor.rpt
@@ -734,10 +890,23 @@ handoff-check-bad: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	$(call check_bad,$(HANDOFF_DIR)/tdmd_shift_slow.sdc,$(HANDOFF_BAD)/tdmd_shift_slow.sdc,$(HANDOFF_BAD)/check_source.log)
 	grep -E '^FAIL +tdmd_shift_slow.sdc: read in a plain sta session, no error or warning +.*constraints/tdmd_common.sdc' \
 	    $(HANDOFF_BAD)/check_source.log
+	cp $(HANDOFF_DIR)/tdmd_func_117mhz_slow.sdc $(HANDOFF_BAD)/tdmd_func_117mhz_typ.sdc
+	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz_typ.sdc $(HANDOFF_BAD)/tdmd_func_117mhz_typ.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz_typ.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz_typ.sdc,$(HANDOFF_BAD)/check_corner.log)
+	grep -E '^FAIL +tdmd_func_117mhz_typ.sdc: port delays as sign-off.s at typ +[0-9]+ of [0-9]+ ports differ' $(HANDOFF_BAD)/check_corner.log
+	sed -e 's/^set_input_delay {\*}$$dmd -max 3\.4 $$symbol_inputs$$/set_input_delay {*}$$dmd -max 3.403 $$symbol_inputs/' \
+	    $(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc > $(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc
+	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc $(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc
+	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc,$(HANDOFF_BAD)/check_budget.log)
+	grep -E '^FAIL +tdmd_func_117mhz_fast.sdc: port arrivals and required times as sign-off.s at fast .*largest gap 3\.000 ps' \
+	    $(HANDOFF_BAD)/check_budget.log
 	$(handoff_bad_own)
 
 a1-handoff-check-bad: $(A1_GDS)
 	$(MAKE) handoff-check-bad HANDOFF_RELEASE=a1 HANDOFF_DIR=$(A1_DIR)/handoff HANDOFF_FINAL=$(A1_DIR)/final HANDOFF_DB=$(A1_DB)
+
+a2-handoff-check-bad: $(A2_GDS)
+	$(MAKE) handoff-check-bad HANDOFF_RELEASE=a2 HANDOFF_DIR=$(A2_DIR)/handoff HANDOFF_FINAL=$(A2_DIR)/final HANDOFF_DB=$(A2_DB)
 
 # How far the fast view moves from nominal to min RC: a fast view at nominal beside the delivered one.
 handoff-rc-shift: $(HANDOFF_DIR)/tdmd_fast.lib $(HANDOFF_DIR)/tdmd.spef flow/handoff_rc_shift.py

@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI flow part: synthesis through placement, the placed-design checks, equivalence and the early sign-off of A0,
-# then routing and A1's ECO for the early sign-off of A1; the standard block first, with its netlist's digest, then
-# the derivative
+# then routing and the ECOs of A1 and A2 for the early sign-off of each respin; the standard block first, with its
+# netlist's digest, then the derivative
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,9 +12,11 @@ make check-placed check-placed-bad
 make equiv
 make early
 make a1-early
+make a2-early
 
 make DESIGN=1k synth floorplan pdn place
 make DESIGN=1k check-placed check-placed-bad
 make DESIGN=1k equiv
 make DESIGN=1k early
 make DESIGN=1k a1-early
+make DESIGN=1k a2-early

@@ -1,0 +1,33 @@
+# tdmd derivative A2 at 117.5 MHz: the second metal-only respin of tdmd_1k, judged from the patched copy of the tree in build/1k/a2/src
+include = ["signoff/tdmd_1k.limits.toml", "signoff/tdmd_common.toml"]
+name = "tdmd_1k_a2"
+design = "design_1k.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# The copy sits two folders below the build folder, beside the respin's own synthesis and layout.
+[vars]
+synthesis = "../synth"
+layout = "../final"
+base = "../../final"
+
+[files]
+synth = "$synthesis/tdmd_synth.v"
+def = "$layout/tdmd.def"
+gds = "$layout/tdmd.gds"
+
+# A2 uses spares that A0 placed and A1 left free: no cell is added, moved or resized, and nothing below Metal1 changes.
+[frozen]
+start = "$base/tdmd.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "A2 is a metal-only respin of the signed-off A0 of the derivative, made on A1's routed database"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdmd_func.sdc"]
+vars = { DMD_PERIOD = "8.51" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdmd_shift.sdc"]
