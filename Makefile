@@ -356,7 +356,7 @@ netlist-digest: $(SYNTH_NETLIST)
 	test "$(DESIGN)" = standard
 	grep -v '^#' $(NETLIST_DIGEST) | sed -e 's|  build/|  $(BUILD_DIR)/|' | sha256sum --check --strict
 
-identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
+identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py scripts/compare_labels.py
 	test "$(DESIGN)" = standard
 	mkdir -p $(IDENTITY_DIR)
 	sha256sum $(IDENTITY_REFERENCE)/synth/tdmd_synth.v $(SYNTH_NETLIST) | tee $(IDENTITY_DIR)/netlist.rpt
@@ -364,6 +364,9 @@ identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py
 	$(XOR_EVERY_LAYER) $(IDENTITY_REFERENCE)/final/tdmd.gds $(FINAL_GDS) $(LAYER_MAP) $(LAYER_PROPERTIES) \
 	    $(IDENTITY_DIR)/xor.rpt > $(IDENTITY_DIR)/xor.log 2>&1 || { tail -5 $(IDENTITY_DIR)/xor.log; exit 1; }
 	head -1 $(IDENTITY_DIR)/xor.rpt; tail -1 $(IDENTITY_DIR)/xor.rpt
+	$(COMPARE_LABELS) $(IDENTITY_REFERENCE)/final/tdmd.gds $(FINAL_GDS) > $(IDENTITY_DIR)/labels.rpt \
+	    || { tail -5 $(IDENTITY_DIR)/labels.rpt; exit 1; }
+	tail -1 $(IDENTITY_DIR)/labels.rpt
 
 # The digest must fail on a netlist with one cell resized, and the XOR on a GDS without one Metal4 shape.
 identity-bad: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py

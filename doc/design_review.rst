@@ -399,3 +399,75 @@ integration notes leave to the chip.
      - ``signoff run signoff/tdmd_1k.toml`` with the bench, mutants and
        coverage in CI; run r25: the bench passes, 100% of lines and 99.1% of
        branches, 29 of 30 and 20 of 20 mutants; ``make bench-sim-1k`` in CI
+
+Respin A2 (release 1.4)
+=======================
+
+The plan of the respin A2 for release 1.4 had the same kind of reading. It
+read the requirements, the whole plan, the released specification and
+register map, the demapper, estimator, datapath, crossing and register RTL,
+the spare placement script, the common sign-off configuration and the run
+records of A0 and A1, by reading alone. The plan it read had a firmware
+enable bit in DEMAP, which the fixed plan drops because of R1. Rows R1 to R5
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - The enable bit needs a ``pclk`` flop, and no ``pclk`` spare flop is
+       left. A1's flags took the four beside control, and the grid's spare
+       flops are all on ``clk_dmd``. Moving one to ``pclk`` would change
+       the clock trees' sinks and a scan chain.
+     - serious
+     - No enable bit. A2 is always on, the overlay LLRs are 0 until the
+       carrier locks, and the integration notes give the lock thresholds
+       that keep every branch.
+     - run r28's count of the free spares by kind and clock within reach of
+       each gating point
+   * - R2
+     - The lock bit picked by ``dm_slot`` is that of the carrier whose
+       symbol is a cycle ahead. With satellite A of ensemble 0 unlocked and
+       B locked, B's LLR is gated by A's lock and lost, while A's is gated
+       by the lock of slot 3 and passes.
+     - serious
+     - The bit is ``lock_now``, picked by ``error_slot``, as in the
+       specification's example (*The respin A2*).
+     - ``overlay_gate``, checked in the testbench apart from the model;
+       ``make a2-equiv-dm-slot``, which must fail; the ``dm_slot`` mutant
+       of ``tests/a2_mutants.sh``
+   * - R3
+     - The enable bit in the transfer register would carry its value from
+       before a DEMAP write.
+     - serious
+     - Dropped with the bit.
+     - none, the bit is gone
+   * - R4
+     - A copy of the bit in each datapath would ignore the load mask of
+       DEMAP, run more than a millimetre through spares, and change one
+       cycle before ``overlay_gain``.
+     - serious
+     - Dropped with the bit.
+     - none, the bit is gone
+   * - R5
+     - The plan's trial timed only ``clk_dmd`` paths, at 7.407 ns and on
+       the standard block. It left out the ``prdata`` read path, A1's worst at
+       8.51 ns (+0.752 ns), and the derivative.
+     - serious
+     - Nothing of A2 touches control. The trial runs on both designs at
+       each one's fastest grade, on the paths out of the lock and
+       ``error_slot`` registers and into the overlay registers, with hold
+       at the fast corner.
+     - run r28 on both designs
+
+Two minor points were taken up as well. The proof against A1's RTL fails on
+any difference, so the copy of A2 that selects by ``dm_slot`` is the case
+that shows the proof catches the likely wiring error. The bench checks the
+locked satellite's LLR by itself, because a model that followed the wrong
+slot would agree with the RTL.

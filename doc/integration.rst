@@ -7,7 +7,8 @@ tdmd hand-off package
 chip's front end. ``make handoff`` writes A0's package below into
 ``build/handoff/`` from the routed database and the final files, and
 ``make handoff-check`` reads it back. ``make a1-handoff`` writes and checks
-the package of the respin A1 in ``build/a1/handoff/``. The standard block's
+the package of the respin A1 in ``build/a1/handoff/``, and ``make a2-handoff``
+that of the respin A2 in ``build/a2/handoff/``. The standard block's
 layout and figures are those of release 1.2, which release 1.3 leaves
 unchanged (run r23). The derivative with four 1024x32 SRAMs, on a smaller
 L, has packages of its own (see *The derivative with four 1024x32 SRAMs*).
@@ -18,16 +19,19 @@ Integration
 Package
 -------
 
-Every file below is in both packages unless the first column says
-otherwise. A0's files come from A0's flow and A1's from A1's ECO on A0's
-routed database, so the source column gives the stage for each.
+Every file below is in every package unless the first column says
+otherwise. A0's files come from A0's flow, A1's from A1's ECO on A0's routed
+database and A2's from A2's ECO on A1's, so the source column gives the stage
+for each.
 
 =================================== ============================================ ==========================================
 file                                contents                                     source
 =================================== ============================================ ==========================================
-``tdmd.gds``                        layout, with the cells' and SRAMs' own       GDS step of ``make gds`` (A0) or
-                                    layouts merged in                            ``make a1`` (A1), a copy
-``tdmd.def``                        routed DEF                                   route stage (A0) or ECO (A1), a copy
+``tdmd.gds``                        layout, with the cells' and SRAMs' own       GDS step of ``make gds`` (A0),
+                                    layouts merged in                            ``make a1`` (A1) or ``make a2`` (A2),
+                                                                                 a copy
+``tdmd.def``                        routed DEF                                   route stage (A0) or ECO (respins), a
+                                                                                 copy
 ``tdmd.odb`` (A0 only)              routed database, read by the router only     route stage, a copy
 ``tdmd.v``                          final netlist                                route stage or ECO, a copy
 ``tdmd.spef``                       extracted parasitics at nominal RC           route stage or ECO, a copy
@@ -53,7 +57,10 @@ file                                contents                                    
 ``tdmd_spares.tsv`` (A0 only)       spare-cell map                               ``make handoff``, from the final DEF, the
                                                                                  placement stage's scan chain report and
                                                                                  A1's list of used spares (``make a1``)
-``xor.rpt`` (A1 only)               every layer below Metal1 of A1 against A0    ``make a1-xor``, a copy
+``xor.rpt`` (respins)               every layer below Metal1 of the respin       ``make a1-xor`` or ``make a2-xor``, a
+                                    against A0                                   copy
+``tdmd_spares_used.tsv`` (respins)  the spares that the respin takes, each with  the respin's ECO, a copy
+                                    its function
 =================================== ============================================ ==========================================
 
 The abstract starts from the router's own abstract of the routed database.
@@ -543,6 +550,90 @@ bit 5 or 7 clears a lock-loss flag, with no ``pslverr``), and the ``prdata``
 bits 5 and 7 and ``pslverr`` come through one more gate. The views carry the
 new arcs, and A1 meets every budget above.
 
+The respin A2
+-------------
+
+A2 changes metal only and is made on A1's layout. Its abstract is A0's,
+byte for byte. It keeps A1's two changes and sets the overlay LLR of a
+symbol to 0 while the symbol's carrier is unlocked (the specification's
+*The respin A2*). A2 has no enable.
+
+At acquisition the overlay LLRs of each carrier are 0 until its loop locks,
+and the FEC decoder takes them as erasures. While one satellite of an
+ensemble is locked and the other is not, a combined word carries the locked
+satellite's LLR alone. The base LLRs are not gated.
+
+The one way to keep every branch, locked or not, is LOCK = 0xFFFF_FFFF
+(lock_on = lock_off = 0xFFFF). The noise level is 16 bits, so any level below
+0xFFFF sets the lock and no level exceeds lock_off, and a lock never clears.
+Every carrier is then locked from its first symbol after a reset on. That
+first symbol of each carrier still goes out with an overlay LLR of 0,
+because it is gated by the lock bit from before its own update. The setting
+also takes lock out of the status. STATUS.lock0, STATUS.lock1 and the lock
+bit of every CARRIER register read 1 once the carriers have had a symbol,
+and no longer show whether a loop has locked. A1's lock-loss flags are then
+set only when a reset of ``clk_dmd`` clears a lock summary that was 1.
+
+The ECO routes its nets on Metal2 and Metal3 and reaches pins through Metal1
+where the router needs it. Every layer below Metal1 is A0's
+(``make a2-xor``). The layers that differ from A1 (``make a2-layers``, run
+r29) are the masks that A2 adds to A1's:
+
+=============== ============================================ ==============================
+design          layers that differ from A1                   as in A1
+=============== ============================================ ==============================
+standard block  Via1, Metal2, Via2, Metal3, Via3, Metal4     Metal1, Via4, Metal5, TopVia1,
+                                                             TopMetal1
+derivative      Via1, Metal2, Via2, Metal3, Via3, Metal4,    Metal1, TopVia1, TopMetal1
+                Via4, Metal5
+=============== ============================================ ==============================
+
+The ECO keeps the wiring of the nets that it touches, and the router only
+joins their new pins. Metal4 and above still change where a touched net ran
+there to a pin that it lost: the scan inputs of the overlay registers,
+whose chain neighbours and a spare tie net had run on Metal4 or Metal5, and
+on the derivative one new scan-input net of datapath 1, whose nearest AND
+stood 330 um away, which the router took up to Metal5.
+
+The netlist, SPEF and timing views differ from A1's, and A2 meets every
+budget above. Sign-off's figures for A2 (run r29) are these:
+
+=============== =========== =========== ================
+level           setup, slow hold, fast  power at the
+                                        workload
+=============== =========== =========== ================
+``tdmd_a2``     +0.749 ns   +0.079 ns   25.150 mW
+``tdmd_a2_135`` +0.230 ns   +0.079 ns   28.751 mW
+``tdmd_1k_a2``  +0.633 ns   +0.066 ns   25.324 mW
+=============== =========== =========== ================
+
+``make a2-handoff`` writes and checks A2's package. It holds the files of
+A1's package: the GDS, the routed DEF, the netlist, the SPEF at the three RC
+corners, the timing views at the three corners, the stand-alone constraints,
+the XOR report against A0 and the list of the spares that A2 takes
+(``tdmd_spares_used.tsv``). A2 takes 26 spare gates and no flop in each
+design. The spares left after A2 are:
+
+====================== ================= =================
+cell                   standard block    derivative
+====================== ================= =================
+``sg13g2_a21oi_1``     50                82
+``sg13g2_and2_1``      84                76
+``sg13g2_buf_2``       46                41
+``sg13g2_inv_1``       94                86
+``sg13g2_mux2_1``      39                35
+``sg13g2_nand2_1``     89                81
+``sg13g2_nor2_1``      84                76
+``sg13g2_or2_1``       61                78
+``sg13g2_xor2_1``      57                56
+``sg13g2_sdfrbpq_1``   40                36
+====================== ================= =================
+
+A0 placed 813 spares on the standard block and 817 on the derivative, and
+A1 took 143 and 144 of them. Every spare flop that is left is on
+``clk_dmd``, so a later change that needs a ``pclk`` register bit cannot be
+made in metal.
+
 Checks
 ------
 
@@ -564,28 +655,37 @@ first and last flops at the ends. The map's A1 column must name the same
 spares and functions as A1's list.
 
 Each constraint file is read by itself in ``sta``, started in the package
-folder with a bare environment, with the package's netlist, the max-RC SPEF
-and the slow Liberty of the cells and of the SRAM macro that the netlist
-holds. The check fails on any message while the file is read, on a file
-that reads anything outside the package, on an output without its maximum
-and minimum output delays, and on an input without its input delays whose
-paths are not all bounded. The typical and fast files are read in the same
-way at the slow corner, so the check finds errors and unconstrained ports in
-them but does not time their figures.
+folder with a bare environment, with the package's netlist and the Liberty
+(cells and the SRAM macro that the netlist holds) and SPEF of the file's own
+corner: slow with max RC, typical with nominal RC, fast with min RC. The
+check fails on any message while the file is read, on a file that reads
+anything outside the package, on an output without its maximum and minimum
+output delays, and on an input without its input delays whose paths are not
+all bounded. It then reads the project's constraints of the same mode and
+grade on the same netlist, Liberty and SPEF, as sign-off reads them, and
+requires the same port delays, reference pins and other constraints, and the
+same arrival at every input and required time at every output (to 1.5 fs).
+Sign-off's own runs extract their own parasitics, and there a reference
+register can differ from the package's by a few picoseconds of arrival, so
+the comparison is with sign-off's reading of the package's data, not with
+the figures of a sign-off run.
 
-``make a1-handoff`` runs the same check on A1's package, without the database
-and the spare map, and with the XOR report, whose last line must be the pass
-verdict with no layer or check that differs.
+``make a1-handoff`` and ``make a2-handoff`` run the same check on a respin's
+package, without the database and the spare map. A respin's package carries
+the XOR report, whose last line must be the pass verdict with no layer or
+check that differs, and the list of spares used, which the check reads back.
 
 ``make handoff-check-bad`` puts a Metal3 obstruction into the notch of a copy
 of the abstract, renames the top cell of a copy of the GDS, drops the
 maximum output delay of ``scan_out[7]`` from a copy of
 ``tdmd_func_117mhz_slow.sdc``, puts the project's own shift constraints,
 which source ``constraints/tdmd_common.sdc``, in place of
-``tdmd_shift_slow.sdc``, and moves one spare gate of a copy of the map by a
-site. The check must fail on each with a FAIL line naming it.
-``make a1-handoff-check-bad`` does the same on A1's package, without the map,
-and turns the XOR report's verdict line into a difference.
+``tdmd_shift_slow.sdc``, puts the slow functional file in the typical one's
+place, raises the symbol inputs' maximum delay of the fast functional file
+by 3 ps, and moves one spare gate of a copy of the map by a site. The check must fail on each with a FAIL line naming it.
+``make a1-handoff-check-bad`` and ``make a2-handoff-check-bad`` do the same on
+a respin's package, without the map, and turn the XOR report's verdict line
+into a difference.
 
 The derivative with four 1024x32 SRAMs
 ======================================
@@ -727,3 +827,7 @@ standard grade and of shift alone:
 
 A0's spare map lists the derivative's 817 spare cells, 40 of them flops
 (run r25). A1's XOR report is against the derivative's A0.
+``make DESIGN=1k a2-handoff`` writes and checks A2's package in
+``build/1k/a2/handoff/``, with its XOR report against the derivative's A0.
+A2 behaves on the derivative as on the standard block (see *The respin A2*),
+and the spares that it leaves there are in that section's table.

@@ -63,6 +63,16 @@ bit 0.
 A soft-bit word that has ``softK_valid`` high stays until it is taken, except
 that ``rst_dmd_n`` removes it.
 
+In A2 an overlay LLR is 0 when its symbol's carrier was unlocked, that is
+when the carrier's lock bit, as its previous symbol left it, was 0. This
+holds for the first symbol of every carrier after a reset. An early copy is
+then stored as 0, so a word with ``softK_combined`` set carries only the late
+copy's LLR in ``softK_overlay``. A late copy of an unlocked carrier adds 0 to
+its partner, and goes out as ``softK_overlay`` = 0 when it is sent alone.
+Nothing else changes: ``softK_base0``, ``softK_base1``,
+``softK_overlay_valid``, ``softK_combined``, the order and timing of the
+words and the registers are as in A1.
+
 Registers
 =========
 

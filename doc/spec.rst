@@ -681,8 +681,8 @@ Speed grades
 The block is sold at two grades of ``clk_dmd`` from one layout: 117.5 MHz
 (8.51 ns), the standard grade, and 135 MHz (7.407 ns), the fast grade.
 Everything else is the same at both, ``pclk``, scan shift, the port budgets
-and the workload included. Sign-off judges four levels on the same GDS and
-netlist:
+and the workload included. Sign-off judges each design, A0 and each respin,
+at both grades on the same GDS and netlist:
 
 =============== ====== ========= ================ =================================
 level           design period    power at the     configuration
@@ -692,6 +692,8 @@ level           design period    power at the     configuration
 ``tdmd_135``    A0     7.407 ns  at most 30.4 mW  ``signoff/tdmd_135.toml``
 ``tdmd_a1``     A1     8.51 ns   at most 26.5 mW  ``signoff/tdmd_a1.toml``
 ``tdmd_a1_135`` A1     7.407 ns  at most 30.4 mW  ``signoff/tdmd_a1_135.toml``
+``tdmd_a2``     A2     8.51 ns   at most 26.5 mW  ``signoff/tdmd_a2.toml``
+``tdmd_a2_135`` A2     7.407 ns  at most 30.4 mW  ``signoff/tdmd_a2_135.toml``
 =============== ====== ========= ================ =================================
 
 The functional SDC takes the period from ``DMD_PERIOD``, which each level's
@@ -738,6 +740,9 @@ provides for both.
 * The overlay lock summary of each datapath is already synchronized into
   ``pclk`` and readable in STATUS, and the bits beside it are free for the
   flags.
+
+A second respin, A2, followed with a change that A0 did not provide for, and
+it is made from the spares that A1 left (see *The respin A2*).
 
 The respin A1
 =============
@@ -817,6 +822,161 @@ final A1                    with the erasure alone     FAIL       ``a1-equiv-era
 final A1                    A0                         FAIL       ``a1-equiv-bad``
 =========================== ========================== ========== ==========================
 
+The respin A2
+=============
+
+A2 is A1 with a third change, made in metal from the spares that A1 left.
+A1's two changes and every other behaviour of A1 hold in A2.
+
+Overlay gate
+------------
+
+The 5-bit overlay LLR that a symbol takes from the demapper to the diversity
+unit is 0 when the lock bit of the symbol's carrier is 0. An early copy is
+then stored as 0, a late copy adds 0 to its partner, and a late copy sent
+alone goes out as 0. The base LLRs, ``overlay_valid``, ``combined``,
+alignment, the records, the sticky bits, STATUS and A1's flags behave as in
+A1.
+
+The lock bit is the estimator's lock of the symbol's own carrier while the
+symbol is in L3 (``lock_now``, picked from the four lock registers by
+``error_slot``, the slot of the symbol in L3). The symbol's lock update and
+the demapper's overlay register load on the same edge, so the bit is the
+one that the carrier's previous symbol wrote. It must not be picked by
+``dm_slot``, which belongs to the symbol one cycle ahead.
+
+For example, carrier 2 of datapath 0 has symbols n-1, n and n+1 four cycles
+apart. The noise update of symbol n-1 takes the level under lock_on, and its
+lock write sets lock[2] at the edge that loads its own overlay LLR. Symbol
+n-1 was gated by the old 0 and goes out with an overlay LLR of 0. Symbol n is
+in L3 four cycles later, sees lock[2] = 1, and its LLR passes. Had
+``dm_slot`` picked the bit, symbol n would have been gated by the lock of
+carrier 1, whose symbol is one cycle ahead of it.
+
+Every lock bit is 0 after reset, so the overlay LLRs of a carrier are 0 from
+a reset of ``clk_dmd`` until its loop locks, and again while it has lost lock.
+
+A2 has no enable and is always on. An enable would need a register bit on a
+``pclk`` flop, and none is left. The four ``pclk`` spares beside control went
+to A1's flags, and the spare flops of the grid are all on ``clk_dmd`` (40 free
+on the standard block and 36 on the derivative after A2). A ``clk_dmd`` spare
+cannot be moved to ``pclk`` without changing the sinks of the clock trees and
+a scan chain, which a metal-only respin keeps as they are. The integration
+notes give the lock thresholds that keep every overlay LLR.
+
+Making A2
+---------
+
+A2 is an ECO on A1's routed database of each design. As in A1, only the nets
+whose pins changed are routed again, and no cell is added, moved or resized.
+The lock bit comes from three spare MUX2 beside the lock registers. Their
+select bits are the ``error_slot`` registers, each through a spare
+``sg13g2_buf_2`` beside its register, so that the long wire loads only the
+buffer.
+
+The gate is each overlay register's own scan multiplexer. An OR2 of
+``scan_en`` and the inverted lock bit drives the register's scan enable, and
+an AND of ``scan_en`` and the chain's data drives its scan input. Outside
+shift an unlocked carrier makes the register load its scan input, which the
+AND holds at 0, and a locked carrier loads D as before. In shift both pins
+follow ``scan_en``, so the chains shift as in A1. The gate therefore stands
+on the input side of the overlay register and never in the diversity unit.
+The LLR's path to D takes no spare, and nothing of A2 loads the SRAM partner
+path or touches control or ``prdata``.
+
+A gate on D was tried first. Run r28 made A2 on A1's routed database of both
+designs before the RTL patch was final, at each design's fastest grade and
+with the flow's own extraction. Its first gate was an AND2 per overlay bit,
+the one nearest to the register, with the slot bits straight from Q. The
+second took the spare, AND2 or MUX2, that adds the least wire between the
+data's driver and the register, with the slot bits buffered. The nearest AND2
+or MUX2 stands 95 to 110 um from datapath 0's overlay registers, on a spare
+grid of 180 um pitch, so any choice adds 186 um of wire or more. The gate and
+its wire took 0.31 ns from the path out of the overlay gain register through
+the multiplier, which had +0.448 ns in A1. On the standard block at 7.407 ns
+(datapath 0 / datapath 1):
+
+=============================== ================== ================== =========
+gate                            into the overlay   out of             WNS
+                                register           ``error_slot``
+=============================== ================== ================== =========
+AND2 on D, nearest              -0.029 / -0.071 ns -0.005 ns          -0.071 ns
+AND2 or MUX2 on D, least wire   -0.060 / +0.054 ns +0.237 / +0.445 ns -0.060 ns
+scan multiplexer                +0.446 / +0.618 ns +0.242 / +0.442 ns +0.233 ns
+=============================== ================== ================== =========
+
+With the scan multiplexer the worst path of the standard block stays A1's,
+the SRAM read at +0.233 ns, and the derivative keeps its +0.613 ns at
+8.51 ns. Hold at the fast corner is +0.078 ns on the standard block and
++0.066 ns on the derivative. The new paths from the lock and ``error_slot``
+registers to the overlay registers have 3.887 and 4.265 ns of setup slack on
+the standard block and 4.986 and 4.943 ns on the derivative. The ECO routes
+its nets on Metal2 and Metal3, and reaches pins through Metal1 where the
+router needs it. It keeps the wiring of the nets that it touches, and the
+router joins their new pins, so that Metal5 stays as in A1 on the standard
+block (the integration notes list the layers that change). Run r28 routed 75
+nets again on the standard block and 78 on the derivative, with no router,
+antenna or wiring fault.
+
+Each datapath of the standard block takes 13 spare gates:
+
+============================================ ===================================
+use                                          spares
+============================================ ===================================
+``error_slot`` bits to the lock multiplexers 2 ``sg13g2_buf_2``
+lock bit of the symbol's carrier             3 MUX2
+unlocked                                     1 inverter
+``scan_en`` for the gate                     1 ``sg13g2_buf_2``
+scan enable of the overlay registers         1 OR2
+scan inputs of the overlay registers         5 AND2, or MUX2 with A0 tied low
+============================================ ===================================
+
+``scan_en`` takes a buffer because its leaf had no room for the new loads
+within the fanout limit of 8. On the derivative, datapath 1's slot register
+already drove eight loads, so one more buffer takes one of them off its Q,
+and its ``scan_en`` leaf had room. A2 therefore takes 26 spare gates and no
+flop in each design: 11 MUX2, 5 AND2, 6 ``sg13g2_buf_2``, 2 inverters and 2
+OR2.
+
+A2's RTL, model and testbench patches apply after A1's two sets to a copy of
+the tree (``build/a2/src``, and ``build/1k/a2/src`` for the derivative), from
+which A2 is synthesized, simulated and signed off. Its bench run,
+``overlay_gate``, drives one satellite of an ensemble at an amplitude that
+stays unlocked while its partner locks, aligned and unaligned, and a carrier
+that loses lock while symbols flow. The testbench itself checks that the
+locked satellite's LLR goes out alone and that a late copy of an unlocked
+carrier sent alone goes out as 0, because a model that followed the wrong
+slot would agree with the RTL. Every run also checks that the first word of
+each carrier after a reset has an overlay LLR of 0 unless it is combined.
+``tests/a2_mutants.sh`` runs five mutants of the gate (the lock inverted,
+``dm_slot`` for ``error_slot``, one bit left ungated, the lock summary for
+the carrier's lock bit, and the lock bit after the symbol's own update), and
+the bench must catch every one; it does on both designs.
+
+The proofs run on each design:
+
+=========================== ========================== ========== ==========================
+netlist                     RTL                        required   make target
+=========================== ========================== ========== ==========================
+final A2                    with all three changes     PASS       ``a2-equiv``
+final A2                    A1                         FAIL       ``a2-equiv-a1``
+A2 selecting by ``dm_slot`` with all three changes     FAIL       ``a2-equiv-dm-slot``
+=========================== ========================== ========== ==========================
+
+The third netlist is a copy of A2 whose lock select is wired to ``dm_slot``.
+The proof against A1's RTL fails on any difference, so the ``dm_slot`` copy
+is the case that shows the proof catches the likely wiring error. The XOR of
+every layer below Metal1 against A0 must be clean (``a2-xor``), and
+``a2-layers`` lists the layers that differ from A1. ``a2-spare-use`` checks
+that no cell is added, removed or given another master, and that the spares
+that take a function are exactly those of the ECO's list. The scan shift
+simulation and the four-state check run on A2's final netlist as on A1's.
+
+A2 is judged as ``tdmd_a2`` (8.51 ns) and ``tdmd_a2_135`` (7.407 ns) with the
+standard block's limits of each grade, and as ``tdmd_1k_a2`` (8.51 ns) with
+the derivative's. Each level is held to its design's A0 in the ports, pins,
+outline, placement, clock tree and layers below Metal1.
+
 RTL freeze
 ==========
 
@@ -828,7 +988,8 @@ bounding box is 1,760 x 1,217 um, the notch 880 x 608.6 um and the die area
 1,606,400 um2 as the L. The sign-off command reports the bounding box,
 2,141,800 um2, as ``die_area_um2``. A later RTL change needs a reason from a
 report, a review or a failing test, and A1's changes stand as patches beside
-the frozen RTL.
+the frozen RTL. A2's change stands beside it in the same way, as a patch
+applied after A1's.
 
 Release 1.1 changed the RTL once more, for power. Run r13 broke release 1.0's
 31.1 mW down by register group and found about 5 mW in flops that hold their
@@ -1058,11 +1219,12 @@ level           design period    power at the     configuration
 =============== ====== ========= ================ ==================================
 ``tdmd_1k``     A0     8.51 ns   at most 26.5 mW  ``signoff/tdmd_1k.toml``
 ``tdmd_1k_a1``  A1     8.51 ns   at most 26.5 mW  ``signoff/tdmd_1k_a1.toml``
+``tdmd_1k_a2``  A2     8.51 ns   at most 26.5 mW  ``signoff/tdmd_1k_a2.toml``
 =============== ====== ========= ================ ==================================
 
-Both levels take the standard grade's limits with the derivative's bounding
+Every level takes the standard grade's limits with the derivative's bounding
 box of at most 2,010,000 um2 (``signoff/tdmd_1k.limits.toml``).
-``make signoff`` runs them beside the standard block's four.
+``make signoff`` runs them beside the standard block's six.
 
 Sign-off's bench check runs the locked bench and its cases on the
 derivative's design file. The locked local runner builds the 512x32 model

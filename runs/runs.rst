@@ -38,6 +38,9 @@ r24   placement    +0.288    0        -        none      -          27,801 430,9
 r25   sign-off     +0.633    0        +0.066   none      0          28,655 447,480 cells  derivative A0 PASS, r25_derivative_signoff
 r26   sign-off     +0.633    0        +0.066   none      0          28,655 447,480 cells  derivative A1 PASS, r26_derivative_a1_signoff
 r27   release      +0.230    0        +0.066   none      0          -      -              1.3 --release, r27_release
+r28a  A2 route     -0.071    -0.152   +0.077   none      0          -      456,305 cells  A2 gate on D, r28_a2_trial
+r28b  A2 route     +0.233    0        +0.077   none      0          -      456,305 cells  A2 in scan mux, r28_a2_trial
+r29   sign-off     +0.230    0        +0.066   none      0          -      -              A2 PASS, r29_a2_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -52,4 +55,6 @@ From r18 on, slack is at 7.407 ns, the fast grade; the standard grade's
 figures of r20 and r21 are in their records. Rows r24 to r26 are the
 derivative with four 1024x32 SRAMs at 8.51 ns, its only grade, r24 with
 ideal clocks at placement. The release row r27 gives the lowest slack and
-hold over all six levels.
+hold over all six levels. Rows r28 are the flow's own timing of A2 on the
+standard block's A1 layout at 7.407 ns, the first gate form and the adopted
+one; row r29 gives the lowest slack and hold over the three A2 levels.
