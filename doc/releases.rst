@@ -5,7 +5,7 @@ tdmd release history
 Each release of ``tdmd`` is one commit. A clean clone of it is built to GDS,
 with A1 and the hand-off packages, and signed off with ``--release`` in a
 run of its own, and the release stays buildable from that commit. The README
-gives the current release, 1.3, with the targets and results of both
+gives the current release, 1.4, with the targets and results of both
 designs.
 
 ======= ============= ============================================ ========== ===========
@@ -15,6 +15,7 @@ release commit        adds                                         runs       re
 1.1     3e89b61       clock gating for power                       r13 to r17 r17
 1.2     498991c       the fast grade, 135 MHz on the same layout   r18 to r22 r22
 1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
+1.4     see README    the respin A2 on both designs                r28 to r30 r30
 ======= ============= ============================================ ========== ===========
 
 Left unchecked
@@ -46,26 +47,83 @@ says otherwise:
 * about 5% of the compare points of sign-off's own equivalence check (the
   demapper's outputs), which it settles by random cycles. The project's own
   proofs, of A0's placed netlist in CI and of both A1 steps, are complete;
-* A1's lock check, which has nothing to compare from its patched copy;
-* text labels in the XOR of every layer that shows the standard block
-  unchanged, which compares shapes alone;
-* the hand-off constraints of the typical and fast corners as timing
-  figures. The package check reads every constraint file with the slow
-  Liberty and the max-RC SPEF, so it reads those files for errors and
-  unconstrained ports at the slow corner only;
-* the port budgets' figures at the typical and fast corners. They were
-  compared at the slow corner alone, where on release 1.2's layout the
-  stand-alone files and the project's own constraints gave identical input
-  and output delay arrivals on 14 ports, to 6 digits, for both grades and
-  shift. The typical and fast files were not compared with sign-off's
-  figures;
+* the lock check of A1 and A2, which has nothing to compare from a patched copy;
+* the hand-off constraints against a sign-off run's own files. The package
+  check holds each file to sign-off's reading of the same mode at the
+  file's corner on the package's netlist and parasitics, and there they
+  agree on every port; sign-off's runs extract their own parasitics and
+  read the platform's Liberty, and there a reference register can be
+  another one a few picoseconds of arrival away;
+* the routing layers of A2's ECO nets. The global route keeps them on
+  Metal2 and Metal3, but the router may leave its guides, and on the
+  derivative it took one new net up to Metal5 (run r29);
+* the first symbol of each carrier after a reset under A2, whose overlay
+  LLR is 0 however the lock thresholds are set. The bench checks it, and
+  the integration notes state it;
 
-Release 1.2 also listed the exit code of the four-state simulator, in which
-the RTL's assertions in the diversity unit failed at the first two
-``clk_dmd`` edges, before the reset was known. Release 1.3 fixes it: the
-assertions of the diversity and output units stay off until the reset is
-known, and every run of the locked bench exits 0 in that simulator on both
-designs (``make bench-sim`` and ``make bench-sim-1k``).
+Release 1.3 listed the hand-off constraints of the typical and fast corners,
+which the package check read with the slow corner's Liberty and parasitics
+alone, and whose budgets were compared with sign-off's at the slow corner
+alone, and the text labels, which the identity XOR does not compare.
+Release 1.4 reads each file with its own corner's Liberty and parasitics and
+compares it with sign-off's reading at that corner, in every package, and
+compares every text label of A1 and A2 with A0's and of the standard block
+with release 1.2's (``make a1-labels``, ``make a2-labels``, ``make
+identity``): 199 labels alike on each.
+
+Release 1.4
+===========
+
+Release 1.4 adds the respin A2 to both designs. The README names its commit
+and its release run, r30. Run r28 tried A2 on A1's layouts and chose the gate
+form, and run r29 signed off the three A2 levels.
+
+What changed:
+
+* RTL, model and bench: the patch set ``eco/a2`` after A1's two. An
+  unlocked carrier's overlay LLR is 0, by the lock that its previous symbol
+  left. The bench run ``overlay_gate`` checks the locked satellite's LLR and
+  an unlocked late copy by itself, and ``tests/a2_mutants.sh`` catches five
+  mutants of the gate.
+* Layout: ``flow/eco_a2.tcl`` makes A2 from A1's routed database with 26
+  spare gates in each design and no flop, the gate in the overlay
+  registers' scan multiplexers, and keeps the wiring of the nets it touches.
+* Sign-off: nine levels, the A2 levels ``tdmd_a2``, ``tdmd_a2_135`` and
+  ``tdmd_1k_a2`` beside the six of release 1.3, four at a time. The own
+  checks of each respin now include the spare use, the labels and the
+  four-state check; A2 adds its layers against A1 and the proofs against
+  A1's RTL and of a ``dm_slot`` copy.
+* Hand-off: A2 packages for both designs, with the respin's list of spares,
+  and the per-corner reading of the constraints in every package.
+
+Release 1.3
+===========
+
+Release 1.3 is commit dc45e94. It adds the derivative with four 1024x32
+SRAMs and keeps the standard block as released in 1.2: its synthesized
+netlist has release 1.2's digest and its GDS no difference on any of 35
+layers against a build of commit 498991c (run r23). Runs r24 to r26 tried,
+signed off and respun the derivative, and run r27 rebuilt the commit from a
+clean clone and gave SIGNOFF PASS for all six levels with ``--release``.
+
+What changed:
+
+* Derivative: four ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` SRAMs, one an
+  ensemble, on a bounding box of 1,759.68 x 1,111.32 um, with its own design
+  file, SRAM wrapper, diversity unit, datapath and top in ``rtl/1k``, its
+  own flow settings and the levels ``tdmd_1k`` and ``tdmd_1k_a1``.
+* Flow: ``make DESIGN=1k`` builds the derivative in ``build/1k``. The
+  floorplan, the early SRAM clock and the placed-design check find each
+  macro's datapath, ensemble and bank from the diversity registers that
+  drive it. ``make trial`` reports a placement's worst slack by path group
+  and the congestion at the inner corner.
+* Simulation: the assertions of the diversity and output units stay off
+  until the reset is known, so every run of the locked bench exits 0 in the
+  four-state simulator on both designs.
+* Hand-off: one stand-alone constraint file for each mode, grade and corner,
+  each read back in a plain timing session by the package check.
+* Sign-off: ``make signoff`` runs all six levels and the own checks of both
+  designs.
 
 Release 1.2
 ===========

@@ -101,6 +101,25 @@ already drove eight loads, and none for ``scan_en``, whose leaf there had
 room). 75 nets were routed again on the standard block and 78 on the
 derivative, with no router, antenna or wiring fault.
 
+Spares used and left, by kind (``make a2-spare-use``):
+
+================ =============== =============== =============== ===============
+cell             standard, used  standard, left  derivative,     derivative,
+                                                 used            left
+================ =============== =============== =============== ===============
+``mux2_1``       11              39              11              35
+``and2_1``       5               84              5               76
+``buf_2``        6               46              6               41
+``inv_1``        2               94              2               86
+``or2_1``        2               61              2               78
+``a21oi_1``      0               50              0               82
+``nand2_1``      0               89              0               81
+``nor2_1``       0               84              0               76
+``xor2_1``       0               57              0               56
+spare flops      0               40, all         0               36, all
+                                 ``clk_dmd``                     ``clk_dmd``
+================ =============== =============== =============== ===============
+
 Masks
 -----
 

@@ -31,8 +31,9 @@ to a net. At 135 MHz and on the derivative the worst path is the SRAM read,
 as in A1. Power rose by 0.02 to 0.03 mW
 with the new gates and wire. On each A2 level the bench covers 100% of lines
 and 99.2% of branches and catches 29 of 30 mutants over all modules (the
-survivor is the known one at lane entry 8's finish gate) and 18 of 20 in
-control logic.
+survivor is the known one at lane entry 8's finish gate) and 20 of 20 in
+control logic, 18 of them by the locked bench alone (the lockstep testbench
+catches the two ``config_take_q`` mutants, as in release 1.3).
 
 Own checks, each design (``make a2-own-checks``):
 
