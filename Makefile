@@ -901,7 +901,9 @@ handoff-check-bad: handoff $(HANDOFF_CHECK_READS) scripts/check_handoff
 	    $(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc > $(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc
 	! cmp -s $(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc $(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc
 	$(call check_bad,$(HANDOFF_DIR)/tdmd_func_117mhz_fast.sdc,$(HANDOFF_BAD)/tdmd_func_117mhz_fast.sdc,$(HANDOFF_BAD)/check_budget.log)
-	grep -E '^FAIL +tdmd_func_117mhz_fast.sdc: port arrivals and required times as sign-off.s at fast .*largest gap 3\.000 ps' \
+	grep -E '^FAIL +tdmd_func_117mhz_fast.sdc: port delays as sign-off.s at fast +48 of [0-9]+ ports differ.* max 3\.403000 ' \
+	    $(HANDOFF_BAD)/check_budget.log
+	grep -E '^FAIL +tdmd_func_117mhz_fast.sdc: port arrivals and required times as sign-off.s at fast .*largest gap (2\.99[5-9]|3\.00[0-5]) ps' \
 	    $(HANDOFF_BAD)/check_budget.log
 	$(handoff_bad_own)
 
