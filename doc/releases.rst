@@ -15,7 +15,7 @@ release commit        adds                                         runs       re
 1.1     3e89b61       clock gating for power                       r13 to r17 r17
 1.2     498991c       the fast grade, 135 MHz on the same layout   r18 to r22 r22
 1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
-1.4     see README    the respin A2 on both designs                r28 to r30 r30
+1.4     9f9bdc7       the respin A2 on both designs                r28 to r30 r30
 ======= ============= ============================================ ========== ===========
 
 Left unchecked
@@ -74,8 +74,9 @@ identity``): 199 labels alike on each.
 Release 1.4
 ===========
 
-Release 1.4 adds the respin A2 to both designs. The README names its commit
-and its release run, r30. Run r28 tried A2 on A1's layouts and chose the gate
+Release 1.4 is commit 9f9bdc7. It adds the respin A2 to both designs, and
+run r30 rebuilt the commit from a clean clone and gave SIGNOFF PASS for all
+nine levels with ``--release``. Run r28 tried A2 on A1's layouts and chose the gate
 form, and run r29 signed off the three A2 levels.
 
 What changed:

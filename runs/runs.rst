@@ -41,6 +41,7 @@ r27   release      +0.230    0        +0.066   none      0          -      -    
 r28a  A2 route     -0.071    -0.152   +0.077   none      0          -      456,305 cells  A2 gate on D, r28_a2_trial
 r28b  A2 route     +0.233    0        +0.077   none      0          -      456,305 cells  A2 in scan mux, r28_a2_trial
 r29   sign-off     +0.230    0        +0.066   none      0          -      -              A2 PASS, r29_a2_signoff
+r30   release      +0.230    0        +0.066   none      0          -      -              1.4 --release, r30_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -57,4 +58,5 @@ derivative with four 1024x32 SRAMs at 8.51 ns, its only grade, r24 with
 ideal clocks at placement. The release row r27 gives the lowest slack and
 hold over all six levels. Rows r28 are the flow's own timing of A2 on the
 standard block's A1 layout at 7.407 ns, the first gate form and the adopted
-one; row r29 gives the lowest slack and hold over the three A2 levels.
+one; row r29 gives the lowest slack and hold over the three A2 levels, and
+the release row r30 over all nine.
