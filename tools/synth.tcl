@@ -39,7 +39,9 @@ set parameters {}
 if {[llength $argv] > 2} { set parameters [list -parameter DEROT_WIDTH=[lindex $argv 2]] }
 read_rtl -top tdmd {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff constraints/tdmd_func.sdc
-read_sdc constraints/tdmd_reserve.sdc
+# make names the reserve constraints; B0 has none
+set reserve_sdc [expr {[info exists ::env(RESERVE_SDC)] ? $::env(RESERVE_SDC) : "constraints/tdmd_reserve.sdc"}]
+if {$reserve_sdc ne ""} { read_sdc $reserve_sdc }
 
 # The RTL's own clock gates have a fixed enable in some places; keep them all.
 set_dont_touch [get_cells -hierarchical *u_cell*]
