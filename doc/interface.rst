@@ -5,12 +5,22 @@ tdmd interface
 This document gives what is seen at the ports and registers of ``tdmd``. The
 function behind them is in *tdmd: TDM demodulator specification*.
 
-It holds for both designs, the standard block with eight 512x32 SRAMs and the
-derivative with four 1024x32 SRAMs. Nothing seen at the ports and registers
-differs between them: the ports and their widths, the registers, their reset
-values and the ID word, the APB timing and the outcomes where requests meet
-are the same, and the locked testbench passes unchanged on both. The
-derivative is offered with ``clk_dmd`` at 8.51 ns alone.
+It holds for the standard block with eight 512x32 SRAMs in its steppings
+A0, A1, A2 and B0, and for the derivative with four 1024x32 SRAMs in A0, A1
+and A2. The ports, their widths and timing, the ID word, the APB timing and
+the outcomes where requests meet are the same in all of them, and the locked
+testbench passes unchanged on each A0 and on B0 with CONTROL at its reset
+value. They differ as follows:
+
+============================== ============================== ==============================
+item                           A steppings, both designs      B0
+============================== ============================== ==============================
+CONTROL at 0x02C               unmapped, ``pslverr``          present
+erasure gate, lock-loss flags, A0 none, A1 the first two,     each behind its CONTROL bit,
+overlay gate                   A2 all three, always on        off after reset
+============================== ============================== ==============================
+
+The derivative is offered with ``clk_dmd`` at 8.51 ns alone.
 
 Ports
 =====
@@ -63,6 +73,10 @@ bit 0.
 A soft-bit word that has ``softK_valid`` high stays until it is taken, except
 that ``rst_dmd_n`` removes it.
 
+In B0 the same holds while CONTROL.overlay_en is set in the ``clk_dmd``
+copy, and A1's erasure gate acts while CONTROL.erase_en is set there. With
+CONTROL at 0, B0's ports and registers behave as A0's.
+
 In A2 an overlay LLR is 0 when its symbol's carrier was unlocked, that is
 when the carrier's lock bit, as its previous symbol left it, was 0. This
 holds for the first symbol of every carrier after a reset. An early copy is
@@ -92,6 +106,7 @@ address name      access description
 0x018   LOCK      RW     lock thresholds
 0x020   STATUS    RO     live status
 0x024   STICKY    RW1C   sticky status
+0x02C   CONTROL   RW     enables of the late changes, B0 alone
 0x100   CARRIER   RO     loop state of carrier c at 0x100 + 16c, c = 0 to 7
 ======= ========= ====== ===================================================
 
@@ -141,6 +156,35 @@ STICKY (0x024), reset 0 (in the ``clk_dmd`` domain), write 1 to clear
     no_record   7:4   a late frame start of ensemble e finds no record
     slot_error  9:8   datapath k drops a symbol out of rotation
     =========== ===== =====================================================
+
+CONTROL (0x02C), B0 alone, reset 0 in bits 2:0
+    =========== ====== ====== ================================================
+    field       bits   access meaning
+    =========== ====== ====== ================================================
+    erase_en    0      RW     erasure gate on the loop's error bus
+    lost_en     1      RW     lock-loss flags, STATUS bits 5 and 7
+    overlay_en  2      RW     unlocked-overlay gate
+    erase_on    8      RO     ``erase_en`` as the ``clk_dmd`` copy holds it
+    lost_on     9      RO     ``lost_en``
+    overlay_on  10     RO     ``overlay_en`` as the ``clk_dmd`` copy holds it
+    stepping    31:24  RO     0xB0 in B0
+    =========== ====== ====== ================================================
+
+    A write of CONTROL is a configuration write. It waits while a
+    configuration transfer is under way, and bits 0 and 2 reach the
+    ``clk_dmd`` copies by a transfer whose mask holds CONTROL alone. Bit 1
+    acts from the write's last ``pclk`` cycle. ``erase_on`` and
+    ``overlay_on`` follow the copies through a two-stage synchronizer, so they
+    change a few ``pclk`` cycles after the copy does, and they read 0 during
+    a reset of ``clk_dmd`` and until its reload has ended. ``presetn`` alone
+    clears bits 2:0 and leaves the copies, and with them ``erase_on`` and
+    ``overlay_on``, as they were. On A0, A1, A2 and the derivative, 0x02C is
+    unmapped and answers with ``pslverr``.
+
+    While ``lost_en`` is 0, STATUS bits 5 and 7 read 0 and a write of STATUS
+    answers with ``pslverr``, as in A0. While it is 1, they are the lock-loss
+    flags of A1 and STATUS can be written as in A1. The flags are cleared
+    while ``lost_en`` is 0, so they start at 0 when it is set.
 
 CARRIER c (0x100 + 16c), read-only, by snapshot
     ======== ========================== ======================================
@@ -194,5 +238,14 @@ the reload ends                               reload has ended
 sticky bit set and cleared in one cycle       stays set
 A1 lock-loss flag set and cleared in one      stays set
 cycle
+B0: CONTROL written while symbols flow        bits 0 and 2 act at the next symbol that
+                                              reaches each gate's register; an early copy
+                                              already stored keeps its LLR
+B0: ``presetn`` alone with enables set        CONTROL[2:0] reads 0, bit 1 is off at once,
+                                              the gates of bits 0 and 2 stay on until the
+                                              next CONTROL write or reload; CONTROL[10:8]
+                                              shows them
+B0: CONTROL written during ``rst_dmd_n``      completes at once; bit 1 acts at once, bits
+                                              0 and 2 reach the copies by the reload
 symbol whose slot is out of rotation          accepted, dropped, ``slot_error`` set
 ============================================= ===============================================

@@ -977,6 +977,126 @@ standard block's limits of each grade, and as ``tdmd_1k_a2`` (8.51 ns) with
 the derivative's. Each level is held to its design's A0 in the ports, pins,
 outline, placement, clock tree and layers below Metal1.
 
+The stepping B0
+===============
+
+B0 is the next stepping of the standard block, a full-layer build that holds
+A1's two changes and A2's in its RTL, each behind an enable bit of a new
+register, CONTROL. With CONTROL at 0, B0 is A0: the same behaviour at every
+port and at every register that A0 has. With all three bits set it is A2,
+symbol for symbol. B0 takes A0's place in the chip, on the same outline,
+notch, pins, SRAM places, power grid and abstract. The derivative with four
+1024x32 SRAMs stays as it is in release 1.4.
+
+Function
+--------
+
+============ ======================================== =================== ===========
+CONTROL bit  turns on                                 acts in             as in
+============ ======================================== =================== ===========
+0            the erasure gate on the loop's error bus ``clk_dmd``, by the A1
+                                                      configuration
+                                                      transfer
+1            the lock-loss flags, STATUS bits 5 and 7 ``pclk``, at once   A1
+2            the unlocked-overlay gate                ``clk_dmd``, by the A2
+                                                      configuration
+                                                      transfer
+============ ======================================== =================== ===========
+
+The erasure gate zeroes the error register's input while either derotated
+component's magnitude is under 2^(W-5), as in *The respin A1*. The lock-loss
+flags are set, read and cleared as in A1, and while bit 1 is 0 they are held
+at 0 and a write of STATUS answers with ``pslverr`` as in A0. The overlay
+gate zeroes the overlay LLR of a symbol whose carrier's lock bit, picked by
+``error_slot``, is 0, as in *The respin A2*. Every enable resets to 0.
+
+CONTROL is a configuration register. A write of it loads a configuration
+transfer whose mask holds CONTROL alone, and bits 0 and 2 reach the
+``clk_dmd`` copies on the transfer's request as every other configuration
+register does (see *Configuration crossing*). The transfer carries two more
+bits and one more mask bit, and takes the same number of cycles as before.
+Bit 1 has no copy on ``clk_dmd``, because the flags live on ``pclk``, and it
+acts from the ``pclk`` edge that completes the write.
+
+A read-only field of CONTROL returns the enables in force: bits 0 and 2 as
+the ``clk_dmd`` copies hold them, each through a two-stage synchronizer into
+``pclk``, and bit 1 as the APB register holds it. Firmware can therefore see
+when a change has reached the datapaths, and see the state that a ``presetn``
+alone leaves. A second read-only field names the stepping. It is driven by
+tie cells, a tie-high and a tie-low cell beside each bit, so that a metal
+respin can give a later stepping its own code. ID keeps release 1.0's value.
+
+Resets and switching
+--------------------
+
+B0's resets do what A0's do, and CONTROL follows the other configuration
+registers:
+
+* After both resets every enable is 0 in the APB register and in the copies,
+  and B0 runs as A0.
+* ``rst_dmd_n`` alone keeps CONTROL, and the reload at its end loads bits 0
+  and 2 into the copies with every other configuration register, before
+  ``symK_ready`` rises.
+* ``presetn`` alone returns CONTROL to 0. Bit 1 is off at once, so the flags
+  read 0 and a STATUS write answers with ``pslverr``. The copies of bits 0 and
+  2 keep their values, so the erasure and overlay gates stay on. A later write
+  of another configuration register does not change them, since its mask
+  leaves CONTROL out. They change at the next write of CONTROL, or at the
+  reload after the next ``rst_dmd_n``.
+
+For example, firmware writes CONTROL = 0x7 and waits for STATUS.cfg_busy to
+clear. CONTROL then reads 0xB000_0707. A ``presetn`` alone follows, and
+CONTROL reads 0xB000_0500: nothing is enabled in the APB register, yet both
+``clk_dmd`` gates are still on. Firmware writes CONTROL = 0x7 again and
+reads 0xB000_0707, or writes 0 and reads 0xB000_0000 once the transfer has
+ended.
+
+An enable that changes while symbols flow acts at the next symbol that
+reaches its gate's register: the error register for the erasure gate, and
+the demapper's overlay register for the overlay gate. A symbol in flight may
+meet the old setting at one gate and the new one at the other, as with any
+configuration write. An early copy that is already stored in the diversity
+buffer keeps the LLR that it was stored with, so a late copy that combines
+with it may add an ungated early LLR after the gate is on, or a gated one
+after it is off. Firmware that needs a change to apply from a given symbol
+stops the streams as described in *Configuration crossing*.
+
+What differs from A0, A1 and A2
+-------------------------------
+
+================================ ================ ================ ================ ================
+item                             A0               A1               A2               B0
+================================ ================ ================ ================ ================
+erasure gate                     none             always on        always on        CONTROL bit 0
+lock-loss flags, STATUS write    none, pslverr    always on        always on        CONTROL bit 1
+unlocked-overlay gate            none             none             always on        CONTROL bit 2
+CONTROL at 0x02C                 pslverr          pslverr          pslverr          present
+gate of the overlay LLR          none             none             scan multiplexer AND on D
+spare cells                      A0's grid        A0's, partly     A0's, partly     B0's grid
+                                                  used             used
+================================ ================ ================ ================ ================
+
+The gates are synthesized from the RTL, so in B0 the overlay gate is part of
+the logic into the overlay register, and a scan test of B0 captures as in A0
+with every enable at 0.
+
+Making B0
+---------
+
+B0's RTL stands in ``rtl/b0``, in files of its own for the units that change
+(top, registers, crossings, datapath, strip loop, estimator, demapper) and a
+tie-cell wrapper for the stepping field. The other units are A0's files.
+Its design files give the two grades, and its flow settings are layered on
+the standard block's, so nothing that the released levels read changes.
+
+B0 reads A0's floorplan, pins, SRAM placement, halos, power grid and
+blockages from the same scripts, and redoes placement, clock trees, routing
+and fill. The SRAM early clock, the clock-gate plan, the fanout limit of 8
+and the bound on the mean clock arrival (within 0.1 ns of release 1.0's) stay.
+A0's timing reserves for A1 and A1's two loop groups of spares are dropped,
+since their changes are in the RTL, and the area goes to a finer spare grid
+and to ``pclk`` spares beside control.
+
 RTL freeze
 ==========
 
