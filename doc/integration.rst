@@ -634,6 +634,53 @@ A1 took 143 and 144 of them. Every spare flop that is left is on
 ``clk_dmd``, so a later change that needs a ``pclk`` register bit cannot be
 made in metal.
 
+A2's gate changes capture in scan test on both designs. Outside shift, with
+``scan_en`` low, the scan enable of each overlay register follows the
+carrier's lock, so an unlocked carrier's overlay registers load their scan
+input, which the AND holds at 0, where A0 and A1 load D. Test patterns made
+for A0 or A1 therefore do not hold for A2 at those registers and at every
+flop that their captured values reach, and A2 needs its own patterns from
+its final netlist. Shift is unchanged, and the chains, their lengths and
+order are A1's.
+
+The stepping B0
+---------------
+
+B0 replaces A0 in the chip with no change to the chip's layout. Its outline,
+notch, pins and supply pins are A0's (``make b0-abstract`` compares the two
+abstracts), and its SRAMs and power grid stand where A0's do. Its netlist,
+parasitics, timing views and spare map are its own, and its package holds
+the same files as A0's.
+
+After both resets B0 behaves as A0. Firmware turns on A1's or A2's behaviour
+with CONTROL (0x02C, see *tdmd interface*), before it starts the symbol
+streams:
+
+=================== ============== =========================================
+behaviour           CONTROL write  CONTROL reads once STATUS.cfg_busy clears
+=================== ============== =========================================
+A0                  none           0xB000_0000
+A1                  0x0000_0003    0xB000_0303
+A2                  0x0000_0007    0xB000_0707
+=================== ============== =========================================
+
+CONTROL is a configuration register, and a ``presetn`` alone returns it to
+0 while the ``clk_dmd`` side keeps the erasure and overlay gates that it
+had. Firmware must therefore write CONTROL again after every ``presetn``,
+together with the other configuration registers. Until it does, CONTROL
+reads 0xB000_0500 after an A2 set-up, which shows both gates still on, and
+the lock-loss flags are off. A ``rst_dmd_n`` alone needs no rewrite, since its reload
+carries CONTROL.
+
+The steppings can be told apart by CONTROL alone. On A0, A1 and A2, and on
+the derivative, a read of 0x02C answers with ``pslverr`` and 0. On B0 it
+completes, and bits 31:24 name the stepping (0xB0). ID is the same on every
+stepping.
+
+With CONTROL at 0, the scan chains of B0 capture as A0's logic does, and B0
+needs patterns made from its own final netlist, since its cells and chains
+are its own.
+
 Checks
 ------
 
