@@ -20,10 +20,11 @@ mapfile -t macros < <(read_design '"\n".join(design["macros"])')
 top=$(read_design 'design["bench"]["top"]')
 period=$(read_design 'design["clocks"][0]["period_ns"]')
 
-# kit models of the design's own SRAMs, and the local clock gate model of tb/README.rst
+# kit models of the design's own SRAMs, the local clock gate model of tb/README.rst, and tie cells for B0
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=("${macros[@]/#/$sram/}")
-models=("${models[@]/%/.v}" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/sg13g2_slgcp_1.v)
+models=("${models[@]/%/.v}" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tb/models/sg13g2_slgcp_1.v \
+  tests/models/sg13g2_tiehi.v tests/models/sg13g2_tielo.v)
 
 # build, with the options of tb/run.sh
 verilator --cc --main --exe --timing --timescale 1ns/1ps \
