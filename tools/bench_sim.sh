@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 rm -f "$out"/*.log "$out/summary.txt"
 
-# File list: the kit's SRAM models for the design's macros, the clock gate model, RTL and bench.
+# File list: the kit's SRAM models for the design's macros, the clock gate and tie models, RTL and bench.
 # BENCH_RTL replaces the design's RTL files, as in tb/run.sh.
 python3 - "$design" "${BENCH_RTL:-}" > "$out/files.f" <<'PY'
 import json, os, sys
@@ -17,7 +17,8 @@ design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 sram = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 models = [f"{sram}/{name}.v" for name in design["macros"]]
-models += [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/models/sg13g2_slgcp_1.v"]
+models += [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/models/sg13g2_slgcp_1.v",
+           "tests/models/sg13g2_tiehi.v", "tests/models/sg13g2_tielo.v"]
 rtl = sys.argv[2].split() or design["files"]
 for path in models + rtl + bench["files"]:
     if not os.path.isfile(path):
