@@ -239,7 +239,7 @@ class Case(a0_cases.Case):
         return summary
 
 
-# Helpers of the A1 and A2 runs
+# Stimulus of the A1 and A2 runs
 
 def boundary_sample(model, port, slot, component, target):
     """A sample whose derotated component (0 for I, 1 for Q) is exactly target at the carrier's phase.
