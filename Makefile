@@ -9,8 +9,11 @@ include tb/bench.mk
 
 # designs
 # The standard block builds in build/. The derivative with four 1024x32 SRAMs (make DESIGN=1k) builds in build/1k
-# from its own design file and flow settings, and is offered at the standard grade alone.
+# from its own design file and flow settings, and is offered at the standard grade alone. The standard block's
+# stepping B0 (make DESIGN=b0) builds in build/b0 from its own design files and settings, at both grades, and has
+# neither A1's reserves nor a metal respin.
 DESIGN ?= standard
+RESERVE_SDC := constraints/tdmd_reserve.sdc
 ifeq ($(DESIGN),1k)
 DESIGN_FILE := design_1k.json
 FLOW_SETTINGS := flow/settings_1k.tcl
@@ -29,10 +32,19 @@ BUILD_DIR ?= build
 DMD_PERIOD := 7.407
 A0_LEVELS := tdmd tdmd_135
 A1_LEVELS := tdmd_a1 tdmd_a1_135
+else ifeq ($(DESIGN),b0)
+DESIGN_FILE := design_b0.json
+FLOW_SETTINGS := flow/settings_b0.tcl
+SRAM_MASTER := RM_IHPSG13_1P_512x32_c2_bm_bist
+BUILD_DIR ?= build/b0
+DMD_PERIOD := 7.407
+A0_LEVELS := tdmd_b0 tdmd_b0_135
+A1_LEVELS :=
+RESERVE_SDC :=
 else
-$(error DESIGN is standard or 1k)
+$(error DESIGN is standard, 1k or b0)
 endif
-export BUILD_DIR DMD_PERIOD DESIGN_FILE FLOW_SETTINGS SRAM_MASTER
+export BUILD_DIR DMD_PERIOD DESIGN_FILE FLOW_SETTINGS SRAM_MASTER RESERVE_SDC
 
 # Synthesis builds for the standard grade's period, with A1's reserves, and timing repair in the layout takes the
 # paths that need it to 7.407 ns. Built for 7.407 ns throughout, the netlist took some 4,500 um2 more and the rows
@@ -60,13 +72,18 @@ run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; 
 # The hand-off packages read the final files, and A0's spare map names what A1 takes, so the packages are made
 # once the GDS stages of A0 and both respins have ended.
 all: place check-placed gds picture ir
+ifeq ($(DESIGN),b0)
+	$(MAKE) handoff
+else
 	$(MAKE) a1
 	$(MAKE) a2
 	$(MAKE) handoff
 	$(MAKE) a1-handoff
 	$(MAKE) a2-handoff
+endif
 ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) all
+	$(B0_MAKE) all
 endif
 
 synth: $(SYNTH_NETLIST)
@@ -403,35 +420,48 @@ run_levels = printf '%s\n' $(1) | tr ':' ' ' | xargs -P $(SIGNOFF_JOBS) -L 1 sh 
     for run in $(1); do level=$${run%%:*}; tail -1 $${run\#\#*:}/$$level.log; done; exit $$status
 own_status = test "$$(cat $(1)/own_checks.status)" = 0 || { tail -5 $(1)/own_checks.log; exit 1; }
 
-# The derivative's A0 goes between the standard respins, so that no more than two of its larger levels overlap.
+# The derivative's A0 goes between the standard respins, so that no more than two of its larger levels overlap,
+# and B0's two levels come last.
 ifeq ($(DESIGN),standard)
 DERIVATIVE_DIR := $(BUILD_DIR)/1k
 DERIVATIVE_MAKE = $(MAKE) DESIGN=1k BUILD_DIR=$(DERIVATIVE_DIR)
 DERIVATIVE_SIGNOFF := $(CURDIR)/$(DERIVATIVE_DIR)/signoff
+B0_DIR := $(BUILD_DIR)/b0
+B0_MAKE = $(MAKE) DESIGN=b0 BUILD_DIR=$(B0_DIR)
+B0_SIGNOFF := $(CURDIR)/$(B0_DIR)/signoff
 SIGNOFF_RUNS += $(call signoff_runs,tdmd_1k,$(CURDIR),$(DERIVATIVE_SIGNOFF)) $(SIGNOFF_LATER) \
     $(call signoff_runs,tdmd_1k_a1,$(CURDIR)/$(DERIVATIVE_DIR)/a1/src,$(DERIVATIVE_SIGNOFF)) \
-    $(call signoff_runs,tdmd_1k_a2,$(CURDIR)/$(DERIVATIVE_DIR)/a2/src,$(DERIVATIVE_SIGNOFF))
-else
+    $(call signoff_runs,tdmd_1k_a2,$(CURDIR)/$(DERIVATIVE_DIR)/a2/src,$(DERIVATIVE_SIGNOFF)) \
+    $(call signoff_runs,tdmd_b0 tdmd_b0_135,$(CURDIR),$(B0_SIGNOFF))
+else ifeq ($(DESIGN),1k)
 SIGNOFF_RUNS += $(SIGNOFF_LATER)
 endif
 
 signoff: signoff-inputs
 ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) signoff-inputs
+	$(B0_MAKE) signoff-inputs
 	mkdir -p $(DERIVATIVE_SIGNOFF); $(DERIVATIVE_MAKE) own-checks > $(DERIVATIVE_SIGNOFF)/own_checks.log 2>&1; \
 	    echo $$? > $(DERIVATIVE_SIGNOFF)/own_checks.status
+	mkdir -p $(B0_SIGNOFF); $(B0_MAKE) own-checks > $(B0_SIGNOFF)/own_checks.log 2>&1; echo $$? > $(B0_SIGNOFF)/own_checks.status
 endif
 	mkdir -p $(SIGNOFF_DIR); $(MAKE) own-checks > $(SIGNOFF_DIR)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own_checks.status
 	$(call run_levels,$(SIGNOFF_RUNS))
+ifneq ($(DESIGN),b0)
 	$(MAKE) a1-reserve
+endif
 	$(call own_status,$(SIGNOFF_DIR))
+ifneq ($(DESIGN),b0)
 	$(MAKE) a1-own-checks
 	$(MAKE) a2-own-checks
+endif
 ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) a1-reserve
 	$(call own_status,$(DERIVATIVE_SIGNOFF))
 	$(DERIVATIVE_MAKE) a1-own-checks
 	$(DERIVATIVE_MAKE) a2-own-checks
+	$(call own_status,$(B0_SIGNOFF))
+	$(B0_MAKE) b0-own-checks
 endif
 
 # A1 reserves on the extraction of the last whole sign-off run
@@ -592,7 +622,11 @@ a2: $(A2_GDS)
 a2-src: $(A2_PATCHED)
 
 # Sign-off judges the respins beside A0, so they are built first.
+ifeq ($(DESIGN),b0)
+signoff-inputs: $(FINAL_GDS)
+else
 signoff-inputs: $(FINAL_GDS) $(A1_GDS) $(A1_SYNTH) $(A1_PATCHED) $(A2_GDS) $(A2_SYNTH) $(A2_PATCHED)
+endif
 
 $(A2_PATCHED): $(A2_PATCHES) $(wildcard eco/a2/signoff.csv) $(A1_TREE)
 	$(call patched_copy,$(A2_SRC),$(A2_PATCHES))
@@ -738,7 +772,11 @@ HANDOFF_SPEFS := $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast)
 
 # A0's package holds the routed database and the spare map, and a respin's the XOR against A0 and the spares
 # that the respin takes.
+ifeq ($(DESIGN),b0)
+SPARES_USED := $(BUILD_DIR)/route/spares_used.tsv
+else
 SPARES_USED := $(A1_DIR)/spares_used.tsv
+endif
 HANDOFF_DB_SUMMARY := $(HANDOFF_DIR)/views/database.txt
 ifneq ($(filter $(HANDOFF_RELEASE),a1 a2),)
 RESPIN_DIR := $(BUILD_DIR)/$(HANDOFF_RELEASE)
@@ -804,6 +842,12 @@ $(HANDOFF_SPEF_fast): $(HANDOFF_FINAL)/tdmd.spef flow/handoff_spef.py
 
 # The map names A1's use of each spare, so A1 is made before A0's package. A list older than A0's routed
 # database would name the spares of an earlier layout, and stops the map.
+# B0 has no respin, so its map names no use.
+ifeq ($(DESIGN),b0)
+$(SPARES_USED): $(ROUTE_DB)
+	printf 'instance\tcell\tfunction\tx_um\ty_um\tdistance_um\n' > $@
+endif
+
 $(HANDOFF_DIR)/tdmd_spares.tsv: $(HANDOFF_FINAL)/tdmd.def $(SCAN_CHAINS) $(SPARES_USED) flow/handoff_spares.py
 	test $(SPARES_USED) -nt $(ROUTE_DB) || { echo "FAIL $(SPARES_USED) is older than $(ROUTE_DB): make a1 first"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
@@ -1085,3 +1129,108 @@ handoff-rc-shift-slow: $(HANDOFF_DIR)/tdmd_slow.lib $(HANDOFF_DIR)/tdmd.spef flo
 	python3 flow/handoff_rc_shift.py --late $(HANDOFF_DIR)/views/tdmd_slow_nominal.lib $(HANDOFF_DIR)/tdmd_slow.lib \
 	    > $(HANDOFF_DIR)/views/rc_shift_slow.rpt
 	cat $(HANDOFF_DIR)/views/rc_shift_slow.rpt
+
+# ---------------------------------------------------------------------------
+# Spare trial: a gate on D of the worst registers of each tight path group, and the spares' distances
+# ---------------------------------------------------------------------------
+# The nearest spare AND2, and in a run of its own the nearest MUX2, goes in front of the worst registers of each
+# path group under 0.5 ns, and the nets are routed again and timed at the fast grade's clk_dmd period.
+TRIAL_GATE_DIR := $(BUILD_DIR)/trial_gate_on_d
+TRIAL_GATE_READS := $(ROUTE_DB) flow/trial_gate_on_d.tcl flow/eco_spares.tcl flow/reports.tcl scripts/path_groups.tcl \
+    $(FLOW_COMMON) $(SDC_FILES)
+
+.PHONY: trial-gate-on-d trial-gate-on-d-bad spare-distance spare-distance-bad
+
+trial-gate-on-d: $(TRIAL_GATE_READS)
+	$(call run,TRIAL_DB=$(ROUTE_DB) TRIAL_DIR=$(TRIAL_GATE_DIR)/and2 TRIAL_GATE=and2 $(PNR) flow/trial_gate_on_d.tcl,$(TRIAL_GATE_DIR)/and2/trial.log)
+	$(call run,TRIAL_DB=$(ROUTE_DB) TRIAL_DIR=$(TRIAL_GATE_DIR)/mux2 TRIAL_GATE=mux2 $(PNR) flow/trial_gate_on_d.tcl,$(TRIAL_GATE_DIR)/mux2/trial.log)
+	sed -n '/^# groups/,/^$$/p' $(TRIAL_GATE_DIR)/and2/trial.rpt $(TRIAL_GATE_DIR)/mux2/trial.rpt
+
+# The trial must fail on an endpoint list that matches no register and on a database that is not there.
+trial-gate-on-d-bad: $(TRIAL_GATE_READS)
+	mkdir -p $(TRIAL_GATE_DIR)/bad
+	! TRIAL_DB=$(ROUTE_DB) TRIAL_DIR=$(TRIAL_GATE_DIR)/bad/endpoints TRIAL_GATE=and2 TRIAL_ENDPOINTS='*no_such_register*' \
+	    $(PNR) flow/trial_gate_on_d.tcl > $(TRIAL_GATE_DIR)/bad/endpoints.log 2>&1
+	grep -E 'no register endpoint in the groups under 0\.5 ns matches TRIAL_ENDPOINTS' $(TRIAL_GATE_DIR)/bad/endpoints.log
+	! TRIAL_DB=$(TRIAL_GATE_DIR)/bad/none.odb TRIAL_DIR=$(TRIAL_GATE_DIR)/bad/database TRIAL_GATE=and2 \
+	    $(PNR) flow/trial_gate_on_d.tcl > $(TRIAL_GATE_DIR)/bad/database.log 2>&1
+	grep -E 'no file .*/bad/none\.odb' $(TRIAL_GATE_DIR)/bad/database.log
+
+# distance from every register to the nearest free spare of each kind
+spare-distance: $(ROUTE_DB) scripts/spare_distance.tcl $(FLOW_COMMON)
+	$(call run,SURVEY_DB=$(ROUTE_DB) SURVEY_REPORT=$(TRIAL_GATE_DIR)/spare_distance.rpt $(PNR) scripts/spare_distance.tcl,$(TRIAL_GATE_DIR)/spare_distance.log)
+	cat $(TRIAL_GATE_DIR)/spare_distance.rpt
+
+# The survey must fail on the floorplan's database, which holds registers but no spares.
+spare-distance-bad: $(FLOORPLAN_DB) scripts/spare_distance.tcl $(FLOW_COMMON)
+	mkdir -p $(TRIAL_GATE_DIR)/bad
+	! SURVEY_DB=$(FLOORPLAN_DB) SURVEY_REPORT=$(TRIAL_GATE_DIR)/bad/spare_distance.rpt $(PNR) scripts/spare_distance.tcl \
+	    > $(TRIAL_GATE_DIR)/bad/spare_distance.log 2>&1
+	grep -E 'no free spare gate in ' $(TRIAL_GATE_DIR)/bad/spare_distance.log
+
+# ---------------------------------------------------------------------------
+# B0: the stepping of the standard block (make DESIGN=b0, from the standard block's make as $(B0_MAKE))
+# ---------------------------------------------------------------------------
+# B0's abstract must equal A0's in outline, signal pins and supply pins. A0_HANDOFF names A0's package.
+A0_HANDOFF ?= build/handoff
+COMPARE_ABSTRACTS := python3 scripts/compare_abstracts.py
+
+.PHONY: b0-abstract b0-abstract-bad
+
+b0-abstract: $(HANDOFF_LEF) scripts/compare_abstracts.py
+	test "$(DESIGN)" = b0
+	mkdir -p $(CHECKS_DIR)
+	$(COMPARE_ABSTRACTS) $(A0_HANDOFF)/tdmd.lef $(HANDOFF_LEF) > $(CHECKS_DIR)/abstract.rpt || { cat $(CHECKS_DIR)/abstract.rpt; exit 1; }
+	cat $(CHECKS_DIR)/abstract.rpt
+
+# The comparison must fail on a copy of B0's abstract with the pin of soft0_valid moved by one track, and on one
+# whose VDD pin has lost a shape.
+b0-abstract-bad: $(HANDOFF_LEF) scripts/compare_abstracts.py
+	mkdir -p $(CHECKS_DIR)/abstract_bad
+	awk '/^  PIN soft0_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; pin = 0; $$0 = "        " $$0 } 1' \
+	    $(HANDOFF_LEF) > $(CHECKS_DIR)/abstract_bad/moved.lef
+	! cmp -s $(HANDOFF_LEF) $(CHECKS_DIR)/abstract_bad/moved.lef
+	! $(COMPARE_ABSTRACTS) $(A0_HANDOFF)/tdmd.lef $(CHECKS_DIR)/abstract_bad/moved.lef > $(CHECKS_DIR)/abstract_bad/moved.rpt
+	grep -E '^FAIL signal pins .*differ.*soft0_valid' $(CHECKS_DIR)/abstract_bad/moved.rpt
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" && !done { done = 1; next } 1' $(HANDOFF_LEF) > $(CHECKS_DIR)/abstract_bad/supply.lef
+	! cmp -s $(HANDOFF_LEF) $(CHECKS_DIR)/abstract_bad/supply.lef
+	! $(COMPARE_ABSTRACTS) $(A0_HANDOFF)/tdmd.lef $(CHECKS_DIR)/abstract_bad/supply.lef > $(CHECKS_DIR)/abstract_bad/supply.rpt
+	grep -E '^FAIL supply pins .*VDD' $(CHECKS_DIR)/abstract_bad/supply.rpt
+
+# B0's own checks beside the design's own-checks: the abstract against A0's, the placed netlist's proof, the
+# spares on the routed layout, and the gate-on-D trial with the spares' distances. A0's package comes first.
+.PHONY: b0-own-checks
+
+b0-own-checks: b0-abstract equiv check-spares trial-gate-on-d spare-distance
+
+# B0's model and bench. B0's cases are made by B0's model and committed. With CONTROL at 0 the model gives A0's
+# words, with 0x7 A2's, and B0's runs that write 0x7 first send A2's symbols and expect A2's words.
+B0_DESIGN ?= design_b0.json
+B0_CASES := tests/b0_cases
+B0_CHECK_DIR := $(BUILD_DIR)/b0_model_check
+.PHONY: b0-model b0-model-check b0-model-check-bad b0-bench b0-mutants
+
+b0-model:
+	$(MODEL_PYTHON) model/b0/gen_b0_cases.py --out $(abspath $(B0_CASES)) --derot-width $(DEROT_WIDTH) --jobs $(MODEL_JOBS)
+
+b0-model-check: $(A2_PATCHED)
+	$(MODEL_PYTHON) model/b0/tdmd_b0_model.py --as a0 $(sort $(dir $(wildcard tests/cases/*/script.txt)))
+	$(MODEL_PYTHON) model/b0/tdmd_b0_model.py --as a2 $(A2_SRC)/tests/cases/*/
+	$(MODEL_PYTHON) model/b0/tdmd_b0_model.py --same-as $(A2_SRC)/tests/cases $(addprefix $(B0_CASES)/,workload reset_dmd lock_loss overlay_gate)
+	$(MODEL_PYTHON) model/b0/tdmd_b0_model.py $(sort $(dir $(wildcard $(B0_CASES)/*/script.txt)))
+
+# The check must fail on A1's workload case labelled as A2's, whose overlay LLRs no gate has touched.
+b0-model-check-bad: $(A1_PATCHED)
+	rm -rf $(B0_CHECK_DIR)/bad && mkdir -p $(B0_CHECK_DIR)/bad
+	cp -r $(A1_SRC)/tests/cases/workload $(B0_CHECK_DIR)/bad/
+	sed -i 's/^respin a1$$/respin a2/' $(B0_CHECK_DIR)/bad/workload/params.txt
+	! cmp -s $(A1_SRC)/tests/cases/workload/params.txt $(B0_CHECK_DIR)/bad/workload/params.txt
+	! $(MODEL_PYTHON) model/b0/tdmd_b0_model.py --as a2 $(B0_CHECK_DIR)/bad/workload > $(B0_CHECK_DIR)/bad/result.log
+	grep -E '^ +expect0.txt word [0-9]+: file ' $(B0_CHECK_DIR)/bad/result.log
+
+# B0's bench on a design file, every run of tests/b0_cases/runs.txt; BENCH_RTL replaces the file's RTL list
+b0-bench:
+	MUTANT_DIR=$(BUILD_DIR)/b0_bench/$(basename $(notdir $(B0_DESIGN))) tests/b0_mutants.sh --reference --design $(B0_DESIGN)
+
+b0-mutants:
+	MUTANT_DIR=$(BUILD_DIR)/b0_mutants tests/b0_mutants.sh --design $(B0_DESIGN)

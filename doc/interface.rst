@@ -175,11 +175,14 @@ CONTROL (0x02C), B0 alone, reset 0 in bits 2:0
     ``clk_dmd`` copies by a transfer whose mask holds CONTROL alone. Bit 1
     acts from the write's last ``pclk`` cycle. ``erase_on`` and
     ``overlay_on`` follow the copies through a two-stage synchronizer, so they
-    change a few ``pclk`` cycles after the copy does, and they read 0 during
-    a reset of ``clk_dmd`` and until its reload has ended. ``presetn`` alone
-    clears bits 2:0 and leaves the copies, and with them ``erase_on`` and
-    ``overlay_on``, as they were. On A0, A1, A2 and the derivative, 0x02C is
-    unmapped and answers with ``pslverr``.
+    change a few ``pclk`` cycles after the copy does. They fall two ``pclk``
+    cycles after a reset of ``clk_dmd`` reaches the copies, as
+    STATUS.dmd_reset rises, and read 0 until the reload has ended.
+    ``presetn`` alone clears bits 2:0 and leaves the copies as they were. It
+    also resets the synchronizer, so a read that completes within two
+    ``pclk`` cycles of the port opening after ``presetn`` may give 0 in
+    ``erase_on`` and ``overlay_on``, and later reads show the copies again. On A0, A1, A2 and the derivative,
+    0x02C is unmapped and answers with ``pslverr``.
 
     While ``lost_en`` is 0, STATUS bits 5 and 7 read 0 and a write of STATUS
     answers with ``pslverr``, as in A0. While it is 1, they are the lock-loss

@@ -1089,6 +1089,23 @@ tie-cell wrapper for the stepping field. The other units are A0's files.
 Its design files give the two grades, and its flow settings are layered on
 the standard block's, so nothing that the released levels read changes.
 
+B0 has 20 flops and one clock gate more than A0, in the register groups of
+*Modes, scan and clock gating*:
+
+=========================== ================== ==================
+group                       A0 flops and gates B0 flops and gates
+=========================== ================== ==================
+APB configuration words     4 to 32, 6 gates   3 to 32, 7 gates
+transfer register           48 and 49, 2 gates 50 and 50, 2 gates
+``clk_dmd`` copies          40 and 32          42 and 40
+configuration stage         36 and 32          38 and 32
+=========================== ================== ==================
+
+The new copies add no crossing but the read-back, which passes through a
+two-flop ``tdmd_sync``. The erasure gate is an AND in front of the error
+register as in A1, and the overlay gate an AND in front of the demapper's
+overlay register, both synthesized with the logic around them.
+
 B0 reads A0's floorplan, pins, SRAM placement, halos, power grid and
 blockages from the same scripts, and redoes placement, clock trees, routing
 and fill. The SRAM early clock, the clock-gate plan, the fanout limit of 8

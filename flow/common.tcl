@@ -32,7 +32,7 @@ proc load_stage_scenes {stage {tree_built 0}} {
     read_db $::build_dir/$stage/$::top.odb
     foreach {mode sdc} $::mode_sdcs {
         read_sdc -mode $mode $sdc
-        if {$mode eq "func" && $::with_reserves} {
+        if {$mode eq "func" && $::with_reserves && $::reserve_sdc ne ""} {
             read_sdc -mode $mode $::reserve_sdc
             set ::reserve_loaded 1
         }
@@ -83,8 +83,10 @@ proc load_stage {stage} {
     read_libraries
     read_db $::build_dir/$stage/$::top.odb
     read_sdc $::func_sdc
-    read_sdc $::reserve_sdc
-    set ::reserve_loaded 1
+    if {$::reserve_sdc ne ""} {
+        read_sdc $::reserve_sdc
+        set ::reserve_loaded 1
+    }
     source $::platform_dir/setRC.tcl
     set_thread_count $::threads
 }

@@ -46,8 +46,9 @@ set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq $sra
 foreach sram $srams { [$sram findITerm A_CLK] disconnect }
 
 # trees
+set buffer_list [expr {[info exists cts_buffer_cells] ? [list -buf_list $cts_buffer_cells] : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -root_buf $cts_root_buffer {*}[hook cts_options]
+    -root_buf $cts_root_buffer {*}$buffer_list {*}[hook cts_options]
 
 # A clock with few registers can be left without a buffer; sign-off wants a tree on every clock.
 foreach clock {clk_dmd pclk} {

@@ -5,7 +5,7 @@ read_libraries
 read_verilog $build_dir/synth/${top}_synth.v
 link_design $top
 read_sdc $func_sdc
-read_sdc $reserve_sdc
+if {$reserve_sdc ne ""} { read_sdc $reserve_sdc }
 set_thread_count $threads
 
 set block [ord::get_db_block]

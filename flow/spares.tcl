@@ -110,12 +110,31 @@ proc place_run {names masters x y width} {
     return $placed
 }
 
-# Each input pin goes to a tie cell of the group, at most eight pins to a tie.
+# Each input pin goes to a tie cell of the group, at most eight pins to a tie. Where spare_tie_share_reach is
+# set, a pin takes a tie of a group before it that has room and stands within that reach, in Manhattan measure.
 set tie_count 0
+set placed_ties {}
 proc tie_inputs {pins level x y} {
-    global tie_count
+    global tie_count placed_ties
     set cell [master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
     set output [expr {$level ? "L_HI" : "L_LO"}]
+    if {[info exists ::spare_tie_share_reach]} {
+        set left {}
+        foreach pin $pins {
+            set shared 0
+            foreach entry $placed_ties {
+                lassign $entry tie_level net tie_x tie_y
+                if {$tie_level == $level && [llength [$net getITerms]] <= 8 && \
+                        abs($tie_x - $x) + abs($tie_y - $y) <= $::spare_tie_share_reach} {
+                    $pin connect $net
+                    set shared 1
+                    break
+                }
+            }
+            if {!$shared} { lappend left $pin }
+        }
+        set pins $left
+    }
     set ties {}
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
         incr tie_count
@@ -125,6 +144,7 @@ proc tie_inputs {pins level x y} {
         [$tie findITerm $output] connect $net
         foreach pin [lrange $pins $first [expr {$first + 7}]] { $pin connect $net }
         lappend ties $tie
+        lappend placed_ties [list $level $net $x $y]
     }
     return $ties
 }
@@ -233,21 +253,82 @@ foreach inst [flop_cells *] {
     }
 }
 
-# gates at the grid points, one of each kind in turn, up to the area share
-set used [expr {[group_area] + [llength $grid_points] * [master_area $spare_flop_cell]}]
-set point_gates [lrepeat [llength $grid_points] {}]
-set point 0
-set kind 0
-while {$used + [master_area [lindex $spare_grid_gates $kind]] <= $spare_budget} {
-    set cell [lindex $spare_grid_gates $kind]
-    lset point_gates $point [concat [lindex $point_gates $point] [list $cell]]
-    set used [expr {$used + [master_area $cell]}]
-    set point [expr {($point + 1) % [llength $grid_points]}]
-    if {$point == 0} { set kind [expr {($kind + 1) % [llength $spare_grid_gates]}] }
+# gates at the points, one of each kind in turn, up to the area share
+proc spread_gates {points kinds used} {
+    set point_gates [lrepeat [llength $points] {}]
+    set point 0
+    set kind 0
+    while {$used + [master_area [lindex $kinds $kind]] <= $::spare_budget} {
+        set cell [lindex $kinds $kind]
+        lset point_gates $point [concat [lindex $point_gates $point] [list $cell]]
+        set used [expr {$used + [master_area $cell]}]
+        set point [expr {($point + 1) % [llength $points]}]
+        if {$point == 0} { set kind [expr {($kind + 1) % [llength $kinds]}] }
+    }
+    return $point_gates
 }
-set index 0
-foreach point $grid_points gates $point_gates {
-    add_group grid[incr index] {*}$point $gates 1 clk_dmd
+
+proc on_rows {x y window} {
+    foreach row $::rows {
+        lassign $row left right row_y
+        if {abs($row_y / double($::dbu) - $y) < $window && $left / double($::dbu) <= $x && $x <= $right / double($::dbu)} { return 1 }
+    }
+    return 0
+}
+
+if {![info exists spare_gate_reach]} {
+    set point_gates [spread_gates $grid_points $spare_grid_gates \
+        [expr {[group_area] + [llength $grid_points] * [master_area $spare_flop_cell]}]]
+    set index 0
+    foreach point $grid_points gates $point_gates {
+        add_group grid[incr index] {*}$point $gates 1 clk_dmd
+    }
+} else {
+    # Gates stand apart from the flops. Clusters sit among the registers of the tightest paths, one for each tile
+    # of the given size that holds such registers.
+    foreach cluster $spare_register_clusters {
+        lassign $cluster name pattern tile gates
+        set tiles {}
+        foreach inst [flop_cells $pattern] {
+            lassign [centre_of [list $inst]] x y
+            dict lappend tiles [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $inst
+        }
+        if {![dict size $tiles]} { error "no registers match $pattern for the spare cluster $name" }
+        set index 0
+        foreach key [lsort -dictionary [dict keys $tiles]] {
+            add_group $name[incr index] {*}[centre_of [dict get $tiles $key]] $gates 0 clk_dmd
+        }
+    }
+
+    # A lattice of rows the reach apart, with points twice the reach apart along each and every other row shifted
+    # by the reach, leaves no place farther than the reach from a point, in Manhattan measure.
+    set gate_points {}
+    set shift 0
+    for {set gy [expr {[$core yMin] / double($dbu) + $spare_gate_reach / 2}]} {$gy < [$core yMax] / double($dbu)} {set gy [expr {$gy + $spare_gate_reach}]} {
+        for {set gx [expr {[$core xMin] / double($dbu) + $spare_gate_reach / 2 + $shift}]} {$gx < [$core xMax] / double($dbu)} {set gx [expr {$gx + 2 * $spare_gate_reach}]} {
+            if {[on_rows $gx $gy [expr {$spare_gate_reach / 4}]]} { lappend gate_points [list $gx $gy] }
+        }
+        set shift [expr {$spare_gate_reach - $shift}]
+    }
+    set reach [expr {$spare_gate_reach + $spare_reach_margin}]
+    foreach inst [flop_cells *] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        lassign [centre_of [list $inst]] x y
+        set nearest 1e9
+        foreach point $gate_points { set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}] }
+        if {$nearest > $reach} { lappend gate_points [list $x $y] }
+    }
+
+    set index 0
+    foreach point $grid_points {
+        add_group grid[incr index] {*}$point {} 1 clk_dmd
+    }
+    set point_gates [spread_gates $gate_points $spare_grid_gates [group_area]]
+    set index 0
+    foreach point $gate_points gates $point_gates {
+        add_group lattice[incr index] {*}$point $gates 0 clk_dmd
+    }
+    puts [format "spares: %d lattice points at a reach of %.0f um, %d flop points" [llength $gate_points] $spare_gate_reach [llength $grid_points]]
 }
 
 # Gates and ties are dont_touch. Flops stay free, because the tree builder stops at a dont_touch sink (ODB-0370).
