@@ -25,6 +25,24 @@ proc overlay_names {datapath} {
     lmap bit {0 1 2 3 4} { string cat u_datapath$datapath.u_demapper.dm_overlay\[$bit\] }
 }
 
+# A spare named in the settings, taken off the free list in the form that nearest_free returns
+proc named_free {name cells points} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { error "no spare $name" }
+    set cell [[$inst getMaster] getName]
+    if {$cell ni $cells || ![dict exists $::free $cell] || $inst ni [dict get $::free $cell]} {
+        error "spare $name is no free [join $cells { or }]"
+    }
+    dict set ::free $cell [lsearch -all -inline -not -exact [dict get $::free $cell] $inst]
+    lassign [centre $inst] cx cy
+    set distance 0.0
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {$distance + abs($cx - $x) + abs($cy - $y)}]
+    }
+    list $inst $cell $distance
+}
+
 # the clock that reaches a flop's clock pin, through the tree's buffers and gates
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -115,6 +133,9 @@ close $survey
 set_routing_layers -signal $a2_signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# spares that the settings give to the scan inputs of some overlay registers, none by default
+if {![info exists a2_scan_spares]} { set a2_scan_spares {} }
+
 # the carrier's lock bit by error_slot, and the gate in front of each overlay register
 # The slot register's Q already carries L3's tightest paths, so its new loads hang on a spare buffer beside it,
 # and the wire to the lock muxes loads only that buffer. The muxes stand by the lock registers.
@@ -136,7 +157,8 @@ foreach datapath {0 1} {
     # The gate is each overlay register's own scan multiplexer, so that the LLR's path to D, the tightest of the
     # demapper, takes no spare and no detour. Outside shift an unlocked carrier raises the scan enable and the
     # register loads its scan input, which an AND holds at 0 while scan_en is low; in shift both pins see
-    # scan_en as before. An AND is an and2, or a mux2 whose A0 keeps its tie low, whichever adds the least wire.
+    # scan_en as before. An AND is an and2, or a mux2 whose A0 keeps its tie low, whichever adds the least wire,
+    # unless the settings name the spare for that register.
     set flops {}
     set flop_names {}
     foreach name [overlay_names $datapath] {
@@ -162,7 +184,11 @@ foreach datapath {0 1} {
         set driver [lindex [lmap iterm [$scan_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
         set points [list [centre $flop]]
         if {$driver ne ""} { lappend points [centre [$driver getInst]] }
-        set spare [nearest_free {sg13g2_and2_1 sg13g2_mux2_1} $points]
+        if {[dict exists $a2_scan_spares $name]} {
+            set spare [named_free [dict get $a2_scan_spares $name] {sg13g2_and2_1 sg13g2_mux2_1} $points]
+        } else {
+            set spare [nearest_free {sg13g2_and2_1 sg13g2_mux2_1} $points]
+        }
         if {$spare eq ""} { error "no free and2 or mux2 spare left for [$flop getName]" }
         set bit [string trimright [lindex [split $name \[] end] \]]
         set pins [expr {[lindex $spare 1] eq "sg13g2_and2_1" ? [list A $scan_net B $scan_enable] : [list A1 $scan_net S $scan_enable]}]

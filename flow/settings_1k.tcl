@@ -24,3 +24,12 @@ set sram_rows 1
 
 # A1 reserves at the standard grade, the derivative's only one
 set reserve_level tdmd_1k
+
+# respin A2: spares for the scan inputs of three overlay registers
+# The router gives the wire of a pin that changes net to the new net and trims what that net leaves unused.
+# From the nearest spares it cut Via4 and Metal5 on three scan nets; from these both layers stay as in A1.
+set a2_scan_spares {
+    u_datapath0.u_demapper.dm_overlay[3] spare_gate_56
+    u_datapath1.u_demapper.dm_overlay[0] spare_gate_740
+    u_datapath1.u_demapper.dm_overlay[4] spare_gate_290
+}

@@ -50,11 +50,11 @@ tdmd_1k_a2,exceptions,22
 tdmd_1k_a2,hold_slack_ns,0.065763
 tdmd_1k_a2,max_delays_ns,28.51
 tdmd_1k_a2,period_ns,8.51
-tdmd_1k_a2,power_mw,25.3239
-tdmd_1k_a2,setup_slack_ns,0.633313
+tdmd_1k_a2,power_mw,25.3247
+tdmd_1k_a2,setup_slack_ns,0.633218
 tdmd_1k_a2,synth_cells,24686
 tdmd_1k_a2,timed_endpoints,16752
-tdmd_1k_a2,wire_length_um,1.19849e+06
+tdmd_1k_a2,wire_length_um,1.1994e+06
 tdmd_a2,bench_symbols_per_cycle,2
 tdmd_a2,cell_area_um2,456305
 tdmd_a2,core_area_um2,2.1169e+06
