@@ -318,7 +318,7 @@ xcheck-sim-bad:
 	grep -E '^FAIL +prdata' $(CHECKS_DIR)/xcheck_bad/result.log
 
 # The locked bench in the four-state simulator, which starts from unknown values, on each design.
-.PHONY: bench-sim bench-sim-1k bench-sim-bad
+.PHONY: bench-sim bench-sim-1k bench-sim-b0 bench-sim-bad
 DIVERSITY_FILE := $(filter %/tdmd_diversity.sv,$(RTL_FILES))
 
 bench-sim:
@@ -326,6 +326,9 @@ bench-sim:
 
 bench-sim-1k:
 	$(BENCH_SIM) design_1k.json $(CHECKS_DIR)/bench_sim_1k
+
+bench-sim-b0:
+	$(BENCH_SIM) design_b0.json $(CHECKS_DIR)/bench_sim_b0
 
 # The runs must fail on a copy of the RTL whose diversity assertions are switched off by the reset alone, which is
 # unknown at the first clk_dmd edges.
@@ -363,17 +366,32 @@ check-targets-bad:
 # release 1.2 (commit 498991c) named by IDENTITY_REFERENCE, a build folder of that checkout (run r23)
 # ---------------------------------------------------------------------------
 NETLIST_DIGEST := runs/standard_netlist.sha256
-IDENTITY_REFERENCE ?= $(error IDENTITY_REFERENCE must name the build folder of a checkout of commit 498991c)
+DERIVATIVE_DIGEST := runs/derivative_netlist.sha256
 IDENTITY_DIR := $(BUILD_DIR)/identity
+# By default the reference is built here from the commit's own files, with none of this make's settings.
+IDENTITY_COMMIT := 498991c
+IDENTITY_SOURCE := $(IDENTITY_DIR)/release_1.2
+IDENTITY_REFERENCE ?= $(IDENTITY_SOURCE)/build
+IDENTITY_CLEAN_ENV := env -u BUILD_DIR -u DMD_PERIOD -u DESIGN_FILE -u FLOW_SETTINGS -u SRAM_MASTER -u RESERVE_SDC \
+    -u PNR_HOOKS -u MAKEFLAGS -u MAKELEVEL -u MFLAGS
+
+$(IDENTITY_SOURCE)/build/final/tdmd.gds:
+	rm -rf $(IDENTITY_SOURCE) && mkdir -p $(IDENTITY_SOURCE)
+	git archive $(IDENTITY_COMMIT) | tar -x -C $(IDENTITY_SOURCE)
+	$(IDENTITY_CLEAN_ENV) $(MAKE) -C $(IDENTITY_SOURCE) gds > $(IDENTITY_DIR)/release_1.2.log 2>&1 \
+	    || { tail -20 $(IDENTITY_DIR)/release_1.2.log; exit 1; }
 XOR_EVERY_LAYER = $(PYTHON_EXE) scripts/xor_base_layers.py --every-layer
 
 .PHONY: netlist-digest identity identity-bad
 
+# Each design's A0 netlist against its recorded digest: the standard block's of release 1.2, the derivative's of
+# release 1.4.
 netlist-digest: $(SYNTH_NETLIST)
-	test "$(DESIGN)" = standard
-	grep -v '^#' $(NETLIST_DIGEST) | sed -e 's|  build/|  $(BUILD_DIR)/|' | sha256sum --check --strict
+	test "$(DESIGN)" != b0
+	echo "$$(grep -v '^#' $(if $(filter 1k,$(DESIGN)),$(DERIVATIVE_DIGEST),$(NETLIST_DIGEST)) | cut -d' ' -f1)  $(SYNTH_NETLIST)" \
+	    | sha256sum --check --strict
 
-identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py scripts/compare_labels.py
+identity: $(SYNTH_NETLIST) $(FINAL_GDS) scripts/xor_base_layers.py scripts/compare_labels.py $(IDENTITY_REFERENCE)/final/tdmd.gds
 	test "$(DESIGN)" = standard
 	mkdir -p $(IDENTITY_DIR)
 	sha256sum $(IDENTITY_REFERENCE)/synth/tdmd_synth.v $(SYNTH_NETLIST) | tee $(IDENTITY_DIR)/netlist.rpt
@@ -1201,7 +1219,21 @@ b0-abstract-bad: $(HANDOFF_LEF) scripts/compare_abstracts.py
 # spares on the routed layout, and the gate-on-D trial with the spares' distances. A0's package comes first.
 .PHONY: b0-own-checks
 
-b0-own-checks: b0-abstract equiv check-spares trial-gate-on-d spare-distance
+b0-own-checks: b0-abstract equiv check-spares trial-gate-on-d spare-distance b0-power-enabled
+
+# B0's power at the workload with every enable set: sign-off's power check alone, on configurations whose bench
+# runs B0's workload with CONTROL = 0x7 on B0's layout, held to each grade's limit
+B0_ENABLED_LEVELS := tdmd_b0_enabled tdmd_b0_135_enabled
+.PHONY: b0-power-enabled
+
+b0-power-enabled: $(FINAL_GDS)
+	test "$(DESIGN)" = b0
+	mkdir -p $(SIGNOFF_DIR)
+	for level in $(B0_ENABLED_LEVELS); do \
+	    signoff run signoff/$$level.toml --only power --out $(SIGNOFF_DIR)/$$level > $(SIGNOFF_DIR)/$$level.log 2>&1 \
+	        || { tail -5 $(SIGNOFF_DIR)/$$level.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL) +power' $(SIGNOFF_DIR)/$$level.log; grep -o 'power_mw=[0-9.]*' $(SIGNOFF_DIR)/$$level.log; \
+	done
 
 # B0's model and bench. B0's cases are made by B0's model and committed. With CONTROL at 0 the model gives A0's
 # words, with 0x7 A2's, and B0's runs that write 0x7 first send A2's symbols and expect A2's words.

@@ -471,3 +471,80 @@ any difference, so the copy of A2 that selects by ``dm_slot`` is the case
 that shows the proof catches the likely wiring error. The bench checks the
 locked satellite's LLR by itself, because a model that followed the wrong
 slot would agree with the RTL.
+
+Stepping B0 (release 1.5)
+=========================
+
+The plan of the stepping B0 had the same kind of reading, of the
+requirements, the whole plan and earlier findings, the locked bench, the
+specification's clock, reset, crossing, gating, floorplan, clock-tree, spare,
+A1 and A2 sections, the register map, the register, crossing, strip-loop,
+demapper, estimator and datapath RTL, A1's and A2's patches, the spare script
+and settings, and the runs of release 1.2 and 1.4, by reading alone. The plan
+it read put a ``clk_dmd`` spare flop beside each gated branch and judged the
+grid by a radius of 120 um. Rows B1 to B3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - B1
+     - Firmware sets CONTROL to 0b111 and symbols flow, then ``presetn``
+       alone is asserted. CONTROL returns to 0 and bit 1 stops at once, but
+       the ``clk_dmd`` copies of bits 0 and 2 keep their values until the
+       next CONTROL write or reload, so the gates stay on while CONTROL
+       reads 0, and a later reload turns them off silently.
+     - serious
+     - The specification and interface state this outcome as for every
+       configuration register. CONTROL reads back the copies through a
+       synchronizer (bits 8 and 10), and the integration notes tell
+       firmware to rewrite CONTROL after a ``presetn``.
+     - B0 bench run ``presetn_enables``: CONTROL reads 0xB000_0500 with
+       both gates still acting, a LOCK write leaves them, and the rewrite
+       turns them off and on again; the ``readback_apb`` mutant of
+       ``tests/b0_mutants.sh``
+   * - B2
+     - A scan flop of about 63.5 um2 beside each of the 148 ``clk_dmd``
+       clock gates takes some 9,400 um2, 2.05% of the cell area, before the
+       finer grid and the control group, about 3% in all, and the rows
+       have 3,500 um2 left at 53%.
+     - serious
+     - No flop per gated branch. Spare flops stay on free leaves, on A0's
+       180 um grid, A1's loop groups and the reserve constraints go, and
+       the specification gives the spare mix against 2% and the rows.
+     - run r32: spares 2.06% of the routed cells, rows at 52.9%,
+       ``make check-targets``
+   * - B3
+     - The AND2 and MUX2 that cost A2 0.31 ns stood 95 to 110 um from the
+       overlay registers, inside a 120 um bound, and A0's grid already
+       reaches every flop within 130 um, so a radius barely tells grids
+       apart. At 7.407 ns the SRAM read, L1, L3, estimator and demapper
+       groups fail with a 0.3 ns detour whatever the radius.
+     - serious
+     - The grid is judged by timing: a gate-on-D trial on A0's and B0's
+       routed databases, with distances in Manhattan measure per kind.
+       B0's gates stand on a 110 um lattice and in clusters among the
+       tight groups' registers.
+     - runs r31 and r32 (``make trial-gate-on-d``, ``make
+       spare-distance``): every AND2 keeps positive slack on B0, a MUX2
+       misses in four groups by 0.07 to 0.17 ns
+
+The minor points were taken into the plan. B0's trees keep the bound on the
+mean arrival (``make clock-latency``), B0 has its own settings file since the
+spare settings are read by the released levels, and the standard GDS identity
+with 498991c is run again (``make identity``). The derivative's A0 netlist has
+a recorded digest (``make DESIGN=1k netlist-digest``). The stepping field
+comes from tie cells that a metal respin can rewire. B0's enable runs have a
+bench of their own beside the locked one, and the A1 checks that fall before
+CONTROL can be written check A0's outcome. Enable switches are made on a
+stopped stream or checked over a window. Power is held with the enables at
+reset (sign-off) and with all three set (``make b0-power-enabled``). The
+equivalence checker cannot hold B0's enable registers constant, so B0's RTL
+is not proved against A0's and A2's, and the bench carries that claim. The
+interface document no longer says that nothing differs between the block's
+designs, and ``make signoff`` runs two more levels.

@@ -584,19 +584,20 @@ design          layers that differ from A1                   as in A1
 =============== ============================================ ==============================
 standard block  Via1, Metal2, Via2, Metal3, Via3, Metal4     Metal1, Via4, Metal5, TopVia1,
                                                              TopMetal1
-derivative      Via1, Metal2, Via2, Metal3, Via3, Metal4,    Metal1, TopVia1, TopMetal1
-                Via4, Metal5
+derivative      the same (run r33)                           the same
 =============== ============================================ ==============================
 
 The ECO keeps the wiring of the nets that it touches, and the router only
-joins their new pins. Metal4 and above still change where a touched net ran
-there to a pin that it lost: the scan inputs of the overlay registers,
-whose chain neighbours and a spare tie net had run on Metal4 or Metal5, and
-on the derivative one new scan-input net of datapath 1, whose nearest AND
-stood 330 um away, which the router took up to Metal5.
+joins their new pins. Metal4 still changes where a touched net ran there to
+a pin that it lost: the scan inputs of the overlay registers, whose chain
+neighbours and a spare tie net had run on Metal4. On the derivative three
+scan inputs take spares named in its settings, so that their new nets take
+over the Metal5 runs of their chains whole; with the nearest spares the
+router trimmed those runs and changed Via4 and Metal5 (run r29).
 
 The netlist, SPEF and timing views differ from A1's, and A2 meets every
-budget above. Sign-off's figures for A2 (run r29) are these:
+budget above. Sign-off's figures for A2 (run r29, and r33 for the
+derivative) are these:
 
 =============== =========== =========== ================
 level           setup, slow hold, fast  power at the
@@ -604,7 +605,7 @@ level           setup, slow hold, fast  power at the
 =============== =========== =========== ================
 ``tdmd_a2``     +0.749 ns   +0.079 ns   25.150 mW
 ``tdmd_a2_135`` +0.230 ns   +0.079 ns   28.751 mW
-``tdmd_1k_a2``  +0.633 ns   +0.066 ns   25.324 mW
+``tdmd_1k_a2``  +0.633 ns   +0.066 ns   25.325 mW
 =============== =========== =========== ================
 
 ``make a2-handoff`` writes and checks A2's package. It holds the files of
@@ -618,10 +619,10 @@ design. The spares left after A2 are:
 cell                   standard block    derivative
 ====================== ================= =================
 ``sg13g2_a21oi_1``     50                82
-``sg13g2_and2_1``      84                76
+``sg13g2_and2_1``      84                77
 ``sg13g2_buf_2``       46                41
 ``sg13g2_inv_1``       94                86
-``sg13g2_mux2_1``      39                35
+``sg13g2_mux2_1``      39                34
 ``sg13g2_nand2_1``     89                81
 ``sg13g2_nor2_1``      84                76
 ``sg13g2_or2_1``       61                78

@@ -55,8 +55,9 @@ says otherwise:
   read the platform's Liberty, and there a reference register can be
   another one a few picoseconds of arrival away;
 * the routing layers of A2's ECO nets. The global route keeps them on
-  Metal2 and Metal3, but the router may leave its guides, and on the
-  derivative it took one new net up to Metal5 (run r29);
+  Metal2 and Metal3, but the router may leave its guides; the layers that
+  differ from A1 are measured (``make a2-layers``), Via1 to Metal4 on both
+  designs since run r33;
 * the first symbol of each carrier after a reset under A2, whose overlay
   LLR is 0 however the lock thresholds are set. The bench checks it, and
   the integration notes state it;

@@ -913,10 +913,13 @@ registers to the overlay registers have 3.887 and 4.265 ns of setup slack on
 the standard block and 4.986 and 4.943 ns on the derivative. The ECO routes
 its nets on Metal2 and Metal3, and reaches pins through Metal1 where the
 router needs it. It keeps the wiring of the nets that it touches, and the
-router joins their new pins, so that Metal5 stays as in A1 on the standard
-block (the integration notes list the layers that change). Run r28 routed 75
-nets again on the standard block and 78 on the derivative, with no router,
-antenna or wiring fault.
+router joins their new pins, so that Metal5 stays as in A1 (the integration
+notes list the layers that change). The router gives the wire of a pin that
+changes net to the new net and trims what that net leaves unused, so on the
+derivative three scan inputs take spares named in its settings, from which
+the new nets take over the Metal5 runs of their chains whole (run r33). Run
+r28 routed 75 nets again on the standard block and 78 on the derivative, with
+no router, antenna or wiring fault.
 
 Each datapath of the standard block takes 13 spare gates:
 
@@ -935,8 +938,8 @@ scan inputs of the overlay registers         5 AND2, or MUX2 with A0 tied low
 within the fanout limit of 8. On the derivative, datapath 1's slot register
 already drove eight loads, so one more buffer takes one of them off its Q,
 and its ``scan_en`` leaf had room. A2 therefore takes 26 spare gates and no
-flop in each design: 11 MUX2, 5 AND2, 6 ``sg13g2_buf_2``, 2 inverters and 2
-OR2.
+flop in each design: 11 MUX2 and 5 AND2 on the standard block (12 and 4 on
+the derivative), 6 ``sg13g2_buf_2``, 2 inverters and 2 OR2.
 
 A2's RTL, model and testbench patches apply after A1's two sets to a copy of
 the tree (``build/a2/src``, and ``build/1k/a2/src`` for the derivative), from
@@ -1113,6 +1116,64 @@ and the bound on the mean clock arrival (within 0.1 ns of release 1.0's) stay.
 A0's timing reserves for A1 and A1's two loop groups of spares are dropped,
 since their changes are in the RTL, and the area goes to a finer spare grid
 and to ``pclk`` spares beside control.
+
+B0's spares
+-----------
+
+A gate put on D of a register costs 0.13 to 0.17 ns and some 0.3 ns for each
+100 um between the register and the spare, because the register's own
+driver, mostly a one-fold cell, then drives the detour (run r31 on A0's
+layout at 7.407 ns). A0's 180 um grid left half the registers farther than
+74 um from a spare of any kind, and an AND2 on D of the worst registers of
+the SRAM read, L1, L3, estimator and demapper groups took them to -0.35 ns,
+a MUX2 to -0.89 ns. B0 therefore lays its gates out apart from its flops:
+
+* a lattice of points in rows 110 um apart, the points 220 um apart along a
+  row and every other row shifted by 110 um, so that no place in the rows is
+  farther than 110 um from a point in Manhattan measure, with a point of its
+  own for any register beyond that, and the gate kinds in turn at every
+  point up to the budget;
+* clusters among the registers of the groups that had less than 0.5 ns, one
+  for each tile that holds such registers: an AND2 and a MUX2 in each 60 um
+  tile of SRAM read registers, two AND2 and a MUX2 in each 80 um tile of
+  derotated registers, and an AND2 in each 80 um tile of phase and demapper
+  registers and each 60 um tile of estimator registers;
+* flops on A0's 180 um grid, all on ``clk_dmd``, which leaves every register
+  within 142 um of one, and eight ``pclk`` flops with 40 gates beside control
+  and the register file, on the ``pclk`` tree and its scan chain.
+
+No spare flop stands beside a gated branch (review finding B2), and no clock
+gate stands between a spare flop and its clock port. The spare share is
+taken of the placed cells grown by 12%, the growth that A0 and B0 both show
+to the routed layout, and the inputs of a group take the tie cell of a group
+up to 60 um away where it has room. The mix on B0's layout (run r32):
+
+==================== ====== ============ ============================================
+group                cells  area (um2)   kinds
+==================== ====== ============ ============================================
+lattice, 62 points   415    4,111        AND2, MUX2, INV, BUF, NAND2, NOR2 at each
+                                         point, XOR2 at 43
+clusters, 105        165    1,904        AND2 120, MUX2 45
+control              48     891          8 ``pclk`` flops, 40 gates of eight kinds
+flop grid, 40 points 40     2,540        ``sg13g2_sdfrbpq_1`` on ``clk_dmd``
+all spares           668    9,448        2.06% of the 459,121 um2 of routed cells
+==================== ====== ============ ============================================
+
+The rows hold 868,297 um2, so 53% is 460,197 um2. A0's routed layout left
+3,892 um2 of that. B0's logic took 2,001 um2 of it before the spares (the
+placed cells, 421,935 um2 against A0's 419,934). The tree, the ties and
+repair for the margin below took most of the rest, and 1,076 um2 are left at
+52.9%. The spares themselves take
+292 um2 less than A0's 9,740 um2, because A1's loop groups (1,728 um2) are
+gone.
+
+Without A1's reserves, repair left L1 at +0.108 ns and L3, the estimators and
+the demapper at 0.27 to 0.29 ns, less than the gate alone costs, so B0's
+repair after the tree works for a setup margin of 0.2 ns. On B0's layout
+every AND2 on D keeps positive slack at 7.407 ns (+0.006 ns at worst, at the
+estimators' lock bits). A MUX2 keeps it at the SRAM read and error registers
+and misses by 0.07 to 0.17 ns in L1, L3, the estimators and the demapper,
+whose clusters hold an AND2 alone (run r32).
 
 RTL freeze
 ==========
