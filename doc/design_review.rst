@@ -517,7 +517,7 @@ grid by a radius of 120 um. Rows B1 to B3 are its findings.
      - No flop per gated branch. Spare flops stay on free leaves, on A0's
        180 um grid, A1's loop groups and the reserve constraints go, and
        the specification gives the spare mix against 2% and the rows.
-     - run r32: spares 2.06% of the routed cells, rows at 52.9%,
+     - run r32: spares 2.06% of the routed cells, rows at 52.7%,
        ``make check-targets``
    * - B3
      - The AND2 and MUX2 that cost A2 0.31 ns stood 95 to 110 um from the
@@ -531,8 +531,9 @@ grid by a radius of 120 um. Rows B1 to B3 are its findings.
        B0's gates stand on a 110 um lattice and in clusters among the
        tight groups' registers.
      - runs r31 and r32 (``make trial-gate-on-d``, ``make
-       spare-distance``): every AND2 keeps positive slack on B0, a MUX2
-       misses in four groups by 0.07 to 0.17 ns
+       spare-distance``): worst AND2 insertion -0.112 ns on B0 against
+       -0.347 ns on A0, MUX2 -0.158 against -0.885 ns; positive slack in
+       three of six groups for AND2 and one for MUX2
 
 The minor points were taken into the plan. B0's trees keep the bound on the
 mean arrival (``make clock-latency``), B0 has its own settings file since the

@@ -1134,9 +1134,9 @@ a MUX2 to -0.89 ns. B0 therefore lays its gates out apart from its flops:
   own for any register beyond that, and the gate kinds in turn at every
   point up to the budget;
 * clusters among the registers of the groups that had less than 0.5 ns, one
-  for each tile that holds such registers: an AND2 and a MUX2 in each 60 um
-  tile of SRAM read registers, two AND2 and a MUX2 in each 80 um tile of
-  derotated registers, and an AND2 in each 80 um tile of phase and demapper
+  for each tile that holds such registers: two AND2 and two MUX2 in each
+  60 um tile of SRAM read registers and each 80 um tile of derotated
+  registers, and an AND2 and a MUX2 in each 80 um tile of phase and demapper
   registers and each 60 um tile of estimator registers;
 * flops on A0's 180 um grid, all on ``clk_dmd``, which leaves every register
   within 142 um of one, and eight ``pclk`` flops with 40 gates beside control
@@ -1151,29 +1151,33 @@ up to 60 um away where it has room. The mix on B0's layout (run r32):
 ==================== ====== ============ ============================================
 group                cells  area (um2)   kinds
 ==================== ====== ============ ============================================
-lattice, 62 points   415    4,111        AND2, MUX2, INV, BUF, NAND2, NOR2 at each
-                                         point, XOR2 at 43
-clusters, 105        165    1,904        AND2 120, MUX2 45
+lattice, 62 points   170    1,938        AND2 and MUX2 at each point, INV at 46
+clusters, 105        300    4,082        AND2 150, MUX2 150
 control              48     891          8 ``pclk`` flops, 40 gates of eight kinds
 flop grid, 40 points 40     2,540        ``sg13g2_sdfrbpq_1`` on ``clk_dmd``
-all spares           668    9,448        2.06% of the 459,121 um2 of routed cells
+all spares           558    9,451        2.06% of the 457,895 um2 of routed cells
 ==================== ====== ============ ============================================
+
+The budget goes to AND2 and MUX2 first, the two forms of a gate on D, and
+then to inverters, so NAND2, NOR2, OR2, A21OI, XOR2 and buffers are left at
+control alone (18 cells). AND2 with an inverter, or a MUX2, makes any other
+function at the cost of a cell more. Layouts that gave the lattice every kind
+(run r32) missed the bound on the mean clock arrival or the skew.
 
 The rows hold 868,297 um2, so 53% is 460,197 um2. A0's routed layout left
 3,892 um2 of that. B0's logic took 2,001 um2 of it before the spares (the
 placed cells, 421,935 um2 against A0's 419,934). The tree, the ties and
-repair for the margin below took most of the rest, and 1,076 um2 are left at
-52.9%. The spares themselves take
-292 um2 less than A0's 9,740 um2, because A1's loop groups (1,728 um2) are
-gone.
+repair for the margin below took part of the rest, and 2,302 um2 are left at
+52.7%. The spares themselves take 289 um2 less than A0's 9,740 um2, because
+A1's loop groups (1,728 um2) are gone.
 
 Without A1's reserves, repair left L1 at +0.108 ns and L3, the estimators and
 the demapper at 0.27 to 0.29 ns, less than the gate alone costs, so B0's
-repair after the tree works for a setup margin of 0.2 ns. On B0's layout
-every AND2 on D keeps positive slack at 7.407 ns (+0.006 ns at worst, at the
-estimators' lock bits). A MUX2 keeps it at the SRAM read and error registers
-and misses by 0.07 to 0.17 ns in L1, L3, the estimators and the demapper,
-whose clusters hold an AND2 alone (run r32).
+repair after the tree works for a setup margin of 0.2 ns. On B0's layout an
+AND2 on D keeps positive slack in the estimators, the demapper and the
+diversity unit, and misses by 0.02 to 0.11 ns at the SRAM read, L1 and L3
+registers; a MUX2 misses by up to 0.16 ns (run r32, which gives every
+group).
 
 RTL freeze
 ==========

@@ -27,19 +27,20 @@ set spare_control_gates [concat \
 # each, the ties alone took 2,200 um2 and the rows reached 53.0%.
 set spare_tie_share_reach 60.0
 set spare_gate_reach 110.0
-set spare_grid_gates {sg13g2_and2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 \
-    sg13g2_or2_1 sg13g2_a21oi_1}
-# Neighbouring registers of one group compete for a cluster, as the same bit of a datapath's four carriers does.
-# The SRAM read and derotated registers, the tightest, get an AND2 and a MUX2 in each cluster, and the others an
-# AND2, so that the lattice keeps every kind. The estimators' tightest registers are the lock bits, beside the
-# amplitude and noise of each carrier. The demapper, with A2's gate in front of its overlay register, came out
-# between 0.27 and 0.5 ns from one placement to the next (run r32), so it keeps clusters too.
+set spare_grid_gates {sg13g2_and2_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_2 sg13g2_or2_1 \
+    sg13g2_a21oi_1 sg13g2_xor2_1}
+# Neighbouring registers of one group compete for a cluster, as the same bit of a datapath's four carriers does,
+# so the SRAM read and derotated registers get two of each kind. The estimators' tightest registers are the lock
+# bits, beside the amplitude and noise of each carrier. The demapper, with A2's gate in front of its overlay
+# register, came out between 0.27 and 0.5 ns from one placement to the next (run r32), so it keeps clusters too.
+# Of nine layouts this mix alone met the bound on the mean clock arrival, the skew and the rows' 53% together;
+# the budget then leaves the lattice AND2, MUX2 and inverters (run r32).
 set spare_register_clusters [list \
-    [list sram_read  "u_datapath*.u_diversity.read_word_q*" 60.0 {sg13g2_and2_1 sg13g2_mux2_1}] \
-    [list derotated  "u_datapath*.u_derotator.derotated_*" 80.0 {sg13g2_and2_1 sg13g2_and2_1 sg13g2_mux2_1}] \
-    [list phase      "u_datapath*.u_nco.g_context*.phase_q*" 80.0 {sg13g2_and2_1}] \
-    [list estimator  "u_datapath*.u_estimator.g_update*" 60.0 {sg13g2_and2_1}] \
-    [list demapper   "u_datapath*.u_demapper.*" 80.0 {sg13g2_and2_1}]]
+    [list sram_read  "u_datapath*.u_diversity.read_word_q*" 60.0 {sg13g2_and2_1 sg13g2_and2_1 sg13g2_mux2_1 sg13g2_mux2_1}] \
+    [list derotated  "u_datapath*.u_derotator.derotated_*" 80.0 {sg13g2_and2_1 sg13g2_and2_1 sg13g2_mux2_1 sg13g2_mux2_1}] \
+    [list phase      "u_datapath*.u_nco.g_context*.phase_q*" 80.0 {sg13g2_and2_1 sg13g2_mux2_1}] \
+    [list estimator  "u_datapath*.u_estimator.g_update*" 60.0 {sg13g2_and2_1 sg13g2_mux2_1}] \
+    [list demapper   "u_datapath*.u_demapper.*" 80.0 {sg13g2_and2_1 sg13g2_mux2_1}]]
 
 # clock trees
 # Left to its own choice, the tree builder put inverters and one-fold buffers on B0's gated branches, which gave
@@ -51,6 +52,3 @@ set cts_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # and the demapper with 0.1 to 0.29 ns at 7.407 ns (run r32), so it works for a margin of 0.2 ns. At 0.15 ns it
 # left L1 at 0.135 ns.
 set setup_margin 0.2
-# The tree builder's bound of 0.15 ns gave 0.201 ns of skew at the slow corner once routed and extracted, over
-# the layout targets' 0.2 ns (run r32), so B0's bound is tighter.
-set cts_max_skew 0.12

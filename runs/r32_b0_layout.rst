@@ -5,40 +5,48 @@ B0 reads A0's floorplan, pins, SRAM places, halos, grid and blockages and
 redoes placement, trees, routing and fill (``make DESIGN=b0``). Its spares
 were sized from run r31: gates on a lattice of their own, and clusters among
 the registers of the groups that had less than 0.5 ns at 7.407 ns, with the
-flops on A0's 180 um grid. Each trial below is a whole layout to GDS, about a
-minute, judged by the flow's own slack at 7.407 ns, the rows' utilization and
-the gate-on-D trial of r31 run on that layout (``make DESIGN=b0
-trial-gate-on-d``). The first line is A0's RTL with B0's first spare settings,
-as a placement trial against A0's layout.
+flops on A0's 180 um grid. Each layout below is a whole run to GDS, about a
+minute, judged by the flow's own slack at 7.407 ns, the own checks of the
+layout targets (``make check-targets``: rows, skew) and of the trees
+(``make clock-latency``: the mean clk_dmd arrival at the slow corner against
+release 1.0's, at most 0.1 ns apart), and the gate-on-D trial of r31 on that
+layout (``make trial-gate-on-d``, worst slack after the insertion). The
+first line is A0's RTL with B0's first spare settings, as a placement trial
+against A0's layout.
 
-======= ========================================= ======= ======= ============ ============
-layout  change                                    WNS     rows    AND2 on D,   MUX2 on D,
-                                                                  worst after  worst after
-======= ========================================= ======= ======= ============ ============
-A0      release 1.4 (r31)                         +0.233  52.6%   -0.347       -0.885
-trial   A0's RTL, B0's first spares               +0.217  52.8%   +0.034       +0.029
-1       B0's RTL                                  +0.061  53.1%   -            -
-2       tree on buffers, spares at 2% of routed   +0.108  52.8%   -0.178       -0.220
-3       repair for a 0.2 ns margin                +0.221  52.8%   -0.031       -0.218
-4       clusters at the estimators' lock bits     +0.229  52.9%   -0.117       -0.243
-5       clusters at the demapper again            +0.211  53.04%  -0.015       -0.106
-6       repair margin 0.15 ns                     +0.135  52.9%   -0.075       -0.155
-7       margin 0.2 ns, ties shared within 60 um   +0.163  52.7%   -0.112       -0.158
-8       one MUX2 a cluster, every kind on lattice +0.241  52.97%  -0.011       +0.010
-9       the tree builder's skew bound 0.12 ns     +0.207  52.9%   +0.006       -0.174
-======= ========================================= ======= ======= ============ ============
+======= ===================================== ======= ======= ====== ======= ======== ========
+layout  change                                WNS     rows    skew   mean    AND2 on  MUX2 on
+                                                                     moved   D        D
+======= ===================================== ======= ======= ====== ======= ======== ========
+A0      release 1.4 (r31)                     +0.233  52.6%   0.157  +0.026  -0.347   -0.885
+trial   A0's RTL, B0's first spares           +0.217  52.8%   -      -       +0.034   +0.029
+1       B0's RTL                              +0.061  53.1%   -      +0.114  -        -
+2       tree on buffers, spares at 2% routed  +0.108  52.8%   0.220  +0.070  -0.178   -0.220
+3       repair for a 0.2 ns margin            +0.221  52.8%   0.216  +0.064  -0.031   -0.218
+4       clusters at the estimators' lock bits +0.229  52.9%   0.129  +0.107  -0.117   -0.243
+5       clusters at the demapper again        +0.211  53.04%  0.194  +0.091  -0.015   -0.106
+6       repair margin 0.15 ns                 +0.135  52.9%   0.179  +0.196  -0.075   -0.155
+7       margin 0.2 ns, ties shared in 60 um   +0.163  52.7%   0.176  +0.006  -0.112   -0.158
+8       one MUX2 a cluster, every kind on     +0.241  52.97%  0.201  +0.131  -0.011   +0.010
+        the lattice
+9       8 with the skew bound at 0.12 ns      +0.207  52.9%   0.156  +0.163  +0.006   -0.174
+======= ===================================== ======= ======= ====== ======= ======== ========
+
+Skew is that of ``make check-targets`` at the slow corner, at most 0.20 ns;
+the mean is moved from release 1.0's 1.248 ns. Layout 7 is the only one that
+meets the rows' 53%, the skew and the mean arrival together, and it is B0's
+layout.
 
 Causes and fixes
 ----------------
 
 Layout 1 failed two of B0's own checks. Left to its own choice, the tree
-builder put 20 inverters and 20 one-fold buffers on the gated branches, which
-gave them a level more and moved the mean clk_dmd arrival 0.114 ns from
-release 1.0's at the slow corner (the bound is 0.1 ns). With the buffer list
-given (``cts_buffer_cells``) it moved +0.070 ns. The rows were at 53.1%,
-because the spare share was taken of the placed area grown by 16%, where
-A0 and B0 both grow by about 9% to the routed layout. At 12% the spares are
-2.06% of the routed cells.
+builder put 20 inverters and 20 one-fold buffers on the gated branches,
+which gave them a level more and moved the mean arrival 0.114 ns. With the
+buffer list given (``cts_buffer_cells``) it moved +0.070 ns. The rows were
+at 53.1%, because the spare share was taken of the placed area grown by 16%,
+where A0 and B0 both grow by about 9% to the routed layout. At 12% the
+spares are 2.06% of the routed cells.
 
 Without A1's reserves, repair left L1 at +0.108 ns and L3, the estimators
 and the demapper at 0.27 to 0.29 ns, where the gate alone costs 0.15 to
@@ -48,89 +56,74 @@ to 0.5 ns for about 650 um2. At 0.15 ns (layout 6) it left L1 at 0.135 ns.
 The clusters first missed the estimators' tightest registers, which in B0
 are the lock bits, beside A2's gate, not the amplitudes (layout 3). Each
 cluster took a tie cell of its own, 305 ties and 2,200 um2 in all, and the
-rows reached 53.0% (layout 5). Inputs now take the tie of a group up to 60 um
-away where it has room, which left 245 to 263 ties.
+rows reached 53.0% (layout 5). Inputs now take the tie of a group up to
+60 um away where it has room, which left 245 ties on layout 7.
 
-Layouts 3 to 7 gave most of the budget to AND2 and MUX2: 440 of 510 gates,
-with no OR2, XOR2, A21OI or buffer left on the lattice. Layout 8 keeps one
-AND2 and one MUX2 in each cluster at the SRAM read registers, two AND2 and a
-MUX2 at the derotated ones, an AND2 at the others, and gives the lattice
-every kind in turn. Its clk_dmd skew came out at 0.201 ns at the slow corner,
-over the layout targets' 0.2 ns (``make check-targets``), with the tree
-builder bound to 0.15 ns. Layout 9 binds it to 0.12 ns and gives 0.156 ns.
-It is B0's layout.
+Layouts 3 to 7 give most of the budget to AND2 and MUX2. Layout 8 kept one
+AND2 and one MUX2 in each cluster at the SRAM read registers, an AND2 at the
+others, and gave the lattice every kind in turn, but its skew came out at
+0.201 ns and its mean arrival +0.131 ns. The skew bound of the tree builder
+at 0.12 ns (layout 9) mended the skew and moved the mean +0.163 ns. Bounds of
+0.13 and 0.14 ns gave the trees of 0.12 and 0.15 ns exactly; buffers 900
+or 1,100 um apart gave +0.125 ns; weakening the leaf buffers of the earliest
+registers at global route left the skew at 0.201 ns or moved the mean
++0.13 ns. The tree's mean arrival moved by up to 0.19 ns from one placement to
+the next with no change to the tree's own settings, as much as any of the
+changes, so we took the layout that meets every bound and did not try
+further settings.
 
-Each change moves the placement, and the tight groups' slack moved by up
-to 0.1 ns from one layout to the next with it (SRAM read from +0.157 to
-+0.241 ns), which is as large as the changes themselves. The table gives
-each layout's result as it came.
-
-Layout 9
+Layout 7
 --------
 
 ::
 
     spares: 62 lattice points at a reach of 110 um, 40 flop points
-    worst slack max 0.207
-    standard cells 459121 um2, free rows 868297 um2, utilization 52.9 %
-    PASS  clock skew clk_dmd                   0.156 ns, at most 0.20
+    spares: 510 gates, 48 flops, 245 ties, 9451 um2, 2.24% of the 421935 um2 of cells placed so far
+    worst slack max 0.163
+    standard cells 457895 um2, free rows 868297 um2, utilization 52.7 %
+    PASS  clock skew clk_dmd                   0.176 ns, at most 0.20
+    PASS  clk_dmd slow mean arrival    1.254 ns against 1.248 ns, moved +0.006 ns, at most 0.1 ns
 
-Trial on layout 9, groups under 0.5 ns:
-
-================ ======== ===================== =====================
-group            before   AND2: after, farthest MUX2: after, farthest
-================ ======== ===================== =====================
-SRAM read        +0.281   +0.089 ns, 40 um      +0.076 ns, 37 um
-L1 derotator     +0.207   +0.027 ns, 37 um      -0.067 ns, 94 um
-L3 loop filter   +0.386   +0.110 ns, 56 um      -0.165 ns, 94 um
-estimators       +0.344   +0.006 ns, 88 um      -0.172 ns, 119 um
-demapper         +0.405   +0.134 ns, 67 um      -0.174 ns, 171 um
-error register   +0.399   +0.149 ns, 98 um      +0.014 ns, 181 um
-================ ======== ===================== =====================
-
-::
-
-    AND2: func_slow setup wns 0.207 -> 0.006, hold 0.079 -> 0.079
-    MUX2: func_slow setup wns 0.207 -> -0.174
-
-Every AND2 insertion keeps positive slack at 7.407 ns. A MUX2 keeps it at
-the SRAM read and error registers and misses in four groups by 0.07 to
-0.17 ns. Their clusters hold an AND2 alone, so a MUX2 comes from the lattice
-or a neighbouring group's cluster 94 to 171 um away, and costs 0.42 to
-0.62 ns. A MUX2 in every cluster (layouts 3 to 7) left the lattice without
-OR2, XOR2, A21OI and buffers, and still missed by 0.1 to 0.24 ns, because
-the four registers of one group that the trial takes compete for the same
-few MUX2. The aim of a positive slack for every insertion is therefore met
-for AND2 and not for MUX2; a MUX2 on D of an L1, L3, estimator or demapper
-register needs a spare within about 40 um, which the 2% budget and the rows'
-53% leave no room for.
-
-Layout 8
---------
-
-::
-
-    spares: 62 lattice points at a reach of 110 um, 40 flop points
-    spares: 620 gates, 48 flops, 263 ties, 9448 um2, 2.24% of the 421935 um2 of cells placed so far
-    worst slack max 0.241
-    standard cells 459905 um2, free rows 868297 um2, utilization 53.0 %
-
-Trial on layout 8, groups under 0.5 ns:
+Trial on layout 7, groups under 0.5 ns:
 
 ================ ======== ===================== =====================
 group            before   AND2: after, farthest MUX2: after, farthest
 ================ ======== ===================== =====================
-SRAM read        +0.241   -0.011 ns, 37 um      +0.032 ns, 40 um
-L1 derotator     +0.327   +0.156 ns, 42 um      +0.065 ns, 48 um
-demapper         +0.497   +0.215 ns, 64 um      +0.010 ns, 124 um
+SRAM read        +0.163   -0.112 ns, 79 um      -0.158 ns, 85 um
+L1 derotator     +0.171   -0.018 ns, 31 um      -0.052 ns, 37 um
+L3 loop filter   +0.292   -0.054 ns, 93 um      -0.058 ns, 85 um
+estimators       +0.329   +0.053 ns, 84 um      -0.025 ns, 87 um
+demapper         +0.287   +0.015 ns, 72 um      -0.060 ns, 69 um
+diversity        +0.476   +0.100 ns, 57 um      +0.077 ns, 53 um
 ================ ======== ===================== =====================
 
-Every MUX2 insertion keeps positive slack. One AND2 on an SRAM read
-register misses by 0.011 ns, 37 um from its register, where the gate and
-wire cost 0.277 ns against +0.241 ns. The SRAM read path is the SRAM's own
-6.77 ns and a two-cell multiplexer, so nothing but a spare beside the
-register keeps it, and a spare beside each of the 128 read registers would
-take the whole budget.
+::
 
-Not run: the other trial layouts through sign-off, and any setting beyond
-these nine.
+    AND2: func_slow setup wns 0.163 -> -0.112, hold 0.072 -> 0.072
+    MUX2: func_slow setup wns 0.163 -> -0.158
+
+Distances from every register, Manhattan, median, 95th percentile and worst:
+AND2 38.0, 89.9 and 134.9 um (A0: 73.9, 139.2, 176.5), MUX2 38.3, 90.4 and
+131.3 um (A0: 76.9, 141.7, 179.3), inverters 75.8, 121.1 and 248.8 um. The
+other gate kinds stand at control alone, so their median is over 500 um.
+Every register has a spare flop within 141.5 um (straight line); nine
+``pclk`` registers of the crossing unit have none of their own clock within
+150 um, as on A0.
+
+What it decided
+---------------
+
+On B0's grid the worst AND2 insertion is -0.112 ns, against -0.347 ns on
+A0's, and the worst MUX2 -0.158 ns against -0.885 ns, with AND2 and MUX2 at
+half A0's distance. The aim that every insertion keeps
+positive slack at 7.407 ns is met in three groups for AND2 and in one for
+MUX2, and missed by 0.02 to 0.16 ns in the others. The misses are where the
+group's own slack, 0.16 to 0.29 ns on this layout, barely pays for the gate
+(0.15 to 0.2 ns) before any wire, and where the four registers that the trial
+takes in one group compete for the same cluster. The grid pays for this with
+its variety: NAND2, NOR2, OR2, A21OI, XOR2 and buffers stand only at control,
+so a change elsewhere builds them from AND2, MUX2 and inverters.
+
+Not run: the other layouts through sign-off but layouts 7 and 9 (both
+SIGNOFF PASS at both grades apart from the record, which layout 7 then made),
+and any tree setting beyond those above.
