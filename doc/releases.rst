@@ -5,8 +5,8 @@ tdmd release history
 Each release of ``tdmd`` is one commit. A clean clone of it is built to GDS,
 with A1 and the hand-off packages, and signed off with ``--release`` in a
 run of its own, and the release stays buildable from that commit. The README
-gives the current release, 1.4, with the targets and results of both
-designs.
+gives the current release, 1.5, with the targets and results of every
+design.
 
 ======= ============= ============================================ ========== ===========
 release commit        adds                                         runs       release run
@@ -61,6 +61,20 @@ says otherwise:
 * the first symbol of each carrier after a reset under A2, whose overlay
   LLR is 0 however the lock thresholds are set. The bench checks it, and
   the integration notes state it;
+* B0's RTL with its enables at 0 against A0's RTL, and at 1 against A2's. The
+  equivalence checker holds only top inputs at a constant, so these rest on
+  B0's bench (the locked bench at reset values, and B0's own runs of A1's
+  and A2's cases with CONTROL written first);
+* one mutant of B0 that sign-off leaves undecided: CONTROL's case match stuck
+  at 1 in the logic of ``overlay_en_next``. It changes the transfer
+  register's copy of bit 2 only in a transfer whose mask leaves CONTROL out
+  (a write of STICKY), which no copy takes, so by our reading no port can
+  show it; sign-off's proof did not finish in its time;
+* a write of CONTROL bit 1 during a ``rst_dmd_n``, and the cycle in which a
+  lock summary falls just as bit 1 is set, which B0's bench does not make;
+* a gate on D from B0's spares keeps positive slack at 7.407 ns in three of
+  six tight groups for AND2 and one for MUX2 (run r32), and B0's NAND2,
+  NOR2, OR2, A21OI, XOR2 and buffers stand at control alone;
 
 Release 1.3 listed the hand-off constraints of the typical and fast corners,
 which the package check read with the slow corner's Liberty and parasitics

@@ -52,15 +52,15 @@ and 0.25 ns to 90 fF and 0.97 ns with a MUX2 146 um away.
 Distances on A0
 ---------------
 
-==================== ====== ======== ======== ========
-spare                count  median   95th     worst
-==================== ====== ======== ======== ========
-AND2                 144    73.9 um  139.2 um 176.5 um
-MUX2                 50     76.9 um  141.7 um 179.3 um
-other gate kinds     575    72 to 78 137 to 143 176 to 180
-flop, ``clk_dmd``    40     82.5 um  147.4 um 175.7 um
-flop, ``pclk``       4      120.0 um 202.2 um 237.5 um
-==================== ====== ======== ======== ========
+==================== ====== ========== ========== ==========
+spare                count  median     95th       worst
+==================== ====== ========== ========== ==========
+AND2                 144    73.9 um    139.2 um   176.5 um
+MUX2                 50     76.9 um    141.7 um   179.3 um
+other gate kinds     575    72 to 78   137 to 143 176 to 180
+flop, ``clk_dmd``    40     82.5 um    147.4 um   175.7 um
+flop, ``pclk``       4      120.0 um   202.2 um   237.5 um
+==================== ====== ========== ========== ==========
 
 Every register has a spare flop within 150 um (129.3 um at worst, straight
 line), but nine ``pclk`` registers of the crossing unit have none of their

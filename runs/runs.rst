@@ -42,6 +42,11 @@ r28a  A2 route     -0.071    -0.152   +0.077   none      0          -      456,3
 r28b  A2 route     +0.233    0        +0.077   none      0          -      456,305 cells  A2 in scan mux, r28_a2_trial
 r29   sign-off     +0.230    0        +0.066   none      0          -      -              A2 PASS, r29_a2_signoff
 r30   release      +0.230    0        +0.066   none      0          -      -              1.4 --release, r30_release
+r31   spare trial  -0.347    -        +0.077   none      0          -      456,305 cells  A0 grid, AND2 on D, r31_spare_trial_a0
+r32a  B0 route     +0.061    0        -        none      0          25,155 461,006 cells  first B0 layout, r32_b0_layout
+r32b  B0 route     +0.163    0        +0.072   none      0          25,155 457,895 cells  B0's layout 7, r32_b0_layout
+r32c  spare trial  -0.112    -        +0.072   none      0          -      457,895 cells  B0 grid, AND2 on D, r32_b0_layout
+r33   sign-off     +0.633    0        +0.066   none      0          -      -              derivative A2 on Via1-Metal4, r33_derivative_a2_layers
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -59,4 +64,6 @@ ideal clocks at placement. The release row r27 gives the lowest slack and
 hold over all six levels. Rows r28 are the flow's own timing of A2 on the
 standard block's A1 layout at 7.407 ns, the first gate form and the adopted
 one; row r29 gives the lowest slack and hold over the three A2 levels, and
-the release row r30 over all nine.
+the release row r30 over all nine. Rows r31 and r32c give the worst slack
+after a spare AND2 is put on D of the tight groups' registers at 7.407 ns,
+on A0's and B0's layouts; rows r32 are B0's flow at 7.407 ns.
