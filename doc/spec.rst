@@ -1117,6 +1117,13 @@ A0's timing reserves for A1 and A1's two loop groups of spares are dropped,
 since their changes are in the RTL, and the area goes to a finer spare grid
 and to ``pclk`` spares beside control.
 
+The picture is B0's routed layout (run r32, layout 7), with A0's SRAM places
+and notch.
+
+.. image:: images/tdmd_b0_routed_r32.png
+   :width: 480
+   :alt: routed B0 (run r32): SRAM groups top left and under the notch
+
 B0's spares
 -----------
 

@@ -47,6 +47,7 @@ r32a  B0 route     +0.061    0        -        none      0          25,155 461,0
 r32b  B0 route     +0.163    0        +0.072   none      0          25,155 457,895 cells  B0's layout 7, r32_b0_layout
 r32c  spare trial  -0.112    -        +0.072   none      0          -      457,895 cells  B0 grid, AND2 on D, r32_b0_layout
 r33   sign-off     +0.633    0        +0.066   none      0          -      -              derivative A2 on Via1-Metal4, r33_derivative_a2_layers
+r34   sign-off     +0.194    0        +0.082   none      0          -      -              B0 PASS both grades, r34_b0_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
