@@ -37,6 +37,38 @@ the mean is moved from release 1.0's 1.248 ns. Layout 7 is the only one that
 meets the rows' 53%, the skew and the mean arrival together, and it is B0's
 layout.
 
+Placement trial
+---------------
+
+``make trial`` on B0's layout 7 and on A0's (release 1.4, as in r20), at
+7.407 ns with ideal clocks and placement parasitics, and the congestion of
+a global route of each placement:
+
+=================== ============ ============
+group               A0, worst    B0, worst
+=================== ============ ============
+SRAM read           -0.181 ns    -0.145 ns
+L1 derotator        +0.007 ns    -0.220 ns
+L3 loop filter      +0.186 ns    +0.165 ns
+estimators          +0.185 ns    +0.214 ns
+error register      +0.769 ns    +0.245 ns
+demapper            +0.297 ns    +0.281 ns
+L0 input and table  +0.191 ns    +0.320 ns
+=================== ============ ============
+
+::
+
+    A0: whole die     41236 cells, mean  84.2%, 90th percentile 100.0%, most 105.9%, 22999 full
+    B0: whole die     41236 cells, mean  84.5%, 90th percentile 100.0%, most 110.0%, 23055 full
+    A0: inner corner   1485 cells, mean  64.4%, 90th percentile  94.1%, most 105.9%, 136 full
+    B0: inner corner   1485 cells, mean  65.3%, 90th percentile  94.1%, most 103.3%, 135 full
+
+The SRAM read misses at placement on both, since its early clock comes with
+the tree. The error register lost A1's reserve of 0.6 ns and holds A1's
+erasure compare in front of it. L1 starts 0.23 ns below A0's at placement,
+and repair after the tree takes it to +0.171 ns. The congestion is A0's
+within one point.
+
 Causes and fixes
 ----------------
 
