@@ -17,6 +17,9 @@ export PNR_HOOKS
 # equivalence of a flow netlist with the RTL
 EQUIV := tools/equiv.sh
 
+# B0's units with their enables held, against A0's and A2's RTL
+STEP_EQUIV := tools/step_equiv.sh
+
 # four-state simulation of a file list, for the scan shift and unknown-value checks
 SIM := tools/sim.sh
 
