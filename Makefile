@@ -1245,7 +1245,7 @@ b0-power-enabled: $(FINAL_GDS)
 B0_DESIGN ?= design_b0.json
 B0_CASES := tests/b0_cases
 B0_CHECK_DIR := $(BUILD_DIR)/b0_model_check
-.PHONY: b0-model b0-model-check b0-model-check-bad b0-bench b0-mutants
+.PHONY: b0-model b0-model-check b0-model-check-bad b0-bench b0-mutants b0-step-equiv
 
 b0-model:
 	$(MODEL_PYTHON) model/b0/gen_b0_cases.py --out $(abspath $(B0_CASES)) --derot-width $(DEROT_WIDTH) --jobs $(MODEL_JOBS)
@@ -1271,3 +1271,8 @@ b0-bench:
 
 b0-mutants:
 	MUTANT_DIR=$(BUILD_DIR)/b0_mutants tests/b0_mutants.sh --design $(B0_DESIGN)
+
+# B0's units with their enables held at 0 against A0's and at 1 against A2's, each with its bad input
+b0-step-equiv: $(A2_PATCHED)
+	$(call run,BUILD_DIR=$(BUILD_DIR) $(STEP_EQUIV),$(BUILD_DIR)/step_equiv.log)
+	cat $(BUILD_DIR)/step_equiv.log
