@@ -30,7 +30,8 @@ scheme = "synchroniser"
 from = ["u_cdc.erase_en", "u_cdc.overlay_en"]
 reason = "the clk_dmd copies of CONTROL's erasure and overlay enables are read back on pclk through a two-flop tdmd_sync"
 
-# B0's enables: the A1 and A2 runs with CONTROL set, each enable alone, switching, and each reset alone with enables set
+# B0's enables: the A1 and A2 runs with CONTROL set, each enable alone, switching, each reset alone with enables set,
+# the lock-loss enable written inside rst_dmd_n and raced against lock falls
 [[extra_bench]]
 top = "tdmd_b0_tb"
 files = ["tests/tdmd_b0_tb.sv"]
@@ -46,4 +47,6 @@ plusargs = [
     "+test=switching +valid_pct=90 +ready_pct=90 +seed=41",
     "+test=presetn_enables +seed=43",
     "+test=dmd_reset_enables +valid_pct=95 +seed=47",
+    "+test=reset_lost_en +poll_status=1 +valid_pct=90 +seed=53",
+    "+test=lost_en_race +poll_status=1 +valid_pct=90 +seed=59",
 ]

@@ -203,7 +203,7 @@ module tdmd_b0_tb;
   int model_gated = -1;
 
   string command_op [$];
-  logic [31:0] command_arg [$][4];
+  logic [31:0] command_arg [$][6];
   int command_line [$];
 
   function automatic int open_case_file(string name);
@@ -263,7 +263,7 @@ module tdmd_b0_tb;
     int line_number;
     string line;
     string op;
-    logic [31:0] args [4];
+    logic [31:0] args [6];
     int fields;
     int wanted;
     handle = open_case_file("script.txt");
@@ -286,9 +286,21 @@ module tdmd_b0_tb;
           fields = $sscanf(line, "%s %h %h %h", op, args[0], args[1], args[2]);
           wanted = 4;
         end
-        "reset_dmd", "reset_apb": begin
+        "reset_apb": begin
           fields = $sscanf(line, "%s %d %d %d %d", op, args[0], args[1], args[2], args[3]);
           wanted = 5;
+        end
+        // a reset_dmd may name a write of CONTROL made while the domain is held
+        "reset_dmd": begin
+          fields = $sscanf(line, "%s %d %d %d %d %h %h", op, args[0], args[1], args[2], args[3], args[4], args[5]);
+          wanted = 7;
+          if (fields == 7 && {args[4][11:2], 2'b00} != ADDR_CONTROL)
+            fields = 0;
+          else if (fields != 7) begin
+            args = '{default: '0};
+            fields = $sscanf(line, "%s %d %d %d %d", op, args[0], args[1], args[2], args[3]);
+            wanted = 5;
+          end
         end
         "idle": begin
           fields = $sscanf(line, "%s %d", op, args[0]);
@@ -1079,6 +1091,61 @@ module tdmd_b0_tb;
     return $realtime + (2 * accesses) * PCLK_PERIOD_NS + 10.0 < release_time;
   endfunction
 
+  // A write of CONTROL named by the script, made once the reset has cleared
+  // both lock summaries. Bit 1 acts at once. Set from clear it finds both flags
+  // at 0, and no summary can fall again before the release, so they stay 0. Set
+  // again it keeps the flags that the reset's own fall set, and cleared it
+  // clears them. The copies read 0 until the reload.
+  bit reset_control_wanted = 1'b0;
+  logic [31:0] reset_control_data = '0;
+  bit reset_control_done = 1'b0;
+  int reset_control_writes = 0;
+  int reset_flags_kept = 0;
+
+  task automatic write_control_in_dmd_reset(logic [31:0] data);
+    logic [31:0] status;
+    logic [1:0] flags_before;
+    logic [1:0] flags_wanted;
+    bit was_on;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status, 0, 1'b1);
+      polls++;
+      if (polls > 8)
+        fail($sformatf("the lock summaries still read %b after %0d STATUS reads during rst_dmd_n (STATUS %h)",
+                       {status[6], status[4]}, polls, status));
+    end while (status[6] || status[4] || !status[0]);
+
+    // a flag shows at the latest on the read after the one that shows its fall
+    apb_read(ADDR_STATUS, status, 0, 1'b1);
+    was_on = control_apb[1];
+    flags_before = {status[7], status[5]};
+    if (!was_on && flags_before != 2'b00)
+      fail($sformatf("a lock-loss flag is set during rst_dmd_n with lost_en clear (STATUS %h)", status));
+
+    control_apb = data[2:0];
+    apb_write(ADDR_CONTROL, data, 0, 1'b1);
+    apb_check(ADDR_CONTROL, control_value(1'b1), 32'hFFFF_FFFF, 0, 1'b1);
+    flags_wanted = was_on && data[1] ? flags_before : 2'b00;
+    for (int round = 0; round < 3; round++) begin
+      apb_read(ADDR_STATUS, status, 0, 1'b1);
+      if (!status[0] || status[6] || status[4] || {status[7], status[5]} != flags_wanted)
+        fail($sformatf("STATUS %h during rst_dmd_n after CONTROL = %h, lost_en %0d before it, flags %b before it, expected flags %b",
+                       status, data, was_on, flags_before, flags_wanted));
+      // A write of 0 clears nothing, and answers as the new lost_en says.
+      if (round < 2)
+        apb_write(ADDR_STATUS, 32'h0, data[1] ? 0 : -1, 1'b1);
+      repeat (3) @(posedge pclk);
+      #(DRIVE_DELAY_NS);
+    end
+    reset_control_writes++;
+    if (flags_wanted != 2'b00)
+      reset_flags_kept++;
+    note($sformatf("CONTROL = %h written during rst_dmd_n, lost_en %0d before it, flags %b before and %b after",
+                   data, was_on, flags_before, flags_wanted));
+  endtask
+
   // APB checks while the clk_dmd domain is in reset, each started only where it
   // ends before the planned release
   task automatic check_apb_in_dmd_reset(real release_time);
@@ -1093,6 +1160,10 @@ module tdmd_b0_tb;
     apb_read(ADDR_STATUS, status, 0, 1'b1);
     if (!status[0])
       fail($sformatf("STATUS.dmd_reset reads 0 during rst_dmd_n (STATUS %h)", status));
+    if (reset_control_wanted) begin
+      write_control_in_dmd_reset(reset_control_data);
+      reset_control_done = 1'b1;
+    end
     if (!apb_time_left(release_time, 1)) begin
       note("rst_dmd_n too short for a CARRIER read inside it");
       return;
@@ -1183,7 +1254,8 @@ module tdmd_b0_tb;
   endfunction
 
   // commands
-  task automatic run_reset_dmd(int count0, int count1, int delay, int hold, int next_command);
+  task automatic run_reset_dmd(int count0, int count1, int delay, int hold, int next_command, bit write_control = 1'b0,
+                               logic [31:0] control_data = '0);
     if (hold < 3) begin
       note($sformatf("rst_dmd_n held 3 cycles, not %0d", hold));
       hold = 3;
@@ -1196,9 +1268,15 @@ module tdmd_b0_tb;
     skip_command = next_command;
     skip_armed = 1'b1;
     planned_release = $realtime + (hold - 1) * period_ns;
+    reset_control_wanted = write_control;
+    reset_control_data = control_data;
+    reset_control_done = 1'b0;
     drop_rst_dmd();
     in_reset_request = 1'b1;
     repeat (hold) @(posedge clk_dmd);
+    if (write_control && !reset_control_done)
+      fail($sformatf("rst_dmd_n held %0d cycles, too short for the write of CONTROL and its checks inside it", hold));
+    reset_control_wanted = 1'b0;
     random_phase(period_ns);
     ready_seen = '{1'b0, 1'b0};
     close_segment();
@@ -1226,6 +1304,135 @@ module tdmd_b0_tb;
     check_flags_off();
     wait_issued();
   endtask
+
+  // With +poll_status, STATUS is read back to back while a send runs. Nothing
+  // clears a flag then, a flag may rise only with a fall of its lock summary,
+  // and it must read 1 at the latest on the read after the one that first
+  // shows the fall (the flag is set in the pclk cycle after the fall). With
+  // lost_en clear the flags must stay 0, as in A0.
+  //
+  // A live write runs between two polls, so the reads on either side of it
+  // are four pclk cycles apart. When it sets lost_en, a summary that reads 1
+  // before it and 0 after it fell within those cycles, where the flag may be
+  // set or not (a race). The flag may then rise on either of the two reads
+  // after the write, and never later. A summary that still reads 1 after the
+  // write falls with lost_en in force and owes its flag, and one that read 0
+  // before it fell with lost_en clear and leaves the flag at 0.
+  bit polling = 1'b0;
+  bit poll_busy = 1'b0;
+  int poll_reads = 0;
+  int poll_falls = 0;
+  int poll_same_read = 0;
+
+  bit poll_write_wanted = 1'b0;
+  logic [11:0] poll_write_address;
+  logic [31:0] poll_write_data;
+  int race_writes = 0;
+  int race_before = 0;
+  int race_window = 0;
+  int race_after = 0;
+  int race_after_close = 0;
+  int race_window_set = 0;
+
+  task automatic poll_lock_flags();
+    logic [31:0] status;
+    logic [31:0] last;
+    bit [1:0] owed;
+    bit [1:0] grace;
+    bit [1:0] fell_off;
+    bit [1:0] watching;
+    bit first;
+    bit enabled;
+    int reads_after;
+    bit lock_now, lost_now, lock_last, lost_last;
+    first = 1'b1;
+    owed = '0;
+    grace = '0;
+    fell_off = '0;
+    watching = '0;
+    enabled = 1'b0;
+    reads_after = 0;
+    while (polling) begin
+      if (poll_write_wanted) begin
+        enabled = {poll_write_address[11:2], 2'b00} == ADDR_CONTROL && !control_apb[1] && poll_write_data[1];
+        if ({poll_write_address[11:2], 2'b00} == ADDR_CONTROL)
+          control_apb = poll_write_data[2:0];
+        apb_write(poll_write_address, poll_write_data, 0, 1'b1);
+        poll_write_wanted = 1'b0;
+        reads_after = 0;
+        if (enabled)
+          race_writes++;
+        continue;
+      end
+      apb_read(ADDR_STATUS, status, 0, 1'b1);
+      poll_reads++;
+      reads_after++;
+      if (!control_apb[1]) begin
+        if (status[7] || status[5])
+          fail($sformatf("a lock-loss flag is set with lost_en clear (STATUS %h)", status));
+        a0_polls++;
+        for (int port = 0; port < 2; port++)
+          if (!first && last[4 + 2 * port] && !status[4 + 2 * port])
+            fell_off[port] = 1'b1;
+        last = status;
+        first = 1'b0;
+        continue;
+      end
+      for (int port = 0; port < 2; port++) begin
+        lock_now = status[4 + 2 * port];
+        lost_now = status[5 + 2 * port];
+        lock_last = last[4 + 2 * port];
+        lost_last = last[5 + 2 * port];
+        if (first)
+          continue;
+        if (enabled && reads_after == 1) begin
+          if (lock_last && !lock_now) begin
+            race_window++;
+            grace[port] = 1'b1;
+          end else if (lock_last)
+            watching[port] = 1'b1;
+          else if (fell_off[port])
+            race_before++;
+          note($sformatf("lost_en set by live write %0d, lock%0d %s", race_writes, port,
+                         lock_last && !lock_now ? "fell around it" : lock_last ? "still high after it"
+                         : fell_off[port] ? "fell before it" : "low before it"));
+        end
+        if (lost_last && !lost_now)
+          fail($sformatf("STATUS.lost%0d cleared while symbols flow (STATUS %h, before %h)", port, status, last));
+        if (owed[port] && !lost_now)
+          fail($sformatf("STATUS.lost%0d still clear on the second read after lock%0d fell (STATUS %h, before %h)",
+                         port, port, status, last));
+        if (!lost_last && lost_now && !owed[port] && !(lock_last && !lock_now) && !grace[port])
+          fail($sformatf("STATUS.lost%0d set without a fall of lock%0d (STATUS %h, before %h)", port, port, status, last));
+        owed[port] = 1'b0;
+        if (grace[port] && reads_after == 2) begin
+          race_window_set += lost_now;
+          grace[port] = 1'b0;
+        end
+        if (lock_last && !lock_now && !(enabled && reads_after == 1)) begin
+          poll_falls++;
+          if (!lost_last && lost_now)
+            poll_same_read++;
+          owed[port] = !lost_now;
+          if (watching[port]) begin
+            race_after++;
+            if (reads_after == 2)
+              race_after_close++;
+            watching[port] = 1'b0;
+          end
+        end
+      end
+      last = status;
+      first = 1'b0;
+    end
+  endtask
+
+  initial forever begin
+    wait (polling);
+    poll_busy = 1'b1;
+    poll_lock_flags();
+    poll_busy = 1'b0;
+  end
 
   // The same value is written a second time at once to see it wait for the
   // transfer of the first. EARLY and STICKY are left out, where a second write
@@ -1288,12 +1495,22 @@ module tdmd_b0_tb;
       copy_known = 1'b0;
     first = next_index[0];
     issue(count0, count1);
+    polling = poll_status;
     while (next_index[0] < first + start)
       @(negedge clk_dmd);
-    if (control)
-      control_apb = data[2:0];
-    apb_write(address, data, 0, 1'b1);
+    if (polling) begin
+      poll_write_address = address;
+      poll_write_data = data;
+      poll_write_wanted = 1'b1;
+      wait (!poll_write_wanted);
+    end else begin
+      if (control)
+        control_apb = data[2:0];
+      apb_write(address, data, 0, 1'b1);
+    end
     wait_issued();
+    polling = 1'b0;
+    wait (!poll_busy);
     wait_config_done();
     slot = config_slot(address);
     if (slot >= 0) begin
@@ -1306,69 +1523,6 @@ module tdmd_b0_tb;
       apb_check(ADDR_CONTROL, control_value(1'b0), 32'hFFFF_FFFF, 0);
     end
   endtask
-
-  // With +poll_status, STATUS is read back to back while a send runs. Nothing
-  // clears a flag then, a flag may rise only with a fall of its lock summary,
-  // and it must read 1 at the latest on the read after the one that first
-  // shows the fall (the flag is set in the pclk cycle after the fall). With
-  // lost_en clear the flags must stay 0, as in A0.
-  bit polling = 1'b0;
-  bit poll_busy = 1'b0;
-  int poll_reads = 0;
-  int poll_falls = 0;
-  int poll_same_read = 0;
-
-  task automatic poll_lock_flags();
-    logic [31:0] status;
-    logic [31:0] last;
-    bit [1:0] owed;
-    bit first;
-    bit lock_now, lost_now, lock_last, lost_last;
-    first = 1'b1;
-    owed = '0;
-    while (polling) begin
-      apb_read(ADDR_STATUS, status, 0, 1'b1);
-      poll_reads++;
-      if (!control_apb[1]) begin
-        if (status[7] || status[5])
-          fail($sformatf("a lock-loss flag is set with lost_en clear (STATUS %h)", status));
-        a0_polls++;
-        first = 1'b1;
-        continue;
-      end
-      for (int port = 0; port < 2; port++) begin
-        lock_now = status[4 + 2 * port];
-        lost_now = status[5 + 2 * port];
-        lock_last = last[4 + 2 * port];
-        lost_last = last[5 + 2 * port];
-        if (!first) begin
-          if (lost_last && !lost_now)
-            fail($sformatf("STATUS.lost%0d cleared while symbols flow (STATUS %h, before %h)", port, status, last));
-          if (owed[port] && !lost_now)
-            fail($sformatf("STATUS.lost%0d still clear on the second read after lock%0d fell (STATUS %h, before %h)",
-                           port, port, status, last));
-          if (!lost_last && lost_now && !owed[port] && !(lock_last && !lock_now))
-            fail($sformatf("STATUS.lost%0d set without a fall of lock%0d (STATUS %h, before %h)", port, port, status, last));
-          owed[port] = 1'b0;
-          if (lock_last && !lock_now) begin
-            poll_falls++;
-            if (!lost_last && lost_now)
-              poll_same_read++;
-            owed[port] = !lost_now;
-          end
-        end
-      end
-      last = status;
-      first = 1'b0;
-    end
-  endtask
-
-  initial forever begin
-    wait (polling);
-    poll_busy = 1'b1;
-    poll_lock_flags();
-    poll_busy = 1'b0;
-  end
 
   task automatic run_send(int count0, int count1);
     issue(count0, count1);
@@ -1502,12 +1656,12 @@ module tdmd_b0_tb;
 
   task automatic run_script();
     for (int index = 0; index < command_op.size(); index++) begin
-      logic [31:0] args [4];
+      logic [31:0] args [6];
       args = command_arg[index];
       current_command = $sformatf("script line %0d: %s", command_line[index], command_op[index]);
       case (command_op[index])
         "send": run_send(args[0], args[1]);
-        "reset_dmd": run_reset_dmd(args[0], args[1], args[2], args[3], index + 1);
+        "reset_dmd": run_reset_dmd(args[0], args[1], args[2], args[3], index + 1, args[4] != 0, args[5]);
         "reset_apb": run_reset_apb(args[0], args[1], args[2], args[3]);
         "config": begin
           if (live_start.exists(command_line[index])) begin
@@ -1559,6 +1713,16 @@ module tdmd_b0_tb;
       // checks above nothing to tell apart.
       if (2 * twin_zeros > twin_words)
         fail($sformatf("%0d of the %0d words of carrier 1, which is locked, have overlay 0", twin_zeros, twin_words));
+    end
+    if (reset_control_writes > 0)
+      $display("test %s: %0d writes of CONTROL during rst_dmd_n checked, %0d of them keeping flags that the reset set",
+               test_name, reset_control_writes, reset_flags_kept);
+    if (race_writes > 0) begin
+      $display("test %s: %0d live writes setting lost_en: %0d summaries fell before the write, %0d within the four pclk cycles around it (%0d of them set the flag), %0d after it (%0d on the second read after it)",
+               test_name, race_writes, race_before, race_window, race_window_set, race_after, race_after_close);
+      // Each side of the race must be seen, or the checks above are not exercised.
+      if (race_before == 0 || race_window == 0 || race_after_close == 0)
+        fail("the live writes of lost_en did not meet a lock fall before, around and just after each");
     end
     if (poll_status) begin
       $display("test %s: %0d STATUS polls saw %0d lock falls, %0d of them with the flag already set on the first read",

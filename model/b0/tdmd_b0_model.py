@@ -250,6 +250,13 @@ class Runner(a0.Runner):
         super().execute(fields)
         if self.rewrite and fields[0] == "reset_apb":
             self.model.write(ADDR_CONTROL, self.control)
+        # A reset_dmd line may name a write of CONTROL that the bench makes
+        # while the domain is held, after the summaries have fallen. The reload
+        # at the release then takes the written bits 0 and 2.
+        if fields[0] == "reset_dmd" and len(fields) == 7:
+            if int(fields[5], 16) & 0xFFC != ADDR_CONTROL:
+                raise ValueError("a write inside rst_dmd_n must be of CONTROL")
+            self.model.write(ADDR_CONTROL, int(fields[6], 16))
 
 
 # Case folders
