@@ -62,17 +62,31 @@ says otherwise:
 * the first symbol of each carrier after a reset under A2, whose overlay
   LLR is 0 however the lock thresholds are set. The bench checks it, and
   the integration notes state it;
-* B0's RTL with its enables at 0 against A0's RTL, and at 1 against A2's. The
-  equivalence checker holds only top inputs at a constant, so these rest on
-  B0's bench (the locked bench at reset values, and B0's own runs of A1's
-  and A2's cases with CONTROL written first);
+* B0's whole RTL with its enables at 0 against A0's RTL, and at 1 against
+  A2's. The equivalence checker holds only top inputs at a constant, so the
+  claim is proved unit by unit where an enable enters a unit as a port
+  (``make b0-step-equiv``): the carrier loop, demapper, estimator, datapath
+  and configuration crossing at 0 against A0's, and the carrier loop and
+  demapper at 1 against A2's. The datapath at 1 differs from A2's until the
+  first configuration transfer, since its copies of the enables reset to 0.
+  The proofs run one way (every behaviour of A0's or A2's unit is one of
+  B0's), the estimator's added ``symbol_lock`` output is not compared alone,
+  and the register file with CONTROL, its read-back and bit 1, and the top's
+  wiring rest on B0's bench;
 * one mutant of B0 that sign-off leaves undecided: CONTROL's case match stuck
   at 1 in the logic of ``overlay_en_next``. It changes the transfer
   register's copy of bit 2 only in a transfer whose mask leaves CONTROL out
   (a write of STICKY), which no copy takes, so by our reading no port can
-  show it; sign-off's proof did not finish in its time;
-* a write of CONTROL bit 1 during a ``rst_dmd_n``, and the cycle in which a
-  lock summary falls just as bit 1 is set, which B0's bench does not make;
+  show it; sign-off's proof did not finish in its time. The equivalence
+  checker, tried on its netlist, pairs registers from any start state and so
+  reports the transfer register's input; it cannot decide the ports either;
+* a lock flag lost only within the two STATUS polls around the write that
+  sets CONTROL bit 1. B0's bench now writes bit 1 inside ``rst_dmd_n`` and
+  races 22 such writes against lock falls (runs ``reset_lost_en`` and
+  ``lost_en_race``), but polls cannot place a fall closer than four ``pclk``
+  cycles, and three probe mutants that lose falls only in that window
+  survive it. A write of bit 1 with ``presetn`` and ``rst_dmd_n`` asserted
+  together is not made;
 * a gate on D from B0's spares keeps positive slack at 7.407 ns in three of
   six tight groups for AND2 and one for MUX2 (run r32), and B0's NAND2,
   NOR2, OR2, A21OI, XOR2 and buffers stand at control alone;
