@@ -16,7 +16,7 @@ release commit        adds                                         runs       re
 1.2     498991c       the fast grade, 135 MHz on the same layout   r18 to r22 r22
 1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
 1.4     9f9bdc7       the respin A2 on both designs                r28 to r30 r30
-1.5     56bc643       the stepping B0 of the standard block        r31 to r35 r35
+1.5     7280396       the stepping B0 of the standard block        r31 to r37 r37
 ======= ============= ============================================ ========== ===========
 
 Left unchecked

@@ -50,6 +50,7 @@ r33   sign-off     +0.633    0        +0.066   none      0          -      -    
 r34   sign-off     +0.194    0        +0.082   none      0          -      -              B0 PASS both grades, r34_b0_signoff
 r35   release      +0.194    0        +0.066   none      0          -      -              1.5 --release, r35_release
 r36   CI           -         -        -        -         -          -      -              CI 14.6 min, r36_ci
+r37   release      +0.194    0        +0.066   none      0          -      -              1.5 --release, r37_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -71,4 +72,5 @@ the release row r30 over all nine. Rows r31 and r32c give the worst slack
 after a spare AND2 is put on D of the tight groups' registers at 7.407 ns,
 on A0's and B0's layouts; rows r32 are B0's flow at 7.407 ns. The release row
 r35 gives the lowest slack and hold over all eleven levels. Row r36 is CI
-on a clean clone, timed with nothing else running.
+on a clean clone, timed with nothing else running, and r37 the release run
+of release 1.5's final commit, with the same figures as r35.
