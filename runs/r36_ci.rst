@@ -28,3 +28,7 @@ CI is now inside its aim of 20 minutes. The earlier figure of 26.9 minutes
 release commit moved sign-off's own mutants of B0 into ``make signoff``.
 The lock check reads N/A in CI, because a clone holds no locked originals to
 compare against.
+
+The same CI on a clean clone of commit 586bcf8, which adds B0's step proofs
+and two bench runs, passed in 16.8 minutes (exit status 0), again with
+nothing else running.
