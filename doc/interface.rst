@@ -62,7 +62,7 @@ port                            dir width clock     description
 =============================== === ===== ========= =========================================
 
 ``symK_ready`` and ``softK_valid`` each come from a register gated by the
-last stage of the ``clk_dmd`` reset synchronizer, so that they close one edge
+second stage of the ``clk_dmd`` reset synchronizer, so that they close one edge
 before the domain enters reset. Symbol and soft-bit ports follow the
 valid/ready rule: a transfer happens on a
 rising edge of ``clk_dmd`` where valid and ready are both high. A source holds
@@ -200,18 +200,19 @@ CARRIER c (0x100 + 16c), read-only, by snapshot
     ======== ========================== ======================================
 
     Carrier c is slot c mod 4 of datapath c / 4. The value is the one after
-    the carrier's last symbol that had left L3 when the snapshot was taken.
+    the carrier's last symbol that had left L3 when the snapshot was taken. The snapshot is taken after the read's setup cycle
+    and before the read completes.
 
 APB timing
 ----------
 
 A read of ID, EARLY, LOOP, DEMAP, OFFSET, LOCK, STATUS or STICKY, and a write
 when no configuration transfer is under way, complete without wait states. A
-write while a transfer is under way waits until it ends. A CARRIER read waits
-for the snapshot, which takes about three ``clk_dmd`` cycles and three ``pclk``
-cycles. ``pready`` is low while ``presetn`` is asserted and in the two
-``pclk`` cycles around its assertion and release that the reset synchronizer
-takes.
+configuration or STICKY write while a transfer is under way waits until it
+ends. Other writes complete at once. A CARRIER read waits for the snapshot,
+which takes about three ``clk_dmd`` cycles and three ``pclk`` cycles.
+``pready`` is low from the second ``pclk`` edge after ``presetn`` falls until
+the third edge after it rises, where the domain leaves reset.
 
 Where requests meet
 ===================

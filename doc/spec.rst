@@ -64,24 +64,43 @@ no longer cover the symbols that may still arrive. At the other end
 pointer through one mux level, so a lane moves one word in every cycle in which
 the FEC decoder is ready.
 
-=================== ========================================================
-module              job
-=================== ========================================================
-``tdmd_input``      port register, rotation check
-``tdmd_nco``        per-carrier phase and frequency, quarter-wave table
-``tdmd_derotator``  complex multiply of the symbol by the table output
-``tdmd_strip_loop`` base decision, strip, overlay decision, phase error,
-                    PI filter
-``tdmd_estimator``  per-carrier amplitude, overlay offset, noise and lock
-``tdmd_demapper``   scaled and saturated LLRs
-``tdmd_diversity``  packing, SRAM access, alignment, summing
-``tdmd_output``     output FIFO, credit count, output register
-``tdmd_datapath``   one datapath (two instances)
-``tdmd_regs``       APB registers on ``pclk``
-``tdmd_cdc``        configuration and status crossings
-``tdmd``            top: two datapaths, control, eight SRAM wrappers, reset
-                    synchronizers
-=================== ========================================================
+We count a symbol's cycles from the ``clk_dmd`` edge that accepted it: cycle n
+begins n edges after that edge. The symbol is in stage Ln of the carrier loop
+in cycle n (L0 to L3), and the estimator's offset update and the diversity
+unit take it in cycle 4. A unit that reads a configuration copy uses the copy
+as it stands in the cycle given in the table, so a copy that changes at the
+edge that begins that cycle already applies to the symbol.
+
+=================== ============================================ ======================
+module              job                                          configuration read
+=================== ============================================ ======================
+``tdmd_input``      port register, rotation check                none
+``tdmd_nco``        per-carrier phase and frequency,             none
+                    quarter-wave table
+``tdmd_derotator``  complex multiply of the symbol by the table  none
+                    output
+``tdmd_strip_loop`` base decision, strip, overlay decision,      LOOP in cycle 3
+                    phase error, PI filter
+``tdmd_estimator``  per-carrier amplitude, overlay offset, noise LOCK in cycle 3,
+                    and lock                                     OFFSET in cycle 4
+``tdmd_demapper``   scaled and saturated LLRs                    DEMAP base gain in
+                                                                 cycle 2, overlay gain
+                                                                 in cycle 3
+``tdmd_diversity``  packing, SRAM access, alignment, summing     EARLY in cycle 4
+``tdmd_output``     output FIFO, credit count, output register   none
+``tdmd_datapath``   one datapath (two instances)                 registers the copies
+``tdmd_regs``       APB registers on ``pclk``                    none
+``tdmd_cdc``        configuration and status crossings           none
+``tdmd``            top: two datapaths, control, eight SRAM      none
+                    wrappers, reset synchronizers
+=================== ============================================ ======================
+
+With the FEC decoder ready, the decoder takes a symbol's word 11 ``clk_dmd``
+cycles after the edge that accepted the symbol, and 13 cycles on a datapath
+where late symbols wait for their partners (an ensemble whose EARLY bit is 1).
+The late word sets these figures, because it reads its partner from the
+diversity buffer and the words of a lane leave in order. An early word with no
+late word ahead of it in the lane leaves after 7 cycles.
 
 Wrappers hold the kit's cells: ``tdmd_sram`` (the SRAM macro with its BIST
 inputs tied off and A_DLY tied to 1), ``tdmd_clock_gate`` (sg13g2_slgcp_1, test
@@ -304,8 +323,9 @@ same frame start. After a drop, Rd and Cnt keep their values until the next
 alignment, and Wr always advances.
 
 Roles are taken from the EARLY copy when a symbol reaches the diversity unit.
-A change of an ensemble's EARLY bit (a write of a different value) drops its
-alignment and its record. A late symbol that waits under the old roles is then
+A change of an ensemble's EARLY bit (a write that changes the bit that the
+``clk_dmd`` copy holds) drops its alignment and its record, and sets
+``align_drop`` if the ensemble was aligned. A late symbol that waits under the old roles is then
 completed alone in the same cycle, with its own overlay LLR and no alignment
 step, so its frame start neither aligns nor sets ``no_record``. The reload at
 the end of ``rst_dmd_n`` is not a change. Every drop of
@@ -348,7 +368,8 @@ Resets
 Each domain has an active-low reset, ``rst_dmd_n`` for ``clk_dmd`` and
 ``presetn`` for ``pclk``. Both assertion and release pass through a three-stage
 reset synchronizer on the domain's clock, so every flip-flop of a domain enters
-and leaves reset on one clock edge, the third after the reset input changes.
+and leaves reset on one clock edge, the third after the reset input changes. A reset pulse acts in full when a rising edge of its clock
+samples it low. A shorter one may be ignored.
 The clock must run while its reset is held. The domain's ports close on
 the second edge, so a port completes its last transfer at least one edge before
 the logic behind it enters reset, and they open only after the logic has left
@@ -361,7 +382,10 @@ set through a synchronizer. Configuration writes complete at once and update
 the APB registers only. When ``rst_dmd_n`` ends, the ``clk_dmd`` side loads
 every configuration register from the APB registers, and ``symK_ready`` rises
 only after that load. With ``presetn`` released, the load takes one transfer,
-so ``symK_ready`` rises within 200 ns of the domain leaving reset.
+so ``symK_ready`` rises within 200 ns of the domain leaving reset. A
+configuration write or STICKY write whose transfer starts before the ``pclk``
+side has seen the reset makes the load wait for that transfer, and
+``symK_ready`` then rises within 225 ns.
 
 While ``presetn`` is asserted, ``pready`` is low. The APB registers return to
 their reset values, and the ``clk_dmd`` copies keep what they had until
@@ -372,7 +396,7 @@ written value or does not happen.
 Configuration crossing
 ----------------------
 
-A write to a configuration register, or a write-one-to-clear of STICKY, loads a
+A write to a configuration register, or any write of STICKY, 0 included, loads a
 transfer register on ``pclk`` with the values of all configuration registers,
 a mask of the registers to load and the sticky bits to clear. It then raises a
 request, which the ``clk_dmd`` side synchronizes. On the request's rising edge,
@@ -383,7 +407,9 @@ lowers the acknowledge when it sees the request low. The transfer register has
 no reset, and ``presetn`` clears only the request, which is never taken as a
 new transfer. The reload after ``rst_dmd_n`` uses the same path with every
 mask bit set. While a transfer is under way, STATUS.cfg_busy is set and a
-further write waits in wait states.
+further write waits in wait states. The copies change within three ``clk_dmd``
+cycles of the ``pclk`` edge that ends the write, and STATUS.cfg_busy clears
+within seven ``pclk`` cycles of it.
 
 Each datapath takes the copies and the sticky clears through a register of
 its own, because the datapaths lie far from control and from each other. A
@@ -1055,8 +1081,9 @@ reads 0xB000_0707, or writes 0 and reads 0xB000_0000 once the transfer has
 ended.
 
 An enable that changes while symbols flow acts at the next symbol that
-reaches its gate's register: the error register for the erasure gate, and
-the demapper's overlay register for the overlay gate. A symbol in flight may
+reaches its gate's register: the error register for the erasure gate (in
+cycle 2 of *Units and pipeline*), and the demapper's overlay register for the
+overlay gate (in cycle 3). A symbol in flight may
 meet the old setting at one gate and the new one at the other, as with any
 configuration write. An early copy that is already stored in the diversity
 buffer keeps the LLR that it was stored with, so a late copy that combines
