@@ -15,13 +15,13 @@ reason = "each reset passes through its own three-stage synchronizer, which take
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request", "u_cdc.snapshot_request", "u_cdc.acknowledge", "u_cdc.snapshot_acknowledge", "u_cdc.in_reset", "u_cdc.reload_pending", "u_cdc.status", "u_cdc.transfer_clear"]
+from = ["u_cdc.request", "u_cdc.snapshot_request", "u_cdc.acknowledge", "u_cdc.snapshot_acknowledge", "u_cdc.in_reset", "u_cdc.reload_pending", "u_cdc.status"]
 reason = "four-phase request and acknowledge of the configuration and snapshot handshakes, the reset state and the single status bits, each through a two-flop tdmd_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.transfer_*"]
-reason = "the transfer register is loaded with the request's rise and holds until the acknowledge has fallen; clk_dmd copies it on the synchronized request's rising edge"
+reason = "the transfer register, its sticky clears included, is loaded with the request's rise and holds until the acknowledge has fallen; clk_dmd copies the configuration and takes the clears on the synchronized request's rising edge"
 
 [[crossing]]
 scheme = "qualified"
