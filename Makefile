@@ -343,23 +343,37 @@ bench-sim-bad:
 	grep -E '^test=reset_apb,seed=7 +FAIL' $(CHECKS_DIR)/bench_sim_bad/result.log
 
 check-targets:
-	$(call run,FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
-	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/check_targets.log
+	$(call run,TARGETS_DESIGN=$(DESIGN) FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl,$(CHECKS_DIR)/check_targets.log)
+	grep -E '^(PASS|FAIL|OPEN|INFO) ' $(CHECKS_DIR)/check_targets.log
 
-# The check must fail on a layout whose spare flops lost their names, and on one where a flop behind the holding
-# register's clock gate is named as a spare.
+# The check must fail on a layout whose spare flops lost their names, on one where a flop behind the holding
+# register's clock gate is named as a spare, on one whose spare gates lost their names, on one whose pclk spares
+# away from control lost their names and with no pending file, and on a pending row whose item passes.
+TARGETS_BAD := $(CHECKS_DIR)/check_targets_bad
+check_targets_bad = ! TARGETS_DESIGN=$(DESIGN) FINAL_DEF=$(1) SPARE_MAP=$(SPARE_MAP) $(2) $(VIEWER) scripts/check_targets.tcl > $(3) 2>&1
+
 check-targets-bad:
-	mkdir -p $(CHECKS_DIR)/check_targets_bad
-	sed -e 's/spare_flop_/extra_flop_/g' $(FINAL_DEF) > $(CHECKS_DIR)/check_targets_bad/tdmd.def
-	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/check_targets_bad/tdmd.def
-	! FINAL_DEF=$(CHECKS_DIR)/check_targets_bad/tdmd.def SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl \
-	    > $(CHECKS_DIR)/check_targets_bad/check_targets.log 2>&1
-	grep -E '^FAIL +spare flop within 150 um' $(CHECKS_DIR)/check_targets_bad/check_targets.log
-	sed -e 's/u_cdc\.holding_lock/u_cdc.spare_holding_lock/g' $(FINAL_DEF) > $(CHECKS_DIR)/check_targets_bad/gated.def
-	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/check_targets_bad/gated.def
-	! FINAL_DEF=$(CHECKS_DIR)/check_targets_bad/gated.def SPARE_MAP=$(SPARE_MAP) $(VIEWER) scripts/check_targets.tcl \
-	    > $(CHECKS_DIR)/check_targets_bad/gated.log 2>&1
-	grep -E '^FAIL +spare flops on free clock leaves .*spare_holding_lock.*sg13g2_slgcp_1' $(CHECKS_DIR)/check_targets_bad/gated.log
+	mkdir -p $(TARGETS_BAD)
+	sed -e 's/spare_flop_/extra_flop_/g' $(FINAL_DEF) > $(TARGETS_BAD)/tdmd.def
+	! cmp -s $(FINAL_DEF) $(TARGETS_BAD)/tdmd.def
+	$(call check_targets_bad,$(TARGETS_BAD)/tdmd.def,,$(TARGETS_BAD)/check_targets.log)
+	grep -E '^FAIL +clk_dmd spare flop within 150 um +no spare flops' $(TARGETS_BAD)/check_targets.log
+	sed -e 's/u_cdc\.holding_lock/u_cdc.spare_holding_lock/g' $(FINAL_DEF) > $(TARGETS_BAD)/gated.def
+	! cmp -s $(FINAL_DEF) $(TARGETS_BAD)/gated.def
+	$(call check_targets_bad,$(TARGETS_BAD)/gated.def,,$(TARGETS_BAD)/gated.log)
+	grep -E '^FAIL +spare flops on free clock leaves .*spare_holding_lock.*sg13g2_slgcp_1' $(TARGETS_BAD)/gated.log
+	sed -e 's/spare_gate_/extra_gate_/g' $(FINAL_DEF) > $(TARGETS_BAD)/gates.def
+	! cmp -s $(FINAL_DEF) $(TARGETS_BAD)/gates.def
+	$(call check_targets_bad,$(TARGETS_BAD)/gates.def,,$(TARGETS_BAD)/gates.log)
+	grep -E '^FAIL +spare gate within 150 um +no spare gates' $(TARGETS_BAD)/gates.log
+	awk -F'\t' '$$5 ~ /^pclk[0-9]/ { print "s/\\<" $$1 "\\>/extra_" $$1 "/g" }' $(SPARE_MAP) > $(TARGETS_BAD)/pclk.sed
+	sed -f $(TARGETS_BAD)/pclk.sed $(FINAL_DEF) > $(TARGETS_BAD)/pclk.def
+	: > $(TARGETS_BAD)/no_pending
+	$(call check_targets_bad,$(TARGETS_BAD)/pclk.def,PENDING_FILE=$(TARGETS_BAD)/no_pending,$(TARGETS_BAD)/pclk.log)
+	grep -E '^FAIL +pclk spare flop within 150 um .* [1-9][0-9]* registers beyond' $(TARGETS_BAD)/pclk.log
+	echo 'check_targets/$(DESIGN)/spare_area  listed although met' > $(TARGETS_BAD)/met_pending
+	$(call check_targets_bad,$(FINAL_DEF),PENDING_FILE=$(TARGETS_BAD)/met_pending,$(TARGETS_BAD)/met.log)
+	grep -E '^FAIL +pending row +check_targets/$(DESIGN)/spare_area .* does not fail' $(TARGETS_BAD)/met.log
 
 # ---------------------------------------------------------------------------
 # The standard block as released: its synthesized netlist by digest, and its GDS on every layer against a build of

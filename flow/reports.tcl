@@ -189,7 +189,30 @@ proc report_stage_after_place {stage} {
     report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > $dir/hold_paths.rpt
 }
 
-# Every register must have a spare flop within reach, centre to centre; returns the count of those that have none.
+# The clock port that drives a register, through clock gates, buffers and inverters
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Every register must have a spare flop on its own clock within reach, centre to centre, since a metal change
+# cannot move a spare to the other clock; returns the count of those that have none.
 proc report_spare_reach {reach file} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -199,22 +222,36 @@ proc report_spare_reach {reach file} {
         if {[$inst findITerm SCE] eq "NULL" || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        if {[string match spare_flop_* [$inst getName]]} { lappend spare_points $centre } else { lappend registers [$inst getName] $centre }
+        set clock [clock_port $inst]
+        if {[string match spare_flop_* [$inst getName]]} {
+            dict lappend spare_points $clock $centre
+        } else {
+            lappend registers [$inst getName] $clock $centre
+        }
     }
-    set worst 0.0
-    set worst_name ""
+    set figures {}
     set beyond 0
-    foreach {name centre} $registers {
+    foreach {name clock centre} $registers {
         lassign $centre x y
         set nearest 1e9
-        foreach point $spare_points { set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}] }
-        if {$nearest > $reach} { incr beyond }
+        if {[dict exists $spare_points $clock]} {
+            foreach point [dict get $spare_points $clock] { set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}] }
+        }
+        if {![dict exists $figures $clock]} { dict set figures $clock [list 0 0 0.0 ""] }
+        lassign [dict get $figures $clock] count out worst worst_name
+        incr count
+        if {$nearest > $reach} { incr out; incr beyond }
         if {$nearest > $worst} { set worst $nearest; set worst_name $name }
+        dict set figures $clock [list $count $out $worst $worst_name]
     }
     set report [open $file w]
-    puts $report [format "registers %d, spare flops %d, farthest spare flop %.1f um (%s), limit %.1f um" \
-        [expr {[llength $registers] / 2}] [llength $spare_points] $worst $worst_name $reach]
-    puts $report [expr {$beyond ? "FAIL $beyond registers beyond reach" : "PASS every register has a spare flop within reach"}]
+    foreach clock [lsort [dict keys $figures]] {
+        lassign [dict get $figures $clock] count out worst worst_name
+        set spares [expr {[dict exists $spare_points $clock] ? [llength [dict get $spare_points $clock]] : 0}]
+        puts $report [format "%s: registers %d, spare flops %d, farthest spare flop %.1f um (%s), limit %.1f um, %d beyond" \
+            [expr {$clock eq "" ? "no clock port" : $clock}] $count $spares $worst $worst_name $reach $out]
+    }
+    puts $report [expr {$beyond ? "FAIL $beyond registers beyond reach" : "PASS every register has a spare flop on its clock within reach"}]
     close $report
     return $beyond
 }

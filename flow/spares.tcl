@@ -340,7 +340,8 @@ puts [format "spares: %d gates, %d flops, %d ties, %.0f um2, %.2f%% of the %.0f 
     [llength $spare_gates] [llength $spare_flops] [llength $spare_ties] [group_area] \
     [expr {100 * [group_area] / $design_area}] $design_area]
 
-# The map lists every spare with its place, clock and chain, and the reach report checks the grid on the final placement.
+# The map lists every spare with its place, clock and chain, and the reach report gives the first placement's reach
+# for each clock. The own checks judge the final layout.
 proc write_spare_map {map_file reach_file} {
     global block dbu spare_group spare_clock chains spare_flop_reach
     set chain_of {}
@@ -361,6 +362,5 @@ proc write_spare_map {map_file reach_file} {
     }
     close $map
 
-    set beyond [report_spare_reach $spare_flop_reach $reach_file]
-    if {$beyond} { error "$beyond registers have no spare flop within $spare_flop_reach um" }
+    report_spare_reach $spare_flop_reach $reach_file
 }

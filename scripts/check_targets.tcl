@@ -1,19 +1,54 @@
-# Holds the final tdmd layout to the targets that sign-off does not measure; exits 1 on any miss.
-# Run as: openroad -exit scripts/check_targets.tcl with FINAL_DEF set (SPARE_MAP and FINAL_SPEF optional)
+# Holds the final tdmd layout to the targets that sign-off does not measure; exits 1 on any miss that is not
+# listed in the pending file.
+# Run as: openroad -exit scripts/check_targets.tcl with FINAL_DEF and TARGETS_DESIGN set (SPARE_MAP, FINAL_SPEF
+# and PENDING_FILE optional)
 
 source flow/settings.tcl
 
+# A miss listed in the pending file as check_targets/DESIGN/ITEM, with the item's spaces as underscores, is shown
+# as open and does not fail the run. A listed item that does not fail is an error, so a met target loses its row.
+set design [expr {[info exists ::env(TARGETS_DESIGN)] ? $::env(TARGETS_DESIGN) : ""}]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending {}
+if {[file isfile $pending_file]} {
+    set file [open $pending_file]
+    foreach line [split [read $file] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match "check_targets/$design/*" $key]} { dict set pending $key 0 }
+    }
+    close $file
+}
+
 set failures 0
+set open_items 0
 proc result {ok item figure} {
-    global failures
-    puts [format "%-5s %-36s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
-    if {!$ok} { incr failures }
+    global failures open_items pending design
+    set key check_targets/$design/[string map {" " _} $item]
+    if {$ok} {
+        set verdict PASS
+    } elseif {[dict exists $pending $key]} {
+        set verdict OPEN
+        dict set pending $key 1
+        incr open_items
+    } else {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "%-5s %-36s %s" $verdict $item $figure]
 }
 proc finish {} {
-    global failures
-    puts "check_targets: $failures failed"
+    global failures open_items pending pending_file
+    dict for {key seen} $pending {
+        if {!$seen} {
+            puts [format "%-5s %-36s %s" FAIL "pending row" "$key in $pending_file, but the item does not fail"]
+            incr failures
+        }
+    }
+    puts "check_targets: $failures failed, $open_items open"
     exit [expr {$failures ? 1 : 0}]
 }
+
+if {$design ni {standard 1k b0}} { result 0 "design name" "TARGETS_DESIGN is '$design', not standard, 1k or b0" }
 
 # inputs
 set def_file [expr {[info exists ::env(FINAL_DEF)] ? $::env(FINAL_DEF) : "$build_dir/final/tdmd.def"}]
@@ -43,7 +78,6 @@ proc center {inst} {
 set cell_area 0.0
 set spare_area 0.0
 set spares {}
-set spare_flops {}
 set spare_flop_cells {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -57,7 +91,6 @@ foreach inst [$block getInsts] {
         set spare_area [expr {$spare_area + $area}]
         lappend spares [$inst getName]
         if {$is_flop} {
-            lappend spare_flops [center $inst]
             lappend spare_flop_cells $inst
         }
     } elseif {$is_flop} {
@@ -78,29 +111,93 @@ set spare_share [expr {100.0 * $spare_area / $cell_area}]
 result [expr {$spare_share >= 2.0}] "spare area" \
     [format "%.2f%% of the standard-cell area (%d cells, %.0f um2), at least 2%%" $spare_share [llength $spares] $spare_area]
 
+# Spare reach
+# Every register needs a spare gate and a spare flop on its own clock within 150 um, since a metal change
+# cannot move a spare from one clock to the other. Distance is the straight line between cell centres.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[lindex [lmap iterm [$cell getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc nearest {x y points} {
+    set best 1e30
+    foreach point $points {
+        lassign $point point_x point_y
+        set best [expr {min($best, hypot($x - $point_x, $y - $point_y))}]
+    }
+    um $best
+}
+
 set reach_limit 150.0
-set farthest 0.0
-set farthest_flop ""
-set out_of_reach 0
+set spare_flops_of {}
+foreach spare $spare_flop_cells {
+    dict lappend spare_flops_of [clock_port $spare] [center $spare]
+}
+set spare_gate_points [lmap name $spares {
+    set inst [$block findInst $name]
+    if {[$inst findITerm CLK] ne "NULL"} continue
+    center $inst
+}]
+set reach(gate) [dict create farthest 0.0 register "" beyond 0]
+set unclocked {}
+foreach clock {clk_dmd pclk} {
+    set reach($clock) [dict create farthest 0.0 register "" beyond 0 registers 0 spares 0]
+    if {[dict exists $spare_flops_of $clock]} { dict set reach($clock) spares [llength [dict get $spare_flops_of $clock]] }
+}
 foreach inst $flops {
     lassign [center $inst] x y
-    set nearest 1e30
-    foreach spare $spare_flops {
-        lassign $spare spare_x spare_y
-        set nearest [expr {min($nearest, hypot($x - $spare_x, $y - $spare_y))}]
+    set clock [clock_port $inst]
+    if {$clock ni {clk_dmd pclk}} {
+        lappend unclocked [$inst getName]
+        continue
     }
-    set nearest [um $nearest]
-    if {$nearest > $reach_limit} { incr out_of_reach }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_flop [$inst getName]
+    dict incr reach($clock) registers
+    set points [expr {[dict exists $spare_flops_of $clock] ? [dict get $spare_flops_of $clock] : {}}]
+    foreach {kind distance} [list $clock [nearest $x $y $points] gate [nearest $x $y $spare_gate_points]] {
+        if {$distance > $reach_limit} { dict incr reach($kind) beyond }
+        if {$distance > [dict get $reach($kind) farthest]} {
+            dict set reach($kind) farthest $distance
+            dict set reach($kind) register [$inst getName]
+        }
     }
 }
-if {[llength $spare_flops]} {
-    result [expr {$out_of_reach == 0}] "spare flop within 150 um" \
-        [format "%d spare flops, farthest %.1f um from %s, %d flops beyond" [llength $spare_flops] $farthest $farthest_flop $out_of_reach]
+result [expr {![llength $unclocked]}] "registers traced to a clock port" \
+    "[llength $flops] registers, not traced: [llength $unclocked] [lrange $unclocked 0 3]"
+foreach clock {clk_dmd pclk} {
+    set figures $reach($clock)
+    if {![dict get $figures spares]} {
+        result 0 "$clock spare flop within 150 um" "no spare flops for [dict get $figures registers] registers"
+        continue
+    }
+    result [expr {[dict get $figures registers] && ![dict get $figures beyond]}] "$clock spare flop within 150 um" \
+        [format "%d spare flops for %d registers, farthest %.1f um from %s, %d registers beyond" \
+            [dict get $figures spares] [dict get $figures registers] [dict get $figures farthest] \
+            [dict get $figures register] [dict get $figures beyond]]
+}
+set figures $reach(gate)
+if {![llength $spare_gate_points]} {
+    result 0 "spare gate within 150 um" "no spare gates for [llength $flops] registers"
 } else {
-    result 0 "spare flop within 150 um" "no spare flops among [llength $flops] flops"
+    result [expr {![dict get $figures beyond]}] "spare gate within 150 um" \
+        [format "%d spare gates, farthest %.1f um from %s, %d registers beyond" \
+            [llength $spare_gate_points] [dict get $figures farthest] [dict get $figures register] [dict get $figures beyond]]
 }
 
 # Spare flops on free clock leaves
