@@ -62,6 +62,87 @@ foreach clock {clk_dmd pclk} {
 }
 detailed_placement
 
+# branches across an SRAM
+# The tree builder clusters sinks without regard to the SRAMs. Over an SRAM the clock layers run horizontally
+# alone (Metal5), so a buffer with loads above and below one is routed round it through a channel between
+# SRAMs. Such loads take a copy of the buffer, placed among them and driven from the same net.
+if {[info exists cts_split_at_srams] && $cts_split_at_srams} {
+    set sram_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+    proc centre {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    # Does the straight line from (x0, y0) to (x1, y1) pass through the box?
+    proc crosses {x0 y0 x1 y1 box} {
+        set low 0.0
+        set high 1.0
+        foreach {start delta least most} [list $x0 [expr {$x1 - $x0}] [$box xMin] [$box xMax] \
+                $y0 [expr {$y1 - $y0}] [$box yMin] [$box yMax]] {
+            if {$delta == 0} {
+                if {$start <= $least || $start >= $most} { return 0 }
+                continue
+            }
+            set enter [expr {($least - $start) / $delta}]
+            set leave [expr {($most - $start) / $delta}]
+            if {$enter > $leave} { lassign [list $leave $enter] enter leave }
+            set low [expr {max($low, $enter)}]
+            set high [expr {min($high, $leave)}]
+            if {$low >= $high} { return 0 }
+        }
+        return 1
+    }
+    # Only the lowest branches are split, so that the levels above keep the balance that the tree builder gave them.
+    proc drives_tree_buffers {inst} {
+        set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} { return 0 }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} { return 1 }
+        }
+        return 0
+    }
+    set tree_buffers [lmap inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { set inst } else continue }]
+    set split_report [open $dir/split_branches.rpt w]
+    puts $split_report "buffer\tloads\tmoved"
+    foreach buffer $tree_buffers {
+        lassign [centre $buffer] x y
+        set output [[$buffer findITerm X] getNet]
+        set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set far {}
+        foreach iterm $loads {
+            lassign [centre [$iterm getInst]] load_x load_y
+            foreach box $sram_boxes {
+                set above [expr {max($y, $load_y) > [$box yMax]}]
+                set below [expr {min($y, $load_y) < [$box yMin]}]
+                if {$above && $below && [crosses $x $y $load_x $load_y $box]} { lappend far $iterm; break }
+            }
+        }
+        if {![llength $far] || [llength $far] == [llength $loads]} continue
+        if {[lsearch -exact [lmap iterm $far { drives_tree_buffers [$iterm getInst] }] 1] >= 0} continue
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $far {
+            lassign [centre [$iterm getInst]] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block [$output getName]_far]
+        $net setSigType CLOCK
+        [$copy findITerm X] connect $net
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts $split_report [format "%s\t%d\t%d" [$buffer getName] [llength $loads] [llength $far]]
+    }
+    close $split_report
+    global_connect
+    detailed_placement
+}
+
 # port budgets now follow the tree
 reread_constraints
 estimate_parasitics -placement

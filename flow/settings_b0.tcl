@@ -52,3 +52,7 @@ set cts_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # and the demapper with 0.1 to 0.29 ns at 7.407 ns (run r32), so it works for a margin of 0.2 ns. At 0.15 ns it
 # left L1 at 0.135 ns.
 set setup_margin 0.2
+
+# The tree builder gave one B0 buffer leaves on both sides of an SRAM, whose wire went round it (2,056 um), and
+# those registers arrived 0.15 ns after the rest (run r38), so such branches are split.
+set cts_split_at_srams 1

@@ -323,6 +323,25 @@ if {![info exists spare_gate_reach]} {
     foreach point $grid_points {
         add_group grid[incr index] {*}$point {} 1 clk_dmd
     }
+
+    # A metal change cannot move a spare flop to another clock, so pclk registers out of reach of control's
+    # spares, such as the crossing's synchronizers beside the datapaths, get pclk flops of their own.
+    set pclk_points [lmap flop $spare_flops {
+        if {[dict get $spare_clock [$flop getName]] ne "pclk"} continue
+        centre_of [list $flop]
+    }]
+    set index 0
+    foreach inst [flop_cells *] {
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        if {[clock_port $inst] ne "pclk"} continue
+        lassign [centre_of [list $inst]] x y
+        set nearest 1e9
+        foreach point $pclk_points { set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}] }
+        if {$nearest > $spare_flop_reach - $spare_reach_margin} {
+            add_group pclk[incr index] $x $y {} 1 pclk
+            lappend pclk_points [list $x $y]
+        }
+    }
     set point_gates [spread_gates $gate_points $spare_grid_gates [group_area]]
     set index 0
     foreach point $gate_points gates $point_gates {
