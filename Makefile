@@ -494,6 +494,7 @@ ifeq ($(DESIGN),standard)
 	$(DERIVATIVE_MAKE) a1-own-checks
 	$(DERIVATIVE_MAKE) a2-own-checks
 	$(call own_status,$(B0_SIGNOFF))
+	$(MAKE) $(HANDOFF_LEF)
 	$(B0_MAKE) b0-own-checks
 	$(MAKE) netlist-digest
 	$(DERIVATIVE_MAKE) netlist-digest
