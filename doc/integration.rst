@@ -177,6 +177,14 @@ Spare-cell map
 line, with tabs between the columns. A later metal-only change can start from
 it.
 
+A metal change can use only a spare flop of the register's own clock. On
+A0 every register has a spare gate within 117.8 um and every ``clk_dmd``
+register a ``clk_dmd`` spare flop within 129.3 um (straight line, run r38),
+but the ``pclk`` spare flops stand beside control, and nine ``pclk``
+registers of the crossing unit lie up to 168.5 um from one (166.3 um for 11
+registers on the derivative). B0 has ``pclk`` spare flops beside them, and
+every ``pclk`` register of B0 has one within 110.2 um.
+
 =============== ===============================================================
 column          contents
 =============== ===============================================================

@@ -5,7 +5,7 @@ tdmd release history
 Each release of ``tdmd`` is one commit. A clean clone of it is built to GDS,
 with A1 and the hand-off packages, and signed off with ``--release`` in a
 run of its own, and the release stays buildable from that commit. The README
-gives the current release, 1.5, with the targets and results of every
+gives the current release, 1.5.1, with the targets and results of every
 design.
 
 ======= ============= ============================================ ========== ===========
@@ -17,6 +17,8 @@ release commit        adds                                         runs       re
 1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
 1.4     9f9bdc7       the respin A2 on both designs                r28 to r30 r30
 1.5     7280396       the stepping B0 of the standard block        r31 to r37 r37
+1.5.1   XXXXXXX       spare reach by clock, B0 with ``pclk``       r38 to r40 r40
+                      spares of its own, document corrections
 ======= ============= ============================================ ========== ===========
 
 Left unchecked
@@ -88,8 +90,14 @@ says otherwise:
   survive it. A write of bit 1 with ``presetn`` and ``rst_dmd_n`` asserted
   together is not made;
 * a gate on D from B0's spares keeps positive slack at 7.407 ns in three of
-  six tight groups for AND2 and one for MUX2 (run r32), and B0's NAND2,
-  NOR2, OR2, A21OI, XOR2 and buffers stand at control alone;
+  six tight groups for AND2 and one for MUX2 (run r38), and B0's NAND2,
+  NOR2, OR2, A21OI, XOR2 and buffers stand at control alone. The trial takes
+  the four worst registers of a group together, and in L3 those share one
+  driver, so its L3 figure (-0.341 ns) counts four detours on one net; one
+  AND2 there alone keeps +0.138 ns;
+* the spare reach in Manhattan measure, which the own check does not bound:
+  it measures straight lines between cell centres (``make spare-distance``
+  reports both on B0);
 
 Release 1.3 listed the hand-off constraints of the typical and fast corners,
 which the package check read with the slow corner's Liberty and parasitics
@@ -100,6 +108,29 @@ compares it with sign-off's reading at that corner, in every package, and
 compares every text label of A1 and A2 with A0's and of the standard block
 with release 1.2's (``make a1-labels``, ``make a2-labels``, ``make
 identity``): 199 labels alike on each.
+
+Release 1.5
+===========
+
+Release 1.5 is commit 7280396. It adds B0 and keeps every released level as
+it was. Run r37 rebuilt the commit from a clean clone and gave SIGNOFF PASS
+for all eleven levels with ``--release``, the same figures as run r35 on the
+first cut, 56bc643.
+
+What changed:
+
+* B0 holds A1's erasure gate, A1's lock-loss flags and A2's overlay gate in
+  its RTL, each behind a bit of CONTROL (0x02C), off after reset. CONTROL
+  reads back the enables that the ``clk_dmd`` side holds, so that firmware
+  sees what a ``presetn`` alone leaves (review finding B1), and names the
+  stepping from tie cells.
+* B0's spares lie on a lattice of 110 um reach and in clusters among the
+  tightest registers, sized by a gate-on-D trial on A0's and B0's layouts
+  (runs r31 and r32); its levels are ``tdmd_b0`` and ``tdmd_b0_135``.
+* The derivative's A2 keeps A1's Via4 and Metal5 (run r33).
+* ``make signoff`` runs all eleven levels, four at a time, and the own
+  checks of every design and respin, both A0 netlist digests and the
+  standard GDS's identity with release 1.2, whose build it makes itself.
 
 Release 1.4
 ===========

@@ -748,8 +748,15 @@ provides for both.
   Sign-off reads only the functional and shift constraints and times the
   paths at the full period, and ``make a1-reserve`` reads the reserves from
   its extraction at 7.407 ns.
-* Spare cells make up 2% of the standard-cell area, gates and scan flops, on a
-  grid so that every flip-flop has a spare flop within 150 um. Beside each
+* Spare cells make up 2% of the standard-cell area, gates and scan flops. The
+  ``clk_dmd`` spare flops stand on a 180 um grid, each with gates beside it,
+  so that every ``clk_dmd`` register has a spare flop of its clock within
+  129.3 um and every register a spare gate within 117.8 um (straight line
+  between cell centres, run r38). A metal change cannot move a spare to the
+  other clock, and A0's four ``pclk`` spare flops stand beside control, so
+  nine ``pclk`` registers of the crossing unit lie up to 168.5 um from one,
+  beyond the 150 um that the requirements set. A0's placement stays as it is
+  under A1 and A2, and this miss stays listed in ``signoff/pending``. Beside each
   loop stand 58 spare gates by the derotated registers (16 NOR2, 12 NAND2,
   8 XOR2, 6 OR2 and a few of each other kind) and 38 by the error registers
   (20 AND2 among them), enough for the two compares of the erasure, one AND
@@ -1142,14 +1149,22 @@ and fill. The SRAM early clock, the clock-gate plan, the fanout limit of 8
 and the bound on the mean clock arrival (within 0.1 ns of release 1.0's) stay.
 A0's timing reserves for A1 and A1's two loop groups of spares are dropped,
 since their changes are in the RTL, and the area goes to a finer spare grid
-and to ``pclk`` spares beside control.
+and to ``pclk`` spares beside control and beside the crossing unit.
 
-The picture is B0's routed layout (run r32, layout 7), with A0's SRAM places
-and notch.
+The tree builder clusters sinks without regard to the SRAMs, and over an
+SRAM the clock layers run horizontally alone (Metal5). A buffer whose loads
+lie above and below an SRAM is therefore routed round it through a channel
+between SRAMs, and on one B0 layout such a net took 2,056 um of wire and made
+its registers 0.07 ns later than any other (run r38). B0's flow gives the far
+loads of each such buffer a copy of it, placed among them and driven from the
+same net. It does so only where the loads are the lowest buffers or the
+registers, since a split higher up upsets the balance of the levels above.
 
-.. image:: images/tdmd_b0_routed_r32.png
+The picture is B0's routed layout (run r38), with A0's SRAM places and notch.
+
+.. image:: images/tdmd_b0_routed_r38.png
    :width: 480
-   :alt: routed B0 (run r32): SRAM groups top left and under the notch
+   :alt: routed B0 (run r38): SRAM groups top left and under the notch
 
 B0's spares
 -----------
@@ -1172,24 +1187,34 @@ a MUX2 to -0.89 ns. B0 therefore lays its gates out apart from its flops:
   60 um tile of SRAM read registers and each 80 um tile of derotated
   registers, and an AND2 and a MUX2 in each 80 um tile of phase and demapper
   registers and each 60 um tile of estimator registers;
-* flops on A0's 180 um grid, all on ``clk_dmd``, which leaves every register
-  within 142 um of one, and eight ``pclk`` flops with 40 gates beside control
-  and the register file, on the ``pclk`` tree and its scan chain.
+* flops on A0's 180 um grid, all on ``clk_dmd``, which leaves every
+  ``clk_dmd`` register within 141.5 um of one, and eight ``pclk`` flops with
+  40 gates beside control and the register file, on the ``pclk`` tree and its
+  scan chain;
+* a ``pclk`` flop of its own for any ``pclk`` register that the first
+  placement leaves more than 130 um from a ``pclk`` spare flop. Two such
+  flops stand beside the crossing unit's status synchronizers and the
+  ``presetn`` synchronizer, which lie up to 167.4 um from control's spares,
+  and every ``pclk`` register then has one within 110.2 um.
+
+Every register has a spare gate within 109.1 um. All reach figures are
+straight lines between cell centres on the routed layout (run r38).
 
 No spare flop stands beside a gated branch (review finding B2), and no clock
 gate stands between a spare flop and its clock port. The spare share is
 taken of the placed cells grown by 12%, the growth that A0 and B0 both show
 to the routed layout, and the inputs of a group take the tie cell of a group
-up to 60 um away where it has room. The mix on B0's layout (run r32):
+up to 60 um away where it has room. The mix on B0's layout (run r38):
 
 ==================== ====== ============ ============================================
 group                cells  area (um2)   kinds
 ==================== ====== ============ ============================================
-lattice, 62 points   170    1,938        AND2 and MUX2 at each point, INV at 46
+lattice, 62 points   146    1,807        AND2 and MUX2 at each point, INV at 22
 clusters, 105        300    4,082        AND2 150, MUX2 150
 control              48     891          8 ``pclk`` flops, 40 gates of eight kinds
 flop grid, 40 points 40     2,540        ``sg13g2_sdfrbpq_1`` on ``clk_dmd``
-all spares           558    9,451        2.06% of the 457,895 um2 of routed cells
+``pclk`` points, 2   2      127          ``sg13g2_sdfrbpq_1`` on ``pclk``
+all spares           536    9,448        2.06% of the 457,931 um2 of routed cells
 ==================== ====== ============ ============================================
 
 The budget goes to AND2 and MUX2 first, the two forms of a gate on D, and
@@ -1201,17 +1226,20 @@ function at the cost of a cell more. Layouts that gave the lattice every kind
 The rows hold 868,297 um2, so 53% is 460,197 um2. A0's routed layout left
 3,892 um2 of that. B0's logic took 2,001 um2 of it before the spares (the
 placed cells, 421,935 um2 against A0's 419,934). The tree, the ties and
-repair for the margin below took part of the rest, and 2,302 um2 are left at
-52.7%. The spares themselves take 289 um2 less than A0's 9,740 um2, because
+repair for the margin below took part of the rest, and 2,266 um2 are left at
+52.7%. The spares themselves take 292 um2 less than A0's 9,740 um2, because
 A1's loop groups (1,728 um2) are gone.
 
 Without A1's reserves, repair left L1 at +0.108 ns and L3, the estimators and
 the demapper at 0.27 to 0.29 ns, less than the gate alone costs, so B0's
 repair after the tree works for a setup margin of 0.2 ns. On B0's layout an
-AND2 on D keeps positive slack in the estimators, the demapper and the
-diversity unit, and misses by 0.02 to 0.11 ns at the SRAM read, L1 and L3
-registers; a MUX2 misses by up to 0.16 ns (run r32, which gives every
-group).
+AND2 on D keeps positive slack in the estimators, L1 and the error register,
+and misses by 0.009 ns at the SRAM read, 0.10 ns at the demapper and 0.34 ns
+at L3. A MUX2 keeps it at the error register alone and misses by 0.01 to
+0.13 ns elsewhere and by 0.32 ns at L3 (run r38, which gives every group).
+The trial's four L3 samples are the four carriers' bit 23 of the phase,
+which one XNOR2 drives, so it hangs four detours on that one-fold driver at
+once. An AND2 on one of them alone keeps +0.138 ns (59 um, run r38).
 
 RTL freeze
 ==========
@@ -1472,7 +1500,11 @@ of lane entry 8's finish gate inverted. The placed netlist is proved equal to
 the RTL (run r25).
 
 The spares follow the standard block's rule on the derivative's placement:
-817 cells of 9,575 um2 (2.14% of the cell area), 40 of them flops, with no
-flip-flop farther than 133.9 um from a spare flop (run r25). A1 is made from
+817 cells of 9,575 um2 (2.14% of the cell area), 40 of them flops (run r25).
+Every ``clk_dmd`` register has a spare flop of its clock within 133.9 um and
+every register a spare gate within 127.2 um, but 11 ``pclk`` registers (the
+crossing unit and the ``presetn`` synchronizer) lie up to 166.3 um from a
+``pclk`` spare flop, as on the standard block (run r38). This miss stays
+listed in ``signoff/pending``. A1 is made from
 the same two patch sets by the same ECO, each step proved, with its XOR
 against the derivative's A0, and is signed off as ``tdmd_1k_a1`` (run r26).

@@ -51,6 +51,8 @@ r34   sign-off     +0.194    0        +0.082   none      0          -      -    
 r35   release      +0.194    0        +0.066   none      0          -      -              1.5 --release, r35_release
 r36   CI           -         -        -        -         -          -      -              CI 14.6 min, r36_ci
 r37   release      +0.194    0        +0.066   none      0          -      -              1.5 --release, r37_release
+r38   B0 route     +0.183    0        +0.084   none      0          -      457,931 cells  pclk spares, r38_spare_reach
+r39   sign-off     +0.209    0        +0.066   none      0          -      -              11 levels, r39_signoff
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -73,4 +75,6 @@ after a spare AND2 is put on D of the tight groups' registers at 7.407 ns,
 on A0's and B0's layouts; rows r32 are B0's flow at 7.407 ns. The release row
 r35 gives the lowest slack and hold over all eleven levels. Row r36 is CI
 on a clean clone, timed with nothing else running, and r37 the release run
-of release 1.5's final commit, with the same figures as r35.
+of release 1.5's final commit, with the same figures as r35. Row r38 is the
+flow's own timing of B0's new layout at 7.407 ns (layout e of its record),
+and r39 gives the lowest slack and hold over all eleven levels.
