@@ -42,30 +42,30 @@ tdmd_1k,synth_cells,24727
 tdmd_1k,timed_endpoints,16736
 tdmd_1k,wire_length_um,1.17729e+06
 tdmd_b0,bench_symbols_per_cycle,2
-tdmd_b0,cell_area_um2,457895
+tdmd_b0,cell_area_um2,457931
 tdmd_b0,core_area_um2,2.1169e+06
 tdmd_b0,die_area_um2,2.14181e+06
 tdmd_b0,excepted_endpoints,618
 tdmd_b0,exceptions,22
-tdmd_b0,hold_slack_ns,0.082335
+tdmd_b0,hold_slack_ns,0.084871
 tdmd_b0,max_delays_ns,28.51
 tdmd_b0,period_ns,8.51
-tdmd_b0,power_mw,25.3461
-tdmd_b0,setup_slack_ns,1.29738
+tdmd_b0,power_mw,25.361
+tdmd_b0,setup_slack_ns,1.31188
 tdmd_b0,synth_cells,25155
-tdmd_b0,timed_endpoints,17056
-tdmd_b0,wire_length_um,1.39163e+06
+tdmd_b0,timed_endpoints,17060
+tdmd_b0,wire_length_um,1.37099e+06
 tdmd_b0_135,bench_symbols_per_cycle,2
-tdmd_b0_135,cell_area_um2,457895
+tdmd_b0_135,cell_area_um2,457931
 tdmd_b0_135,core_area_um2,2.1169e+06
 tdmd_b0_135,die_area_um2,2.14181e+06
 tdmd_b0_135,excepted_endpoints,618
 tdmd_b0_135,exceptions,22
-tdmd_b0_135,hold_slack_ns,0.082335
+tdmd_b0_135,hold_slack_ns,0.084871
 tdmd_b0_135,max_delays_ns,27.407
 tdmd_b0_135,period_ns,7.407
-tdmd_b0_135,power_mw,28.959
-tdmd_b0_135,setup_slack_ns,0.194378
+tdmd_b0_135,power_mw,28.9882
+tdmd_b0_135,setup_slack_ns,0.20888
 tdmd_b0_135,synth_cells,25155
-tdmd_b0_135,timed_endpoints,17056
-tdmd_b0_135,wire_length_um,1.39163e+06
+tdmd_b0_135,timed_endpoints,17060
+tdmd_b0_135,wire_length_um,1.37099e+06
