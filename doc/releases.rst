@@ -17,6 +17,8 @@ release commit        adds                                         runs       re
 1.3     dc45e94       the derivative with four 1024x32 SRAMs       r23 to r27 r27
 1.4     9f9bdc7       the respin A2 on both designs                r28 to r30 r30
 1.5     7280396       the stepping B0 of the standard block        r31 to r37 r37
+1.5.1   498aed8       spare reach by clock, B0 with ``pclk``       r38 to r40 r40
+                      spares of its own, document corrections
 ======= ============= ============================================ ========== ===========
 
 Left unchecked

@@ -325,12 +325,12 @@ alignment, and Wr always advances.
 Roles are taken from the EARLY copy when a symbol reaches the diversity unit.
 A change of an ensemble's EARLY bit (a write that changes the bit that the
 ``clk_dmd`` copy holds) drops its alignment and its record, and sets
-``align_drop`` if the ensemble was aligned. A late symbol that waits under the old roles is then
-completed alone in the same cycle, with its own overlay LLR and no alignment
-step, so its frame start neither aligns nor sets ``no_record``. The reload at
-the end of ``rst_dmd_n`` is not a change. Every drop of
-alignment sets the ensemble's ``align_drop`` sticky bit. The live aligned bit
-is readable in STATUS.
+``align_drop`` if the ensemble was aligned. A late symbol that waits under the
+old roles is then completed alone in the same cycle, with its own overlay LLR
+and no alignment step, so its frame start neither aligns nor sets
+``no_record``. The reload at the end of ``rst_dmd_n`` is not a change. Every
+drop of alignment sets the ensemble's ``align_drop`` sticky bit. The live
+aligned bit is readable in STATUS.
 
 Examples: at lead 0 with satellite A early, the late symbol of slot 1 finds its
 partner in the packing register, one cycle after the partner arrived. At lead 0
@@ -366,14 +366,14 @@ Resets
 ------
 
 Each domain has an active-low reset, ``rst_dmd_n`` for ``clk_dmd`` and
-``presetn`` for ``pclk``. Both assertion and release pass through a three-stage
-reset synchronizer on the domain's clock, so every flip-flop of a domain enters
-and leaves reset on one clock edge, the third after the reset input changes. A reset pulse acts in full when a rising edge of its clock
-samples it low. A shorter one may be ignored.
-The clock must run while its reset is held. The domain's ports close on
-the second edge, so a port completes its last transfer at least one edge before
-the logic behind it enters reset, and they open only after the logic has left
-it.
+``presetn`` for ``pclk``. Both assertion and release pass through a
+three-stage reset synchronizer on the domain's clock, so every flip-flop of a
+domain enters and leaves reset on one clock edge, the third after the reset
+input changes. A reset pulse acts in full when a rising edge of its clock
+samples it low. A shorter one may be ignored. The clock must run while its
+reset is held. The domain's ports close on the second edge, so a port
+completes its last transfer at least one edge before the logic behind it
+enters reset, and they open only after the logic has left it.
 
 While ``rst_dmd_n`` is asserted, both ``symK_ready`` and both ``softK_valid``
 are low and the datapaths lose every symbol in flight. APB keeps working. A

@@ -53,6 +53,7 @@ r36   CI           -         -        -        -         -          -      -    
 r37   release      +0.194    0        +0.066   none      0          -      -              1.5 --release, r37_release
 r38   B0 route     +0.183    0        +0.084   none      0          -      457,931 cells  pclk spares, r38_spare_reach
 r39   sign-off     +0.209    0        +0.066   none      0          -      -              11 levels, r39_signoff
+r40   release      +0.209    0        +0.066   none      0          -      -              1.5.1 --release, r40_release
 ===== ============ ========= ======== ======== ========= ========== ====== ============== ==========================
 
 Synthesis slack is the synthesizer's ideal-clock estimate before placement
@@ -77,4 +78,5 @@ r35 gives the lowest slack and hold over all eleven levels. Row r36 is CI
 on a clean clone, timed with nothing else running, and r37 the release run
 of release 1.5's final commit, with the same figures as r35. Row r38 is the
 flow's own timing of B0's new layout at 7.407 ns (layout e of its record),
-and r39 gives the lowest slack and hold over all eleven levels.
+r39 gives the lowest slack and hold over all eleven levels, and r40 is the
+release run of release 1.5.1's commit, with the same figures.
